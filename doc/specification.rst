@@ -1,0 +1,421 @@
+Specification
+=============
+
+mitella-nac gates every ingress frame of a 48-port access switch against its 802.1X and MAC-authentication session table.
+The ingress parser hands each frame's descriptor to one of four port-group slices, and the forwarding lookup takes back one verdict per descriptor.
+Each slice serves 12 mGig ports and one uplink, holds 1,024 sessions, checks the source MAC and port of each descriptor against them, applies the port's policy and returns forward, drop or punt with a VLAN profile.
+A top level, the spine, turns each slice's result into a verdict through a VLAN profile table, collects the slices' events into a punt-event queue, and holds the register block behind a 32-bit AHB-Lite slave.
+
+The block is built on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as the top level ``nac_top`` with four copies of one hardened slice partition ``nac_slice``.
+Ports and registers are listed in the interface manual.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - function
+   * - slice lookup pipeline
+     - ``nac_slice``
+     - descriptor register, per-way hash, four-way read, forwarding merge and compare, port policy, result register
+   * - maintenance scheduler
+     - ``nac_slice``
+     - grants the maintenance edges to host writes, sweep write-backs, sweep reads and the clearing pass
+   * - sweep
+     - ``nac_slice``
+     - walks the 256 indices, finds due deadlines, writes back one way per edge, raises reauthentication and expiry events under credits
+   * - command unit
+     - ``nac_slice``
+     - staging words, install by key, slot write and read, slice registers
+   * - port registers
+     - ``nac_slice``
+     - control, host mode, profiles and port owner for 13 ports, and the slice's critical flag
+   * - result inputs and stations
+     - ``nac_top``
+     - one register stage on each bus of the outer slices, a spine input register for each slice
+   * - profile copies
+     - ``nac_top``
+     - four copies of the 256-entry VLAN profile table, one per slice, each with its pending write
+   * - event path
+     - ``nac_top``
+     - an event FIFO per slice, a round-robin arbiter, the coalescing window, the punt-event queue and its counters, credit return
+   * - register block
+     - ``nac_top``
+     - spine registers, slice command sequencing, profile access, queue access, tick prescaler
+   * - AHB-Lite slave
+     - ``nac_top``
+     - the fabric-clock slave and the four-phase crossing to the register block
+
+Memories and words
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - contents
+   * - session way 0 to 3
+     - ``fakeram_256x64``
+     - 4 per slice
+     - session words
+   * - timer bank 0 to 3
+     - ``fakeram7_256x32``
+     - 4 per slice
+     - timer words; bank W belongs to way W
+   * - profile copy 0 to 3
+     - ``fakeram7_256x32``
+     - 4 at the top
+     - profile words, copy N serving slice N
+   * - punt-event queue
+     - ``fakeram_256x128``
+     - 1 at the top
+     - queue entries, as in the interface manual
+
+Every memory is single-port and reached through a wrapper.
+The memory models give undefined read data after a write or without an enable, so the design uses read data only in the cycle after a read.
+
+.. list-table:: Session word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 47:0
+     - ``mac``
+     - source MAC address
+   * - 51:48
+     - ``port``
+     - port within the slice
+   * - 53:52
+     - ``state``
+     - 0 unauthorized, 1 authorized, 2 held, 3 auth-fail
+   * - 61:54
+     - ``profile``
+     - VLAN profile index
+   * - 62
+     - ``valid``
+     - the slot holds a session
+   * - 63
+     - ``notify``
+     - an expiry event is owed to the host
+
+.. list-table:: Timer word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 14:0
+     - reauthentication deadline, in ticks
+   * - 15
+     - reauthentication enable
+   * - 30:16
+     - session deadline, in ticks
+   * - 31
+     - session enable
+
+The key of a session is its ``port`` and ``mac``.
+A lookup hits a way when the word read is valid and its key equals the descriptor's.
+
+Hash functions
+~~~~~~~~~~~~~~
+
+The slice is skewed-associative: each way has its own 8-bit index, so that a session can live in any of four slots and two sessions that collide in one way seldom collide in another.
+Let ``k`` be the 52-bit key ``{port, mac}`` and ``r`` be ``k`` rotated left by ``13 W`` bits within 52 bits for way W.
+The index of way W is the XOR of the seven bytes of ``{4'b0, r}``, that is ``r[7:0] ^ r[15:8] ^ r[23:16] ^ r[31:24] ^ r[39:32] ^ r[47:40] ^ {4'b0, r[51:48]}``.
+
+Install load
+~~~~~~~~~~~~
+
+Installs place sessions by key.
+The stated load is 512 sessions per slice, half the table.
+Up to that load a random population of sessions is placed by the install command in nearly every case, because a new session fails only when all four of its slots are held.
+An install that finds all four slots held answers NOFREE and changes nothing.
+The host then reads the four residents, moves one of them to another of its own free slots with a slot write, and installs again, so the table holds the stated load in every case.
+
+Slice pipeline
+--------------
+
+A free-running slot bit toggles every cycle from the end of the slice's reset.
+A descriptor is accepted only in a cycle with the slot bit at 0 (``desc_ready`` is low in the other cycles), so one descriptor is taken every two cycles at most.
+The handshake cycle is cycle 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 1
+     - descriptor register; hash; session-way address and enable; the four ways sample at the end of the cycle
+   * - 2
+     - SRAM read; read-data register
+   * - 3
+     - forwarding merge; four-way compare of MAC and port; hit register
+   * - 4
+     - port policy; result register (``res_valid`` high in cycle 5)
+
+Edges
+~~~~~
+
+The clock edges of the slice's memories are shared.
+Lookups own the edges that end odd cycles (the edge at the end of cycle 1 of a lookup), and maintenance owns the edges that end even cycles.
+Throughput is therefore one descriptor every two cycles, with or without maintenance, which at 1.0 GHz is 500 M descriptors per second per slice and 2 G per second for the block.
+
+On each maintenance edge the scheduler grants one request, in this order: host install or slot write, sweep write-back, sweep read, clearing pass.
+A host write or sweep write-back writes one session way and its timer bank at one index.
+A sweep read reads all four ways and all four timer banks at one index.
+
+Forwarding
+~~~~~~~~~~
+
+A lookup sees every write granted before its compare stage.
+Exactly one maintenance edge, the one that ends cycle 2, falls between its read and its compare.
+The compare stage therefore holds the write of that edge (way, index and session word) and uses it in place of the word read wherever the way matches and the index matches the lookup's index of that way.
+
+Port policy
+-----------
+
+Each port has a control, a host mode, four profile indices with three enables, and a port owner.
+The slice has a critical flag, set by the host while the authentication server is unreachable.
+The decision uses the descriptor, the compare result (hit, and the hit session's state and profile) and these registers, and takes the first row that applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - condition
+     - action
+     - class
+     - profile
+     - new-host event
+   * - 1
+     - ``port`` above 12
+     - drop
+     - assigned
+     - 0
+     - no
+   * - 2
+     - ``ethertype`` is 0x888E (EAPOL)
+     - punt
+     - assigned
+     - 0
+     - no
+   * - 3
+     - control force-unauthorized
+     - drop
+     - assigned
+     - 0
+     - no
+   * - 4
+     - control force-authorized
+     - forward
+     - assigned
+     - default
+     - no
+   * - 5
+     - hit, state authorized
+     - forward
+     - assigned
+     - the session's
+     - no
+   * - 6
+     - host mode multi-host, port owner authorized
+     - forward
+     - assigned
+     - the port owner's
+     - no
+   * - 7
+     - hit, state auth-fail, auth-fail enabled
+     - forward
+     - auth-fail
+     - auth-fail
+     - no
+   * - 8
+     - slice critical flag set, critical enabled
+     - forward
+     - critical
+     - critical
+     - on a miss
+   * - 9
+     - guest enabled
+     - forward
+     - guest
+     - guest
+     - on a miss
+   * - 10
+     - otherwise
+     - drop
+     - assigned
+     - 0
+     - on a miss
+
+Rows 5 to 10 apply to ports in auto control.
+In rows 8 to 10 a new-host event is raised only on a miss, and in single-host mode only while the port owner is not authorized, so that a second host on a single-host port is dropped without an event.
+The verdict's VLAN is the profile's VLAN for forward, and the descriptor's VLAN for drop and punt.
+
+Port owner
+~~~~~~~~~~
+
+In single-host and multi-host mode the port has one owning session.
+An install or slot write of a valid, authorized session on a port in either mode makes that slot the port's owner: authorized is set, and the owner's way, index and profile are recorded.
+Any write to the owner's slot that leaves it without a valid authorized session clears authorized, whether it comes from the host or from the sweep's expiry.
+The owner takes effect for lookups whose policy stage follows the write's edge.
+In multi-host mode other hosts on the port are forwarded with the owner's profile while the owner is authorized, and dropped once it expires.
+
+Sweep
+-----
+
+The sweep walks the indices 0 to 255 and starts again.
+On a maintenance edge it reads the four ways and four timer banks at its index.
+For each way with a valid session it then finds what is due, comparing each enabled deadline ``d`` with the tick count ``t``: ``d`` is due when ``(t - d) mod 2^15`` is below ``2^14``.
+It then writes back, one way per maintenance edge, each way that needs it, and moves to the next index when the last such way is written or when none needs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - found in a way
+     - write-back
+     - event
+   * - session deadline due
+     - state unauthorized, both enables cleared; ``notify`` set if no credit is held
+     - expiry, if a credit is held
+   * - reauthentication deadline due, session deadline not due
+     - reauthentication enable cleared, only if a credit is held
+     - reauthentication, if a credit is held
+   * - ``notify`` set
+     - ``notify`` cleared, only if a credit is held
+     - expiry, if a credit is held
+
+The credit is tested, and used, on the write-back's own edge.
+An expired session is unauthorized at once, whatever the host does, and its expiry event is owed until a credit is free.
+A reauthentication that finds no credit leaves the slot unchanged, and is taken again on a later pass.
+Each deadline fires once, until the host sets it again.
+A host write to a way and index that the sweep has read but not yet written back cancels that write-back; the sweep reads the index again on its next pass.
+
+A tick is at least 4,096 cycles.
+One pass takes at most 256 reads and 1,024 write-backs, or 2,560 cycles without host writes, so a pass never misses a tick.
+
+Credits
+~~~~~~~
+
+A slice starts with 8 credits after a core reset.
+The spine returns a credit when the queue entry of a reauthentication or expiry event is popped, or when such an event is dropped by the coalescing window.
+Credits come back one per cycle on ``evt_credit``.
+Space is reserved for every credited event in the FIFOs and the queue, so no reauthentication or expiry event is ever dropped.
+
+Clearing pass
+-------------
+
+After a core reset each slice writes zero words to all 256 indices of its eight memories, one index per maintenance edge (512 cycles), and the spine writes zero to the four profile copies.
+Until its pass ends a slice holds ``desc_ready`` low and answers every command with ERROR, and the register block answers profile and slice accesses with ERROR and shows the pass in ``STATUS``.
+No lookup or sweep therefore reads a word that was never written, and a core reset empties the session table.
+
+Spine
+-----
+
+Verdict path
+~~~~~~~~~~~~
+
+Each slice's result enters a spine input register, after one station on the buses of the outer slices.
+The input register's profile index addresses that slice's profile copy, the read word is registered, and the verdict is formed and registered at the north edge.
+
+.. list-table:: Latency from the handshake (cycle 0) to ``verdict<N>_valid``
+   :header-rows: 1
+
+   * - step
+     - inner slice
+     - outer slice
+   * - slice pipeline, result register loaded at the end of cycle 4
+     - 4
+     - 4
+   * - station between slices
+     - 0
+     - 1
+   * - spine input register
+     - 1
+     - 1
+   * - profile copy samples its address
+     - 1
+     - 1
+   * - profile read-data register
+     - 1
+     - 1
+   * - verdict register
+     - 1
+     - 1
+   * - ``verdict<N>_valid`` high in cycle
+     - 9
+     - 10
+
+The bound is 12 cycles, so an outer bus can take at most two more stations.
+
+A profile write is held by each copy and written on that copy's next edge without a read, which is at most two cycles away because a copy is read at most every other cycle.
+The register block ends the write once all four copies hold it.
+
+Event path
+~~~~~~~~~~
+
+Each slice's events enter a 16-entry FIFO.
+A reauthentication or expiry event is always accepted; a new-host event is accepted only while the FIFO holds fewer than 8 events, and is otherwise dropped and counted.
+A round-robin arbiter takes one event per cycle from the FIFOs into a registered winner.
+In the next cycle the coalescing window checks the winner's key (type, slice, port, MAC) against its entries, and the event is either dropped as a duplicate or written to the queue.
+
+The window has ``COALESCE_ENTRIES`` entries, each holding a key and the queue address of its event.
+It holds a key only while that event is unread: a key is inserted when its event is written to the queue, in the next entry of a round-robin pointer, and removed when that queue entry is popped.
+A duplicate is therefore dropped only while an earlier copy waits in the queue.
+
+The queue holds 256 entries.
+New-host events may fill it only up to 224 entries, so the 32 entries left stay free for the slices' 32 credits.
+A new-host event that finds no such room is dropped and counted in ``QUEUE_FULL_DROPS``.
+The oldest entry is kept in a head register, read by the host in four words and removed by ``QUEUE_POP``.
+
+Register block and AHB-Lite slave
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register block runs on the core clock.
+The AHB-Lite slave runs on the fabric clock and passes each served transfer to it by a four-phase request and acknowledge.
+The slave holds address, direction and write data in registers without reset, raises the request, and ends the transfer when the acknowledge arrives with the read data and the error flag, which the register block holds in registers without reset.
+Both sides keep the held words stable until the other side has finished with them, so a transfer is carried out whole or not at all whichever side is reset.
+The side that answers arms only after it has seen the request low once after its own reset, so a request left over from before a reset is never carried out.
+The slave, after its own reset, starts a new transfer only after it has seen the acknowledge low.
+Each crossing uses a two-flop synchronizer behind a wrapper.
+
+The tick prescaler counts ``PRESCALE + 1`` cycles per tick, and the 15-bit tick count is sent to every slice.
+
+Resets
+------
+
+Each reset has a synchronizer for each level and domain that uses it: asynchronous assertion, release on the second clock edge.
+Those synchronizer flops are the only flops with an asynchronous reset; every other flop resets synchronously from the synchronized reset, because the kit has no scan flop with an asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - effect
+   * - ``rst_core_n``
+     - 20 ns
+     - core domain of the top and all four slices: pipelines, FIFOs, window, queue pointers, counters and registers; then the clearing pass. ``desc<N>_ready`` and ``verdict<N>_valid`` are low, and AHB accesses end with ERROR
+   * - ``rst_fabric_n``
+     - 20 ns
+     - the AHB slave: ``ahb_hreadyout`` low, no transfer accepted, ``irq`` low
+   * - both
+     - 20 ns
+     - as both rows above
+
+20 ns is 20 core cycles and 8 fabric cycles.
+It covers the two-flop synchronizers of both domains, the pipeline of each level, and the four-phase handshake, whose held words are not reset.
+
+Scan and clock gating
+---------------------
+
+Every flop except the reset synchronizers is a scan flop.
+Chains are per clock domain: four in each slice, three in the core domain of the top and one in its fabric domain, 20 at the top ports.
+No chain ends on a synchronizer's first stage.
+Clock gates are the kit's integrated clock gate behind a wrapper, with ``test_mode`` on its test enable.
+In mode ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns; in mode ``func`` both are 0.

@@ -313,7 +313,7 @@ The response comes in the same cycle as the command's last effect, and at most 1
    * - 1
      - NOFREE: an install found no free slot and changed nothing
    * - 2
-     - ERROR: reserved command or register, ``select`` 3, or the clearing pass has not ended; nothing changed
+     - ERROR: reserved command or register, ``select`` 3, a stage write to word 3, or the clearing pass has not ended; nothing changed
 
 An install computes the four indices of the staged session's key (``port`` and ``mac``) and reads the four ways on one maintenance edge.
 If a valid session of the same key is found, that slot is written.
@@ -430,6 +430,13 @@ A read of a write-only register returns 0.
      - RW
      - 11:0 VLAN; 31:12 stored and read back
 
+A write to a read-only register is ignored and ends with OKAY.
+A write to ``SLICE<S>_COMMAND`` whose operation is not 1, 2 or 3 ends with ERROR and sends nothing to the slice.
+``SLICE<S>_RESULT`` bits 1:0 take the status of every command sent to slice S, bits 17:8 change only on an install answered OK, and ``SLICE<S>_RDATA`` changes only on a slot read answered OK.
+The drop counters are 32 bits and wrap; a write clears a counter but keeps the drops counted in the same cycle.
+After a core reset ``STATUS`` bit 0 stays 1 until the profile copies are cleared and each slice has answered a ``SLICE_FLAGS`` read with OK; until then every access from 0x0400 to 0x0BFF and from 0x1000 to 0x13FC ends with ERROR.
+After a pop, ``QUEUE_HEAD0`` to ``QUEUE_HEAD3`` and ``QUEUE_POP`` wait up to three cycles while the new head is read.
+
 A queue entry holds the event fields in bits 75:0, the slice number in bits 77:76 and the tick count at its insertion in bits 92:78; bits 127:93 are 0.
 
 A write to a slice command, staging or slice register address is carried out by that slice, and the AHB transfer ends when the slice answers.
@@ -461,11 +468,13 @@ Where requests meet
    * - a host install or slot write and a sweep write-back to the same way and index
      - the host write wins and the sweep write-back of that way is cancelled, with no event and no credit used; the sweep takes the index again on its next pass
    * - two maintenance requests on one edge
-     - one is granted in the order: install or slot write, sweep write-back, sweep read, clearing pass
+     - one is granted in the order: host command (install, slot write, slot read), sweep write-back, sweep read, clearing pass
    * - a profile write and the four copies' reads
      - each copy takes the write on its next edge that has no read, at most two cycles after the write reaches it; verdicts of different slices can change profile up to two cycles apart; the write ends when all four copies hold it
    * - a queue insert and a pop in the same cycle
      - both happen; a pop of an empty queue has no effect; the entry popped is the oldest, never the one being inserted
+   * - a new-host event and a pop in the same cycle
+     - the room for new-host events (224 entries) is judged on the occupancy before the pop
    * - an event whose key (type, slice, port, MAC) is held in the coalescing window
      - the event is dropped and counted in ``DUPLICATES``; a reauthentication or expiry event returns its credit
    * - a duplicate event and the pop of the entry that holds its key, in the same cycle

@@ -165,7 +165,8 @@ The clock edges of the slice's memories are shared.
 Lookups own the edges that end odd cycles (the edge at the end of cycle 1 of a lookup), and maintenance owns the edges that end even cycles.
 Throughput is therefore one descriptor every two cycles, with or without maintenance, which at 1.0 GHz is 500 M descriptors per second per slice and 2 G per second for the block.
 
-On each maintenance edge the scheduler grants one request, in this order: host install or slot write, sweep write-back, sweep read, clearing pass.
+On each maintenance edge the scheduler grants one request, in this order: host command (the read or write of an install, a slot write, a slot read), sweep write-back, sweep read, clearing pass.
+An install that answers NOFREE leaves its reserved write edge idle.
 A host write or sweep write-back writes one session way and its timer bank at one index.
 A sweep read reads all four ways and all four timer banks at one index.
 
@@ -262,7 +263,7 @@ Port owner
 
 In single-host and multi-host mode the port has one owning session.
 An install or slot write of a valid, authorized session on a port in either mode makes that slot the port's owner: authorized is set, and the owner's way, index and profile are recorded.
-Any write to the owner's slot that leaves it without a valid authorized session clears authorized, whether it comes from the host or from the sweep's expiry.
+Any write to the owner's slot that leaves it without a valid authorized session of the owner's port clears authorized, whether it comes from the host or from the sweep's expiry.
 The owner takes effect for lookups whose policy stage follows the write's edge.
 In multi-host mode other hosts on the port are forwarded with the owner's profile while the owner is authorized, and dropped once it expires.
 
@@ -290,6 +291,8 @@ It then writes back, one way per maintenance edge, each way that needs it, and m
      - ``notify`` cleared, only if a credit is held
      - expiry, if a credit is held
 
+Each way takes the first row that applies, and a write-back raises at most one event.
+A due session deadline written back with a credit held also clears ``notify``.
 The credit is tested, and used, on the write-back's own edge.
 An expired session is unauthorized at once, whatever the host does, and its expiry event is owed until a credit is free.
 A reauthentication that finds no credit leaves the slot unchanged, and is taken again on a later pass.

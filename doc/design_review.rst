@@ -1,0 +1,91 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by working concrete cases through it.
+Each row gives the failing case found, its severity, the fix in the specification, and the test or run that covers it.
+Runs are named by the bench's plusargs (``+test=NAME``); the test plan of the bench describes each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - At full rate the inner profile copies are read on even edges and the outer ones on odd edges, so no edge is free in all four copies; a profile write broadcast to all four waits forever and holds the AHB transfer.
+     - high
+     - Each copy holds the write and takes it on its own next edge without a read, at most two cycles later; the write ends when all four hold it.
+     - ``profile``: profile writes during full traffic on all four slices, each AHB transfer within its bound, verdicts switching within two cycles
+   * - 2
+     - In a reauthentication storm every slice raises an event per cycle, the arbiter takes one per cycle in all, and events are lost after their enables were cleared, so sessions are never reauthenticated.
+     - high
+     - The sweep writes back only while it holds a credit for the event; FIFO and queue space is reserved for every credit; only new-host events can be dropped, and are counted.
+     - ``storm``: reauthentication storm on all slices with a slow drain, every event exactly once against the model
+   * - 3
+     - The latency table counted one cycle short: the verdict is valid in cycle 9 (inner) and 10 (outer), so three more stations on an outer bus would break the bound.
+     - medium
+     - Table corrected; at most two more stations on an outer bus.
+     - every run prints ``FIGURE latency_cycles``; the specification's bound of 12 is a goal of the sign-off
+   * - 4
+     - An expiry left the session enable set, so an expired session raised an event on every pass for half the tick range.
+     - medium
+     - Expiry clears both enables; each deadline fires once until the host sets it again.
+     - ``expiry``: sessions expire and are left alone for several passes, exactly one expiry event each
+   * - 5
+     - A lookup's read edge fell in a maintenance slot.
+     - medium
+     - Lookups own the edges that end odd cycles and maintenance the even ones; the one write between read and compare is held and forwarded.
+     - ``forward``: install, slot write and sweep write to the lookup's index and way at every offset around it
+   * - 6
+     - After a reset the sweep read unwritten timer words, giving unknown events and session rewrites.
+     - high
+     - A clearing pass writes zero to all slice memories and profile copies after every core reset; the slice takes no descriptor and answers commands with ERROR until it ends.
+     - four-state simulation with no control output unknown after reset; ``reset_core``: core reset in mid-traffic, then an empty table and the first accepted descriptor
+   * - 7
+     - A single index for all four ways overflows about 95 sets at 1,024 sessions.
+     - medium
+     - A different hash for each way; install by key with NOFREE; the host relocates a resident on NOFREE; the stated load is 512 sessions per slice.
+     - ``load``: random sessions installed to the stated load with relocation, then all found by lookups
+   * - 8
+     - About 505 nets from the SRAM pin channels to the logic region need 80% of the tracks above and below the banks.
+     - high
+     - The way logic sits in its bank's pin channel, so only about 60 nets a bank leave it.
+     - placement and global route of ``nac_slice`` with no overflow; congestion map in the run records
+   * - 9
+     - 300 ps of top insertion plus 280 ps in the slice is 609 ps with the 5% late derate, over the 595 ps limit.
+     - medium
+     - 260 ps top and 280 ps slice, nominal, 567 ps derated; insertion read at the slow corner with the late derate, skew without derates.
+     - the flat clock script on the routed levels, at every corner
+   * - 10
+     - The coalescing window kept a key after its event was read, so a later event of the same key was dropped with none queued, and a new-host event dropped at a full queue kept its key.
+     - high
+     - The window holds a key only while its event waits in the queue: inserted with the queue write, removed by the pop; a pop wins over a duplicate in the same cycle.
+     - ``window``: an event popped, then the same key again; the second is queued
+   * - 11
+     - With the queue full and the host not popping, credits came back on reaching the queue, so expiry events were lost, or else expired sessions stayed authorized.
+     - high
+     - Credits return on pop or coalescing; an expiry unauthorizes the session without a credit and owes its event by the session's ``notify`` bit.
+     - ``storm``: the queue is held full while sessions expire; frames of expired sessions are dropped at once and every event arrives once the host pops
+   * - 12
+     - In multi-host mode a second host on an authorized port missed and was treated as unknown, because the port held no authorization state.
+     - high
+     - Each port has an owner (authorized flag, way, index, profile), set by an authorized install and cleared by any write that ends the owner's session.
+     - ``policy``: second host forwarded with the owner's profile, dropped after the owner expires
+   * - 13
+     - The core port delays refer to no stated clock point; at the clock pin with 540 ps of insertion the verdict outputs cannot meet 500 ps.
+     - medium
+     - Port delays count from the mean clock arrival at the port registers, which integration provides with a balanced chip clock; the block's insertion per corner is handed over.
+     - sign-off timing with port budgets against the mean arrival
+   * - 14
+     - A fabric reset during an AHB write cleared address and data while the core side acted on the request, writing a wrong value to a wrong place.
+     - high
+     - Held address, data and read data have no reset and stay stable until the other side finishes; the reset lengths include that time.
+     - ``reset_cross``: each reset at its minimum length at every cycle offset of a transfer
+   * - 15
+     - The sweep wrote several ways on one edge while a lookup forwards only one write, so a lookup could use its way's old state.
+     - medium
+     - The sweep writes back one way per maintenance edge, with that way's event and credit.
+     - ``forward``: two ways of one index expiring together around a lookup of each

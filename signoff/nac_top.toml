@@ -1,0 +1,45 @@
+include = "signoff/nac_top.limits.toml"
+design = "designs/nac_top.json"
+patience = 6
+
+[files]
+synth = "build/nac_top/synth/netlist.v"
+def = "build/nac_top/final/final.def"
+gds = "build/nac_top/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nac_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nac_top.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "nac_slice"
+lef = "build/nac_slice/views/nac_slice.lef"
+gds = "build/nac_slice/final/final.gds"
+lib = { slow = "build/nac_slice/views/nac_slice_ss.lib", typical = "build/nac_slice/views/nac_slice_tt.lib", fast = "build/nac_slice/views/nac_slice_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fabric_n"]
+reason = "both resets are asynchronous and released through a synchronizer per level and domain"

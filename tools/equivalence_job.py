@@ -1,0 +1,118 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import sys
+
+
+def fail(message):
+    sys.exit(f"equivalence job: {message}")
+
+
+def quoted(items):
+    return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+
+def remove_outputs(text, top, ports):
+    header = re.search(r"^module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.M | re.S)
+    if not header:
+        fail(f"no module {top} in the netlist")
+    names = [name.strip() for name in header.group(1).split(",")]
+    for port in ports:
+        if port not in names:
+            fail(f"the netlist has no port {port}")
+    kept = [name for name in names if name not in ports]
+    text = text[:header.start(1)] + ",\n    ".join(kept) + text[header.end(1):]
+
+    # the port's net stays as a wire, so its drivers and the assigns to it still read
+    for port in ports:
+        declaration = re.compile(r"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?)" + re.escape(port) + r"\s*;", re.M)
+        text, count = declaration.subn(r"\1wire\2" + port + ";", text)
+        if count != 1:
+            fail(f"{count} output declarations of {port} in the netlist")
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--work", required=True, help="folder the check runs in")
+    parser.add_argument("--design", required=True, help="designs/NAME.json")
+    parser.add_argument("--reference", required=True, help="reference from the RTL, under the work folder")
+    parser.add_argument("--netlist", required=True, help="netlist to compare, under the work folder")
+    parser.add_argument("--compared", required=True, help="copy of the netlist that the job reads")
+    parser.add_argument("--remove-output", action="append", default=[])
+    parser.add_argument("--constant", action="append", default=[], help="NAME=0|1")
+    parser.add_argument("--lib", action="append", default=[])
+    parser.add_argument("--hints", default="")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--budget", type=int, required=True, help="wall seconds")
+    args = parser.parse_args()
+
+    work = os.path.realpath(args.work)
+    design = json.load(open(args.design))
+    top = design["top"]
+    clocks = [clock["port"] for clock in design["clocks"]]
+    if not clocks:
+        fail(f"{args.design} names no clock")
+
+    # eqcheck refuses inputs in its own folder and paths through links
+    inputs = [args.reference, args.reference + ".boxes", args.netlist] + ([args.hints] if args.hints else [])
+    for path in inputs + [args.compared]:
+        if os.path.isabs(path) or os.path.dirname(os.path.normpath(path)) in ("", "."):
+            fail(f"{path} must lie in a folder below {args.work}")
+    for path in inputs:
+        if not os.path.exists(os.path.join(work, path)):
+            fail(f"missing {os.path.join(args.work, path)}")
+    libraries = []
+    for lib in args.lib:
+        if not os.path.isfile(lib):
+            fail(f"missing library {lib}")
+        libraries.append(os.path.realpath(lib))
+    if not libraries:
+        fail("no library given")
+
+    constants = {}
+    for item in args.constant:
+        name, _, value = item.partition("=")
+        if value not in ("0", "1"):
+            fail(f"constant {item} is not NAME=0 or NAME=1")
+        constants[name] = value
+
+    netlist = open(os.path.join(work, args.netlist)).read()
+    for name in list(constants) + clocks:
+        if not re.search(r"^\s*input\s+(?:\[[^\]]*\]\s*)?" + re.escape(name) + r"\s*;", netlist, re.M):
+            fail(f"the netlist has no input {name}")
+    open(os.path.join(work, args.compared), "w").write(remove_outputs(netlist, top, args.remove_output))
+
+    lines = [
+        "input_paths:",
+        f"  - {quoted([args.reference, args.reference + '.boxes'])}",
+        f"  - {quoted([args.compared, args.reference + '.boxes'])}",
+        f"verilog_design1_top: '{top}'",
+        f"verilog_design2_top: '{top}'",
+        f"liberty_files: {quoted(libraries)}",
+        "mode: replace",
+        "golden_x: free",
+        "coarse_cells: true",
+        f"clock: {quoted(clocks)}",
+    ]
+    # several clocks need the control rule off; glitches and crossings are left to timing and the crossing review
+    if len(clocks) > 1:
+        lines.append("control_rule: off")
+    if constants:
+        lines.append("constants: {" + ", ".join(f"{name}: {value}" for name, value in constants.items()) + "}")
+    if args.hints:
+        lines.append(f"hints: {quoted([args.hints])}")
+    lines += [
+        f"threads: {args.threads}",
+        f"budget_wall_s: {args.budget}",
+        "report_json: 'report.json'",
+        "log_file: 'eqcheck.log'",
+        "trace_vcd: 'difference.vcd'",
+    ]
+    open(os.path.join(work, "job.yaml"), "w").write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()

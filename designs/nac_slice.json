@@ -61,7 +61,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=profile",
+      "+test=storm",
+      "+test=expiry",
+      "+test=forward",
+      "+test=policy",
+      "+test=window",
+      "+test=load",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_cross",
+      "+test=registers"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

@@ -422,3 +422,44 @@ Chains are per clock domain: four in each slice, three in the core domain of the
 No chain ends on a synchronizer's first stage.
 Clock gates are the kit's integrated clock gate behind a wrapper, with ``test_mode`` on its test enable.
 In mode ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns; in mode ``func`` both are 0.
+
+Clocking
+--------
+
+The core clock enters at the north edge of the spine.
+The top level's tree is a balanced trunk that runs west and east in the north strip and reaches each slice's clock pin at the middle of its north edge, so the pin lies in the same place in R0 and MY.
+The outer slices are twice as far from the root as the inner ones, so the inner branches carry matching delay, and each slice pin is balanced against that slice's own measured insertion delay.
+The SRAM clock pins hang on the register tree of their level, not on a separate macro tree.
+The fabric clock reaches only the AHB-Lite slave and the fabric side of the synchronizers.
+
+.. list-table:: Clock budgets
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - budget
+   * - core insertion delay to any flop or SRAM clock pin, slow corner, 5% late derate
+     - 595 ps
+     - 280 ps in the slice and 260 ps from the root to a slice pin, 540 ps nominal and 567 ps derated
+   * - skew over every core flop and SRAM clock pin of both levels, each corner, without derates
+     - 100 ps
+     - 40 ps inside a slice, 60 ps for the top's balance
+   * - setup uncertainty, core and fabric
+     - 30 ps and 75 ps
+     -
+   * - hold uncertainty
+     - 10 ps
+     - a slice keeps 6 ps more hold margin for flat timing
+
+Port delays refer to the mean clock arrival at the registers of the port's paths.
+Integration provides a chip clock balanced to that point, and the block's insertion delay at each corner is handed over with its views, so the 400 ps input and 500 ps output budgets are not spent on the block's own tree.
+Slice-to-spine paths are register to register, so the slice's port budgets are shares of the period, taken from the worst of the four slice positions; one set holds in R0 and MY.
+
+Power
+-----
+
+The static drop limit of 3% per rail is shared between the levels, because their drops add: 1% inside a slice and 2% in the top's grid above it.
+The SRAMs are counted at 3.0 mW per session way, 2.0 mW per timer bank or profile copy and 5.0 mW for the queue.
+The top is fed at points on its M9 straps every 50 um, standing for the chip's bumps.
+Slices use M1 to M5 for signals and supply; the top uses M1 to M7 for signals and M8 and M9 for its power mesh.
+Hold buffers are kept under 10% of the cell area by balanced trees, and SLVT cells under 28% of the cells by using RVT and LVT first and SLVT only in repair.

@@ -1,0 +1,118 @@
+include tools/tools.mk
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export THREADS ?= 4
+OPENROAD := openroad -exit -no_init
+PYTHON := python3
+
+LEVELS := nac_slice nac_top
+DESIGN_DIR ?= designs
+BUILD := build
+
+.PHONY: FORCE all ci synth place groute pictures check-floorplan check-floorplan-bad abstract-nac_slice $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) scan-$(level) place-$(level) groute-$(level) pictures-$(level) check-floorplan-$(level))
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+all: groute-nac_slice place-nac_top
+synth: $(foreach level,$(LEVELS),synth-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+
+# stage inputs are keyed on content: a stamp is rewritten only when the digest of its inputs changes,
+# so a stage reruns after an edit and never for a touched file alone
+FORCE:
+define stamp
+	@mkdir -p $(dir $(1))
+	@$(PYTHON) -c 'import hashlib,sys; h=hashlib.sha256(); [h.update(f.encode()+b"\0"+open(f,"rb").read()) for f in sys.argv[1:]]; print(h.hexdigest())' $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+endef
+
+rtl_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_DIR)/$(1).json 2>/dev/null)
+blackboxes_nac_slice :=
+blackboxes_nac_top := nac_slice
+blocks_nac_slice :=
+blocks_nac_top := $(BUILD)/nac_slice
+
+common_flow = flow/open.tcl flow/report.tcl flow/$(1)/settings.tcl constraints/$(1).sdc
+pnr_env = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(if $(blocks_$(1)),BLOCK_DIRS="$(blocks_$(1))")
+block_views = $(foreach dir,$(blocks_$(1)),$(dir)/abstract.lef $(dir)/timing_ss.lib)
+
+define level_rules
+# synthesis
+$(BUILD)/$(1)/files.f: $(DESIGN_DIR)/$(1).json
+	@mkdir -p $$(@D)
+	$(PYTHON) -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $$< > $$@
+$(BUILD)/$(1)/synth.stamp: FORCE $(BUILD)/$(1)/files.f
+	$$(call stamp,$$@,$(BUILD)/$(1)/files.f $(call rtl_files,$(1)) constraints/$(1).sdc $(SYNTH_SCRIPT) tools/tools.mk)
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
+	DESIGN=$(1) FILE_LIST=$(BUILD)/$(1)/files.f SDC_FILE=constraints/$(1).sdc OUT_DIR=$(BUILD)/$(1) \
+	  BLACKBOXES="$(blackboxes_$(1))" $(SYNTH) $(SYNTH_SCRIPT) > $(BUILD)/$(1)/synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/synth.log; exit 1)
+	@grep -h "FLOW-040" $(BUILD)/$(1)/synth.log
+synth-$(1): $(BUILD)/$(1)/synth.v
+
+# layout stages, each from the checkpoint of the one before
+$(BUILD)/$(1)/2_floorplan.stamp: FORCE $(BUILD)/$(1)/synth.v $(call block_views,$(1))
+	$$(call stamp,$$@,$(BUILD)/$(1)/synth.v flow/$(1)/floorplan.tcl $(call common_flow,$(1)) $(call block_views,$(1)))
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.stamp $(BUILD)/$(1)/synth.v $(call block_views,$(1))
+	$(call pnr_env,$(1)) $(PNR) flow/$(1)/floorplan.tcl > $(BUILD)/$(1)/2_floorplan.log 2>&1 || (tail -20 $(BUILD)/$(1)/2_floorplan.log; exit 1)
+floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
+
+$(BUILD)/$(1)/3_pdn.stamp: FORCE $(BUILD)/$(1)/2_floorplan.odb
+	$$(call stamp,$$@,$(BUILD)/$(1)/2_floorplan.odb flow/$(1)/pdn.tcl $(call common_flow,$(1)))
+$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/3_pdn.stamp $(BUILD)/$(1)/2_floorplan.odb
+	$(call pnr_env,$(1)) $(PNR) flow/$(1)/pdn.tcl > $(BUILD)/$(1)/3_pdn.log 2>&1 || (tail -20 $(BUILD)/$(1)/3_pdn.log; exit 1)
+pdn-$(1): $(BUILD)/$(1)/3_pdn.odb
+
+$(call stage_rule,$(1),4_scan,3_pdn,flow/scan_swap.tcl)
+$(call stage_rule,$(1),5_gpl,4_scan,flow/global_place.tcl)
+$(call stage_rule,$(1),6_stitch,5_gpl,flow/scan_stitch.tcl)
+$(call stage_rule,$(1),7_place,6_stitch,flow/place.tcl)
+$(call stage_rule,$(1),8_groute,7_place,flow/global_route.tcl)
+scan-$(1): $(BUILD)/$(1)/4_scan.odb
+place-$(1): $(BUILD)/$(1)/7_place.odb
+	@grep -h "^wns_ps\|^tns_ps\|^cells\|^utilization\|^slvt_share" $(BUILD)/$(1)/reports/7_place.txt
+groute-$(1): $(BUILD)/$(1)/8_groute.odb
+	@grep -h "GRT-0096" -A9 $(BUILD)/$(1)/8_groute.log | tail -3
+
+# pictures of the routed placement, drawn by openroad
+$(BUILD)/$(1)/layout.png $(BUILD)/$(1)/congestion.png &: $(BUILD)/$(1)/8_groute.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE=7_place $(call pnr_env,$(1)) $(OPENROAD) flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 || (tail -20 $(BUILD)/$(1)/picture.log; exit 1)
+pictures-$(1): $(BUILD)/$(1)/layout.png $(BUILD)/$(1)/congestion.png
+
+# the project's own floorplan and scan check of the placed design
+check-floorplan-$(1): $(BUILD)/$(1)/7_place.odb scripts/check_floorplan.tcl
+	$(call pnr_env,$(1)) STAGE=7_place $(OPENROAD) scripts/check_floorplan.tcl
+endef
+
+# $(call stage_rule,LEVEL,STAGE,PREVIOUS,SCRIPT)
+define stage_rule
+$(BUILD)/$(1)/$(2).stamp: FORCE $(BUILD)/$(1)/$(3).odb
+	$$(call stamp,$$@,$(BUILD)/$(1)/$(3).odb $(4) $(call common_flow,$(1)))
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp $(BUILD)/$(1)/$(3).odb
+	$(call pnr_env,$(1)) $(PNR) $(4) > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(2).log; exit 1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# the slice's abstract and timing view for the top, from its placement
+$(BUILD)/nac_slice/abstract.stamp: FORCE $(BUILD)/nac_slice/7_place.odb
+	$(call stamp,$@,$(BUILD)/nac_slice/7_place.odb flow/abstract.tcl $(call common_flow,nac_slice))
+$(BUILD)/nac_slice/abstract.lef $(BUILD)/nac_slice/timing_ss.lib &: $(BUILD)/nac_slice/abstract.stamp $(BUILD)/nac_slice/7_place.odb
+	$(call pnr_env,nac_slice) $(PNR) flow/abstract.tcl > $(BUILD)/nac_slice/abstract.log 2>&1 || (tail -20 $(BUILD)/nac_slice/abstract.log; exit 1)
+abstract-nac_slice: $(BUILD)/nac_slice/abstract.lef
+
+check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+
+# the check must fail on each kept bad input
+check-floorplan-bad: $(BUILD)/nac_slice/7_place.odb
+	@for case in tests/cases/floorplan_bad/*.tcl; do \
+	  if $(call pnr_env,nac_slice) STAGE=7_place CASE=$$case $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/nac_slice/check_bad.log 2>&1; then \
+	    echo "floorplan check passed a bad input: $$case"; exit 1; \
+	  else \
+	    echo "floorplan check failed as it must on $$case: $$(grep -m1 FAIL $(BUILD)/nac_slice/check_bad.log)"; \
+	  fi; \
+	done
+
+# equivalence runs from tools/equivalence.mk, on the placed slice and the top's netlist
+ci: synth place check-floorplan check-floorplan-bad
+	$(MAKE) -f tools/equivalence.mk equivalence-nac_slice equivalence-nac_top
+

@@ -1,0 +1,157 @@
+source flow/open.tcl
+source flow/$design/settings.tcl
+
+read_verilog $build/synth.v
+link_design $design
+read_sdc constraints/$design.sdc
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# outline from the utilization target, with scan flops counted at their swapped size
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} [$master getName] -> size vt]} {
+    set master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set row_height 0.27
+set site_width 0.054
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
+set core_width [expr {ceil(($core_width - $width_offset) / $width_step) * $width_step + $width_offset}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+initialize_floorplan -die_area "0 0 $core_width $core_height" -core_area "0 0 $core_width $core_height" -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# session ways and timer banks, paired by name order: bank 0 holds ways 0 and 1, bank 1 ways 2 and 3
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+set ways [macros_of fakeram_256x64]
+set timers [macros_of fakeram7_256x32]
+if {[llength $ways] != 4 || [llength $timers] != 4} {
+  error "floorplan: expected 4 session ways and 4 timer banks, found [llength $ways] and [llength $timers]"
+}
+set way_width [expr {[[$db findMaster fakeram_256x64] getWidth] / double($dbu)}]
+set timer_width [expr {[[$db findMaster fakeram7_256x32] getWidth] / double($dbu)}]
+set sram_height [expr {[[$db findMaster fakeram_256x64] getHeight] / double($dbu)}]
+
+# the way column is mirrored so that its pins face the timer column across the pin channel
+set bank_height [expr {ceil(($sram_height + $bank_gap) / $macro_y_step) * $macro_y_step + $sram_height}]
+set bank_bottom [expr {floor(($core_height - $bank_height) / 2 / $macro_y_step) * $macro_y_step}]
+set bank_width [expr {$way_width + $pin_channel + $timer_width}]
+set bank_step [expr {$bank_width + 2 * $macro_halo}]
+for {set bank 0} {$bank < 2} {incr bank} {
+  set way_x [expr {ceil($bank * $bank_step / $site_width) * $site_width}]
+  set timer_x [expr {ceil(($way_x + $way_width + $pin_channel) / $site_width) * $site_width}]
+  for {set level 0} {$level < 2} {incr level} {
+    set index [expr {2 * $bank + $level}]
+    set y [expr {ceil(($bank_bottom + $level * ($sram_height + $bank_gap)) / $macro_y_step) * $macro_y_step}]
+    place_macro -macro_name [lindex $ways $index] -location "$way_x $y" -orientation MY
+    place_macro -macro_name [lindex $timers $index] -location "$timer_x $y" -orientation R0
+  }
+}
+set logic_west [expr {2 * $bank_step}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# rows stop at the halos
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# way logic in its bank's pin channel: the cells within a few gates of the bank's read data,
+# as far as they are not shared with the other bank, so that few nets leave the channel
+proc read_cone {insts depth} {
+  set found {}
+  set front {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend front [$iterm getNet]
+      }
+    }
+  }
+  for {set level 0} {$level < $depth && [llength $front]} {incr level} {
+    set next {}
+    foreach net $front {
+      if {[$net getSigType] ne "SIGNAL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [dict exists $found $inst]} continue
+        dict set found $inst 1
+        # a register ends the cone unless it holds the read word itself
+        if {[$master isSequential] && $level > 0} continue
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict keys $found]
+}
+set cones {}
+for {set bank 0} {$bank < 2} {incr bank} {
+  set srams {}
+  foreach name [concat [lrange $ways [expr {2 * $bank}] [expr {2 * $bank + 1}]] [lrange $timers [expr {2 * $bank}] [expr {2 * $bank + 1}]]] {
+    lappend srams [$block findInst $name]
+  }
+  set cone {}
+  foreach inst [read_cone $srams $channel_depth] {
+    dict set cone $inst 1
+  }
+  lappend cones $cone
+}
+for {set bank 0} {$bank < 2} {incr bank} {
+  set other [lindex $cones [expr {1 - $bank}]]
+  set x_low [expr {round(($bank * $bank_step + $way_width + $macro_halo) * $dbu)}]
+  set x_high [expr {round(($bank * $bank_step + $way_width + $pin_channel - $macro_halo) * $dbu)}]
+  set y_low [expr {round($bank_bottom * $dbu)}]
+  set y_high [expr {round(($bank_bottom + $bank_height) * $dbu)}]
+  set region [odb::dbRegion_create $block channel$bank]
+  $region setRegionType $channel_region_type
+  odb::dbBox_create $region $x_low $y_low $x_high $y_high
+  set group [odb::dbGroup_create $region channel$bank]
+  set members 0
+  foreach inst [dict keys [lindex $cones $bank]] {
+    if {![dict exists $other $inst]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "channel $bank: $members cells"
+}
+
+# pins: descriptor south under the logic, spine side east, clock at the middle of the north edge
+place_pin -pin_name clk -layer $pin_layer_vertical -location "[expr {$core_width / 2}] $core_height" -force_to_die_boundary
+set_io_pin_constraint -pin_names [get_ports {desc_valid desc_ready desc_data*}] -region bottom:$bank_step-$core_width
+set_io_pin_constraint -pin_names [get_ports {res_* evt_* tick* cmd_* rsp_*}] -region right:*
+set north_west [expr {$core_width / 2 - 12}]
+set north_east [expr {$core_width / 2 + 12}]
+set_io_pin_constraint -pin_names [get_ports {rst_n scan_en test_mode scan_in* scan_out*}] -region top:$north_west-$north_east
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+report_design_area
+save_stage 2_floorplan

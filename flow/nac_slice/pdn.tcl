@@ -1,0 +1,39 @@
+source flow/open.tcl
+source flow/$design/settings.tcl
+open_stage 2_floorplan
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
+
+# taps
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M1 and M2 rails, M5 straps whose pairs are centred on the slice's centre line and its pitch,
+# so that a mirrored copy has its straps in the same places
+set pair_half [expr {$strap_width + $strap_spacing / 2}]
+set strap_offset [expr {fmod($core_width / 2 - $pair_half, $strap_pitch)}]
+define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -spacing $strap_spacing \
+  -pitch $strap_pitch -offset $strap_offset -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# the straps cross every SRAM and join its M4 rails
+define_pdn_grid -name sram -macro -default -voltage_domains CORE -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+save_stage 3_pdn

@@ -1,0 +1,127 @@
+source flow/open.tcl
+source flow/$design/settings.tcl
+
+read_verilog $build/synth.v
+link_design $design
+read_sdc constraints/$design.sdc
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+proc size_of {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+# slices P0 P1 | spine | P2 P3, the right pair mirrored
+set slices [macros_of nac_slice]
+set profiles [macros_of fakeram7_256x32]
+set queues [macros_of fakeram_256x128]
+if {[llength $slices] != 4 || [llength $profiles] != 4 || [llength $queues] != 1} {
+  error "floorplan: expected 4 slices, 4 profile copies and 1 queue, found [llength $slices], [llength $profiles] and [llength $queues]"
+}
+lassign [size_of nac_slice] slice_width slice_height
+lassign [size_of fakeram7_256x32] profile_width profile_height
+lassign [size_of fakeram_256x128] queue_width queue_height
+
+# outline: the slices as they are, and the top's own cells and SRAMs at the utilization target
+set cell_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "nac_slice"} continue
+  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} [$master getName] -> size vt]} {
+    set master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set sram_area [expr {$sram_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set row_height 0.27
+set south [expr {$south_rows * $row_height}]
+set core_height [expr {$south + $slice_height + $north_rows * $row_height}]
+set top_area [expr {($cell_area + $sram_area) / $utilization}]
+set core_width [expr {4 * $slice_width + $top_area / $core_height}]
+# the core's width takes the slice's offset from the 0.432 um grid, so that every slice lands on sites and tracks
+set width_offset [expr {fmod($slice_width, $width_step)}]
+set core_width [expr {ceil(($core_width - $width_offset) / $width_step) * $width_step + $width_offset}]
+set spine_width [expr {$core_width - 4 * $slice_width - 4 * $slice_channel}]
+set spine_least [expr {2 * ($profile_width + $spine_pin_channel) + $queue_width + 4 * $macro_halo}]
+# a spine too narrow for its SRAMs is widened, and the utilization falls under the target
+if {$spine_width < $spine_least} {
+  puts [format "outline: the spine is widened from %.1f to %.1f um to hold its SRAMs" $spine_width $spine_least]
+  set core_width [expr {ceil(($core_width + $spine_least - $spine_width - $width_offset) / $width_step) * $width_step + $width_offset}]
+  set spine_width [expr {$core_width - 4 * $slice_width - 4 * $slice_channel}]
+}
+puts [format "outline: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, spine %.1f um" $cell_area $sram_area $core_width $core_height $spine_width]
+initialize_floorplan -die_area "0 0 $core_width $core_height" -core_area "0 0 $core_width $core_height" -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+set slice_x {}
+lappend slice_x 0
+lappend slice_x [expr {$slice_width + $slice_channel}]
+lappend slice_x [expr {$core_width - 2 * $slice_width - $slice_channel}]
+lappend slice_x [expr {$core_width - $slice_width}]
+foreach name $slices x $slice_x orientation {R0 R0 MY MY} {
+  place_macro -macro_name $name -location "$x $south" -orientation $orientation
+}
+set spine_west [expr {2 * $slice_width + 2 * $slice_channel}]
+set spine_east [expr {$spine_west + $spine_width}]
+
+proc on_sites {x} {
+  expr {round($x / 0.054) * 0.054}
+}
+
+# profile copies 0 and 1 on the spine's west side and 2 and 3 on its east side, pin edges inwards; queue between
+set column_bottom [expr {floor(($south + ($slice_height - 2 * $profile_height) / 2) / $macro_y_step) * $macro_y_step}]
+foreach name $profiles index {0 1 2 3} {
+  set y [expr {$column_bottom + ($index % 2) * ceil($profile_height / $macro_y_step) * $macro_y_step}]
+  if {$index < 2} {
+    place_macro -macro_name $name -location "[on_sites [expr {$spine_west + $macro_halo}]] $y" -orientation MY
+  } else {
+    place_macro -macro_name $name -location "[on_sites [expr {$spine_east - $macro_halo - $profile_width}]] $y" -orientation R0
+  }
+}
+set queue_x [expr {floor(($spine_west + $spine_east - $queue_width) / 2 / $width_step) * $width_step}]
+set queue_y [expr {floor(($south + ($slice_height - $queue_height) / 2) / $macro_y_step) * $macro_y_step}]
+place_macro -macro_name [lindex $queues 0] -location "$queue_x $queue_y" -orientation R0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# pins: clocks and resets at the north centre, verdicts and AHB in the north central third,
+# scan outside it, each descriptor port under its slice
+set centre [expr {$core_width / 2}]
+set third [expr {$core_width / 3}]
+foreach port {clk_core clk_fabric rst_core_n rst_fabric_n} offset {-0.48 0.48 -1.44 1.44} {
+  place_pin -pin_name $port -layer $pin_layer_vertical -location "[expr {$centre + $offset}] $core_height" -force_to_die_boundary
+}
+set_io_pin_constraint -pin_names [get_ports {verdict* ahb_* irq}] -region top:[expr {$third + 3}]-[expr {2 * $third - 3}]
+set west_scan [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set east_scan [get_ports {scan_in[8] scan_in[9] scan_in[1?] scan_out[8] scan_out[9] scan_out[1?]}]
+set_io_pin_constraint -pin_names $west_scan -region top:0-[expr {$third - 3}]
+set_io_pin_constraint -pin_names $east_scan -region top:[expr {2 * $third + 3}]-$core_width
+foreach slice {0 1 2 3} x $slice_x {
+  set_io_pin_constraint -pin_names [get_ports "desc${slice}_*"] -region bottom:$x-[expr {$x + $slice_width}]
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+report_design_area
+save_stage 2_floorplan

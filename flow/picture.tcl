@@ -1,0 +1,27 @@
+# pictures of a checkpoint, drawn by openroad: the layout, and the congestion of a global route of it
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD_DIR)
+source flow/$::env(DESIGN)/settings.tcl
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x64 fakeram7_256x32 fakeram_256x128} {
+  read_lef $platform/lef/$macro.lef
+}
+if {[info exists ::env(BLOCK_DIRS)]} {
+  foreach dir $::env(BLOCK_DIRS) {
+    read_lef $dir/abstract.lef
+  }
+}
+read_def $build/$::env(STAGE).def
+
+save_image -width 1200 -display_option {"Instances/Physical/*" false} $build/layout.png
+
+# the map comes from openroad's own global route of the placement, with the flow's layers and adjustment
+set_routing_layers -signal $signal_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+global_route -allow_congestion
+save_image -width 1200 -display_option {"Heat Maps/Routing Congestion" true} \
+  -display_option {"Instances/Physical/*" false} $build/congestion.png

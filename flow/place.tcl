@@ -1,0 +1,23 @@
+source flow/open.tcl
+source flow/$design/settings.tcl
+open_stage 6_stitch
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# timing-driven placement from the first one, with the scan chains in
+global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density
+estimate_parasitics -placement
+
+# scan_en and test_mode are under case analysis and would keep all their loads unbuffered
+repair_design -case_ports
+detailed_placement
+estimate_parasitics -placement
+
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+save_stage 7_place
+
+source flow/report.tcl
+report_stage 7_place

@@ -1,0 +1,207 @@
+source flow/open.tcl
+source flow/$design/settings.tcl
+open_stage 5_gpl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# the clock port behind a clock pin, through clock gates, buffers and inverters
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm ""
+    foreach pin {CLK A} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL"} {
+        set iterm $input
+        break
+      }
+    }
+    if {$iterm eq ""} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# the flops that feed a data pin within a few gates
+proc source_flops {iterm} {
+  set found {}
+  set front [list $iterm]
+  for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+    set next {}
+    foreach pin $front {
+      set net [$pin getNet]
+      if {$net eq "NULL"} continue
+      foreach candidate [$net getITerms] {
+        if {![$candidate isOutputSignal]} continue
+        set inst [$candidate getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential]} {
+          lappend found $inst
+          continue
+        }
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            lappend next $input
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+# scan flops by the clock port that drives them
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set port [clock_port [$inst findITerm CLK]]
+  if {$port eq ""} {
+    error "scan stitch: no clock port found for [$inst getName]"
+  }
+  dict lappend flops $port $inst
+  set domain($inst) $port
+}
+
+# a synchronizer's first stage takes its data from another clock and must not end a chain
+set first_stages {}
+dict for {port members} $flops {
+  foreach inst $members {
+    foreach source [source_flops [$inst findITerm D]] {
+      if {[info exists domain($source)] && $domain($source) ne $port} {
+        dict set first_stages $inst 1
+      }
+    }
+  }
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# order within a stripe: down its west half in bands, then up its east half, so both ends lie north
+proc stripe_order {members band} {
+  set keyed [lmap inst $members { list {*}[centre $inst] $inst }]
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set order {}
+  foreach part [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]] direction {down up} {
+    set rows {}
+    foreach item $part {
+      dict lappend rows [expr {[lindex $item 1] / $band}] $item
+    }
+    set bands [lsort -integer [dict keys $rows]]
+    if {$direction eq "down"} {
+      set bands [lreverse $bands]
+    }
+    set flip 0
+    foreach key $bands {
+      set row [lsort -integer -index 0 [dict get $rows $key]]
+      if {$flip} {
+        set row [lreverse $row]
+      }
+      set flip [expr {!$flip}]
+      foreach item $row {
+        lappend order [lindex $item 2]
+      }
+    }
+  }
+  return $order
+}
+
+proc scan_net {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$bterm getName]]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set inst [$iterm getInst]
+    set net [odb::dbNet_create [ord::get_db_block] "scan_[$inst getId]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# chains per clock domain, never mixed, each in its own stripe of the die
+set band [expr {int(5.0 * $dbu)}]
+set stitched 0
+foreach {port chain_ports} $scan_chains {
+  if {![dict exists $flops $port]} {
+    error "scan stitch: no scan flop on clock port $port"
+  }
+  set members [lsort -integer -index 0 [lmap inst [dict get $flops $port] { list [lindex [centre $inst] 0] $inst }]]
+  set members [lmap item $members { lindex $item 1 }]
+  set count [llength $chain_ports]
+  set total [llength $members]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set first [expr {$chain * $total / $count}]
+    set last [expr {($chain + 1) * $total / $count - 1}]
+    set order [stripe_order [lrange $members $first $last] $band]
+
+    # move a first stage off the end of the chain
+    for {set tail [expr {[llength $order] - 1}]} {$tail > 0 && [dict exists $first_stages [lindex $order $tail]]} {incr tail -1} {}
+    if {$tail < [llength $order] - 1} {
+      set order [concat [lrange $order 0 $tail-1] [lrange $order $tail+1 end] [list [lindex $order $tail]]]
+    }
+    if {[dict exists $first_stages [lindex $order end]]} {
+      error "scan stitch: chain $chain of $port ends on a synchronizer"
+    }
+
+    set index [lindex $chain_ports $chain]
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+      error "scan stitch: no port scan_in or scan_out \[$index\]"
+    }
+    set previous [scan_net $scan_in]
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [output_net [$inst findITerm QN]]
+    }
+    # the port's tie-off gives way to the chain's last flop
+    set old [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $previous
+    if {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+      set driver [[lindex [$old getITerms] 0] getInst]
+      if {[string match TIE* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+      }
+      odb::dbNet_destroy $old
+    }
+    puts "scan chain $index: [llength $order] flops on $port"
+    incr stitched [llength $order]
+  }
+}
+puts "scan stitch: $stitched flops, [dict size $first_stages] synchronizer first stages"
+save_stage 6_stitch

@@ -1,0 +1,447 @@
+# checks a placed level and its flow settings against the floorplan and scan targets of the specification;
+# run in openroad from the project's root with DESIGN, BUILD_DIR, PLATFORM_DIR and STAGE set; CASE names a
+# script that is sourced after loading, for the bad inputs kept under tests/cases/floorplan_bad
+set design $::env(DESIGN)
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+set stage $::env(STAGE)
+
+# targets
+set target_utilization 0.53
+# repair and taps may add this much after the outline is fixed
+set utilization_growth 0.04
+set least_halo 2.0
+set most_slice_channel 12.0
+set target_chains [dict create nac_slice {clk 4} nac_top {clk_core 3 clk_fabric 1}]
+set limits_file signoff/$design.limits.toml
+
+set failures 0
+proc fail {text} {
+  puts "FAIL: $text"
+  incr ::failures
+}
+proc pass {text} {
+  puts "pass: $text"
+}
+
+source flow/$design/settings.tcl
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x64 fakeram7_256x32 fakeram_256x128} {
+  read_lef $platform/lef/$macro.lef
+}
+if {$design eq "nac_top"} {
+  read_lef build/nac_slice/abstract.lef
+}
+read_def $build/$stage.def
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set width [expr {[$core dx] / double($dbu)}]
+set height [expr {[$core dy] / double($dbu)}]
+
+if {[info exists ::env(CASE)]} {
+  puts "case: $::env(CASE)"
+  source $::env(CASE)
+}
+
+proc um {value} {
+  expr {$value / double($::dbu)}
+}
+
+# routing layers: the flow's signal layers end at the limits' top layer
+set handle [open $limits_file]
+set limits [read $handle]
+close $handle
+if {![regexp -line {^top_layer\s*=\s*"(M[0-9])"} $limits -> top_layer]} {
+  fail "no top_layer in $limits_file"
+  set top_layer M0
+}
+if {![regexp {^M([0-9])-M([0-9])$} $signal_layers -> lowest highest]} {
+  fail "signal layers '$signal_layers' are not a range"
+} elseif {"M$highest" ne $top_layer} {
+  fail "signal layers $signal_layers end at M$highest, the limit is $top_layer"
+} else {
+  pass "signal layers $signal_layers end at $top_layer"
+}
+if {![regexp -line {^top_supply_layer\s*=\s*"(M[0-9])"} $limits -> top_supply_layer]} {
+  fail "no top_supply_layer in $limits_file"
+  set top_supply_layer M0
+}
+set above 0
+foreach bterm [$block getBTerms] {
+  set limit [expr {[$bterm getSigType] in {POWER GROUND} ? $top_supply_layer : $top_layer}]
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[string range $layer 1 end] > [string range $limit 1 end]} {
+        incr above
+        if {$above <= 5} {
+          fail "pin [$bterm getName] is on $layer, above $limit"
+        }
+      }
+    }
+  }
+}
+if {$above == 0} {
+  pass "pins end at $top_layer, supply pins at $top_supply_layer"
+}
+
+# utilization: standard cells with taps, and SRAMs, over the core; a slice counts with its own cells and SRAMs
+set cell_area 0.0
+set macro_area 0.0
+set slices {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getName] eq "nac_slice"} {
+    lappend slices $inst
+  } elseif {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![string match {FILLER*} [$master getName]] && ![string match {DECAP*} [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set used [expr {$cell_area + $macro_area}]
+if {[llength $slices]} {
+  set handle [open build/nac_slice/reports/$stage.txt]
+  set slice_report [read $handle]
+  close $handle
+  if {![regexp -line {^cell_area_um2 ([0-9.]+)} $slice_report -> slice_cells] ||
+      ![regexp -line {^macro_area_um2 ([0-9.]+)} $slice_report -> slice_srams]} {
+    fail "no slice areas in build/nac_slice/reports/$stage.txt"
+    set slice_cells 0
+    set slice_srams 0
+  }
+  set used [expr {$used + [llength $slices] * ($slice_cells + $slice_srams)}]
+}
+set measured [expr {$used / ($width * $height)}]
+if {$utilization != $target_utilization} {
+  fail "the flow sizes the outline for $utilization, the target is $target_utilization"
+}
+if {$measured < $target_utilization - 0.01 || $measured > $target_utilization + $utilization_growth} {
+  fail [format "utilization %.3f, the target is %.2f with %.2f of growth from repair" $measured $target_utilization $utilization_growth]
+} else {
+  pass [format "utilization %.3f against %.2f" $measured $target_utilization]
+}
+
+# macros: R0 or MY, on the placement grid, inside the core, halos free of cells
+if {$macro_halo < $least_halo} {
+  fail "the flow's halo of $macro_halo um is under $least_halo um"
+}
+set site_width 0.054
+set row_height 0.27
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set name [$inst getName]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MY}} {
+    fail "$name is placed $orient, not R0 or MY"
+  }
+  set box [$inst getBBox]
+  set x [um [expr {[$box xMin] - [$core xMin]}]]
+  set y [um [expr {[$box yMin] - [$core yMin]}]]
+  if {abs($x / $site_width - round($x / $site_width)) > 1e-3 || abs($y / $row_height - round($y / $row_height)) > 1e-3} {
+    fail "$name at ($x, $y) is off the placement grid"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "$name lies outside the core"
+  }
+}
+set halo [expr {round($least_halo * $dbu)}]
+set intruders 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+        [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+      if {$intruders < 5} {
+        fail "[$inst getName] lies within $least_halo um of [$macro getName]"
+      }
+      incr intruders
+    }
+  }
+}
+if {$intruders == 0} {
+  pass "no cell within $least_halo um of [llength $macros] macros"
+} else {
+  fail "$intruders cells in the halos"
+}
+
+# the side of the core that a pin is on
+proc side {bterm} {
+  set box [$bterm getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  if {[$box yMin] <= [$core yMin]} { return south }
+  if {[$box yMax] >= [$core yMax]} { return north }
+  if {[$box xMin] <= [$core xMin]} { return west }
+  if {[$box xMax] >= [$core xMax]} { return east }
+  return inside
+}
+proc centre_x {bterm} {
+  set box [$bterm getBBox]
+  um [expr {([$box xMin] + [$box xMax]) / 2 - [[[ord::get_db_block] getCoreArea] xMin]}]
+}
+proc pins_on {pattern want {from ""} {to ""}} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    incr count
+    set where [side $bterm]
+    set x [centre_x $bterm]
+    if {$where ne $want} {
+      fail "pin [$bterm getName] is on the $where edge, not $want"
+    } elseif {$from ne "" && ($x < $from || $x > $to)} {
+      fail [format "pin %s at x %.2f is outside %.2f to %.2f on the %s edge" [$bterm getName] $x $from $to $want]
+    }
+  }
+  if {$count == 0} {
+    fail "no pin matches $pattern"
+  }
+  return $count
+}
+
+# the pin channels of a slice and the channels between slices at the top
+if {$design eq "nac_slice"} {
+  foreach pattern {desc_*} {
+    pins_on $pattern south
+  }
+  foreach pattern {res_* evt_* cmd_* rsp_* tick* evt_credit} {
+    pins_on $pattern east
+  }
+  pins_on clk north [expr {$width / 2 - 1}] [expr {$width / 2 + 1}]
+
+  # session ways face their timer banks across the pin channel
+  set faced 0
+  foreach way $macros {
+    if {[[$way getMaster] getName] ne "fakeram_256x64"} continue
+    set way_box [$way getBBox]
+    foreach timer $macros {
+      if {[[$timer getMaster] getName] ne "fakeram7_256x32"} continue
+      set timer_box [$timer getBBox]
+      if {[$timer_box yMin] != [$way_box yMin]} continue
+      set gap [um [expr {[$timer_box xMin] - [$way_box xMax]}]]
+      if {$gap > 0 && $gap < 2 * $pin_channel} {
+        if {[$way getOrient] ne "MY" || [$timer getOrient] ne "R0"} {
+          fail "[$way getName] and [$timer getName] do not face each other"
+        } elseif {abs($gap - $pin_channel) > 0.5} {
+          fail "pin channel of [format %.2f $gap] um between [$way getName] and [$timer getName]"
+        } else {
+          incr faced
+        }
+      }
+    }
+  }
+  if {$faced == 4} {
+    pass "4 session ways face their timer banks across the pin channel"
+  } else {
+    fail "$faced of 4 session ways face a timer bank"
+  }
+} else {
+  set third [expr {$width / 3}]
+  pins_on verdict* north $third [expr {2 * $third}]
+  pins_on ahb_* north $third [expr {2 * $third}]
+  pins_on irq north $third [expr {2 * $third}]
+  foreach pattern {clk_core clk_fabric rst_core_n rst_fabric_n} {
+    pins_on $pattern north [expr {$width / 2 - 5}] [expr {$width / 2 + 5}]
+  }
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(scan_|test_mode)} [$bterm getName]]} continue
+    set x [centre_x $bterm]
+    if {[side $bterm] ne "north" || ($x > $third && $x < 2 * $third)} {
+      fail "pin [$bterm getName] is not on the north edge outside its central third"
+    }
+  }
+
+  # slices west to east, the right pair mirrored, channels at most 12 um
+  set ordered [lsort -integer -index 0 [lmap inst $slices { list [[$inst getBBox] xMin] $inst }]]
+  set previous ""
+  foreach item $ordered want {R0 R0 MY MY} index {0 1 2 3} {
+    set inst [lindex $item 1]
+    if {[$inst getOrient] ne $want} {
+      fail "slice [$inst getName] is placed [$inst getOrient], not $want"
+    }
+    set box [$inst getBBox]
+    pins_on "desc${index}_*" south [um [expr {[$box xMin] - [$core xMin]}]] [um [expr {[$box xMax] - [$core xMin]}]]
+    if {$previous ne "" && $index != 2} {
+      set gap [um [expr {[$box xMin] - [$previous xMax]}]]
+      if {$gap > $most_slice_channel} {
+        fail "channel of [format %.2f $gap] um west of [$inst getName]"
+      }
+    }
+    set previous $box
+  }
+  if {[llength $slices] != 4} {
+    fail "[llength $slices] slices, not 4"
+  }
+}
+
+# scan: chains by clock domain, each from its scan_in to its scan_out, every scan flop on one chain
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set next ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        foreach pin {CLK A} {
+          set input [[$candidate getInst] findITerm $pin]
+          if {$input ne "NULL"} {
+            set next $input
+            break
+          }
+        }
+      }
+    }
+    if {$next eq ""} { return "" }
+    set iterm $next
+  }
+  return ""
+}
+# a flop whose data come from a flop of another clock within a few gates
+proc crosses {flop} {
+  set own [clock_port [$flop findITerm CLK]]
+  set front [list [$flop findITerm D]]
+  for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+    set next {}
+    foreach pin $front {
+      set net [$pin getNet]
+      if {$net eq "NULL"} continue
+      foreach candidate [$net getITerms] {
+        if {![$candidate isOutputSignal]} continue
+        set inst [$candidate getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential]} {
+          set clock [$inst findITerm CLK]
+          if {$clock ne "NULL" && [clock_port $clock] ne $own} {
+            return 1
+          }
+          continue
+        }
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            lappend next $input
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return 0
+}
+# what drives a scan net, through buffers and inverters: {flop INST}, {port NAME} or empty
+proc scan_source {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return [list flop $inst]
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return [list cell [$inst getName]]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+set scan_flops 0
+set plain_flops 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match SDFH* $name]} {
+    incr scan_flops
+  } elseif {[regexp {^DFF} $name] && ![regexp {^DFFASR} $name]} {
+    incr plain_flops
+    if {$plain_flops <= 5} {
+      fail "[$inst getName] ($name) is neither a scan flop nor a synchronizer flop"
+    }
+  }
+}
+set chained 0
+set domains {}
+foreach {port indexes} $scan_chains {
+  foreach index $indexes {
+    set in [$block findBTerm "scan_in\[$index\]"]
+    set out [$block findBTerm "scan_out\[$index\]"]
+    if {$in eq "NULL" || $out eq "NULL"} {
+      fail "no scan_in or scan_out \[$index\]"
+      continue
+    }
+    # walk back from scan_out through buffers and inverters that repair may have put in
+    set length 0
+    set last ""
+    set source [scan_source [$out getNet]]
+    while {$source ne "" && [lindex $source 0] eq "flop"} {
+      set inst [lindex $source 1]
+      if {$last eq ""} {
+        set last $inst
+      }
+      set domain [clock_port [$inst findITerm CLK]]
+      if {$domain ne $port} {
+        fail "chain $index on $port holds [$inst getName] of $domain"
+      }
+      incr length
+      if {$length > 1000000} break
+      set source [scan_source [[$inst findITerm SI] getNet]]
+    }
+    if {$source ne [list port "scan_in\[$index\]"]} {
+      fail "chain $index from scan_out\[$index\] does not start at scan_in\[$index\] ($source)"
+    }
+    if {$length == 0} {
+      fail "chain $index holds no flop"
+    } elseif {[crosses $last]} {
+      fail "chain $index ends on [$last getName], which takes its data from another clock"
+    }
+    incr chained $length
+    dict incr domains $port
+    puts "chain $index: $length flops on $port"
+  }
+}
+dict for {port count} [dict get $target_chains $design] {
+  if {![dict exists $domains $port] || [dict get $domains $port] != $count} {
+    fail "[expr {[dict exists $domains $port] ? [dict get $domains $port] : 0}] chains on $port, the target is $count"
+  }
+}
+if {[dict size $domains] != [dict size [dict get $target_chains $design]]} {
+  fail "chains on [dict keys $domains], the targets are on [dict keys [dict get $target_chains $design]]"
+}
+if {$chained != $scan_flops} {
+  fail "$chained of $scan_flops scan flops are on a chain"
+} else {
+  pass "$scan_flops scan flops on [llength [join [dict values $scan_chains]]] chains"
+}
+
+if {$failures} {
+  puts "floorplan check: $failures failures"
+  exit 1
+}
+puts "floorplan check: PASS"

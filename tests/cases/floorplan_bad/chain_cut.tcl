@@ -1,0 +1,7 @@
+# one scan flop's scan input left open, which cuts its chain in two
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    [$inst findITerm SI] disconnect
+    break
+  }
+}

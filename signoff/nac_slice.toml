@@ -15,6 +15,28 @@ sdc = ["constraints/nac_slice.sdc"]
 name = "shift"
 sdc = ["constraints/nac_slice.sdc"]
 
+# slice port budgets: shares of the core period from the mean clock arrival, the same in every position and orientation
+[[timing.port]]
+name = ["desc_valid", "desc_data"]
+input_pct = [0, 45]
+
+[[timing.port]]
+name = "desc_ready"
+output_pct = [0, 55]
+
+[[timing.port]]
+name = ["evt_credit", "tick", "cmd_valid", "cmd_op", "cmd_addr", "cmd_wdata", "scan_in"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = ["res_valid", "res_data", "evt_valid", "evt_data", "rsp_valid", "rsp_status", "rsp_rdata", "scan_out"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]

@@ -15,6 +15,48 @@ sdc = ["constraints/nac_top.sdc"]
 name = "shift"
 sdc = ["constraints/nac_top.sdc"]
 
+# scan ports in mode func, where the chains hold their functional value; chain 19 is on the fabric clock
+[[timing.port]]
+name = "scan_in[19]"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_out[19]"
+modes = ["func"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+# functional ports in mode shift: 40% of the 10 ns period in, the func shares out
+[[timing.port]]
+name = ["desc*_valid", "desc*_data", "ahb_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["desc*_ready", "verdict*"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["ahb_*", "irq"]
+modes = ["shift"]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]

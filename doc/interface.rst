@@ -348,6 +348,7 @@ Every register resets to 0.
      - 0 critical: the authentication server is unreachable
 
 Bits not listed read 0 and ignore writes.
+The staging words keep their value between commands, and a core reset clears them.
 ``PORT_OWNER`` can be written by the host; the slice also sets and clears it as the specification's port owner rule states.
 
 Top-level registers
@@ -356,7 +357,7 @@ Top-level registers
 The register block is reached over the AHB-Lite slave.
 Only word accesses (``ahb_hsize`` = 2) to word-aligned addresses are served; any other access gets an ERROR response and has no effect.
 An address that is not listed gets an ERROR response.
-A read of a write-only register returns 0.
+A read of a write-only register returns 0, and bits not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +443,7 @@ A queue entry holds the event fields in bits 75:0, the slice number in bits 77:7
 A write to a slice command, staging or slice register address is carried out by that slice, and the AHB transfer ends when the slice answers.
 An answer of ERROR ends the transfer with an ERROR response.
 An answer of NOFREE ends it with OKAY, and ``SLICE<S>_RESULT`` tells the host.
-A profile write ends once all four profile copies hold the new word.
+A profile write ends once all four profile copies hold the new word, within 12 fabric cycles of its address phase when no other transfer waits.
 A profile read returns copy 0.
 
 AHB-Lite behaviour

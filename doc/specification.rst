@@ -135,7 +135,8 @@ Installs place sessions by key.
 The stated load is 512 sessions per slice, half the table.
 Up to that load a random population of sessions is placed by the install command in nearly every case, because a new session fails only when all four of its slots are held.
 An install that finds all four slots held answers NOFREE and changes nothing.
-The host then reads the four residents, moves one of them to another of its own free slots with a slot write, and installs again, so the table holds the stated load in every case.
+The host then reads the four residents, moves one of them to another of its own free slots with a slot write (moving that slot's resident first where it has no free slot either), and installs again, so the table holds the stated load in every case.
+At the stated load one move serves in most cases and two in the rest.
 
 Slice pipeline
 --------------
@@ -295,7 +296,7 @@ Each way takes the first row that applies, and a write-back raises at most one e
 A due session deadline written back with a credit held also clears ``notify``.
 The credit is tested, and used, on the write-back's own edge.
 An expired session is unauthorized at once, whatever the host does, and its expiry event is owed until a credit is free.
-A reauthentication that finds no credit leaves the slot unchanged, and is taken again on a later pass.
+A reauthentication that finds no credit leaves the slot unchanged, and is taken again on a later pass; if the session deadline falls due first, only the expiry event is owed.
 Each deadline fires once, until the host sets it again.
 A host write to a way and index that the sweep has read but not yet written back cancels that write-back; the sweep reads the index again on its next pass.
 
@@ -314,6 +315,7 @@ Clearing pass
 -------------
 
 After a core reset each slice writes zero words to all 256 indices of its eight memories, one index per maintenance edge (512 cycles), and the spine writes zero to the four profile copies.
+The pass ends, and ``desc_ready`` first rises, between 512 and 600 cycles after the core reset is released.
 Until its pass ends a slice holds ``desc_ready`` low and answers every command with ERROR, and the register block answers profile and slice accesses with ERROR and shows the pass in ``STATUS``.
 No lookup or sweep therefore reads a word that was never written, and a core reset empties the session table.
 
@@ -364,7 +366,7 @@ Event path
 
 Each slice's events enter a 16-entry FIFO.
 A reauthentication or expiry event is always accepted; a new-host event is accepted only while the FIFO holds fewer than 8 events, and is otherwise dropped and counted.
-A round-robin arbiter takes one event per cycle from the FIFOs into a registered winner.
+A round-robin arbiter takes one event per cycle from the FIFOs into a registered winner, so that while all four FIFOs hold events, any four successive winners come from four different slices.
 In the next cycle the coalescing window checks the winner's key (type, slice, port, MAC) against its entries, and the event is either dropped as a duplicate or written to the queue.
 
 The window has ``COALESCE_ENTRIES`` entries, each holding a key and the queue address of its event.
@@ -388,6 +390,7 @@ The slave, after its own reset, starts a new transfer only after it has seen the
 Each crossing uses a two-flop synchronizer behind a wrapper.
 
 The tick prescaler counts ``PRESCALE + 1`` cycles per tick, and the 15-bit tick count is sent to every slice.
+Prescaler and tick count restart at 0 when the core reset is released, and a queue entry's tick is the count at its insertion.
 
 Resets
 ------

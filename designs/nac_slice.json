@@ -15,8 +15,7 @@
     "rtl/slice/nac_slice_ports.sv",
     "rtl/slice/nac_slice_scheduler.sv",
     "rtl/slice/nac_slice_sweep.sv",
-    "rtl/slice/nac_slice_sweep_way.sv",
-    "rtl/slice/nac_slice_way_compare.sv"
+    "rtl/slice/nac_slice_way.sv"
   ],
   "inc": [],
   "clocks": [

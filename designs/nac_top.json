@@ -17,8 +17,7 @@
     "rtl/slice/nac_slice_ports.sv",
     "rtl/slice/nac_slice_scheduler.sv",
     "rtl/slice/nac_slice_sweep.sv",
-    "rtl/slice/nac_slice_sweep_way.sv",
-    "rtl/slice/nac_slice_way_compare.sv",
+    "rtl/slice/nac_slice_way.sv",
     "rtl/spine/nac_ahb_slave.sv",
     "rtl/spine/nac_coalesce_window.sv",
     "rtl/spine/nac_command_sequencer.sv",

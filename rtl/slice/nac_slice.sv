@@ -34,17 +34,20 @@ module nac_slice
   logic [3:0]             session_enable;
   logic [3:0]             session_write;
   logic [3:0][7:0]        session_address;
-  logic [63:0]            session_write_data;
-  logic [3:0][63:0]       session_read_data;
   logic [3:0]             timer_enable;
   logic [3:0]             timer_write;
   logic [3:0][7:0]        timer_address;
-  logic [31:0]            timer_write_data;
-  logic [3:0][31:0]       timer_read_data;
-  logic [3:0][62:0]       lookup_read_data;
 
   logic                   lookup_enable;
   logic [3:0][7:0]        lookup_index;
+  logic                   compare_load;
+  logic [3:0]             compare_port;
+  logic [47:0]            compare_mac;
+  logic [3:0]             compare_forward;
+  logic                   host_hit;
+  logic [3:0]             way_hit;
+  logic [3:0][1:0]        way_state;
+  logic [3:0][7:0]        way_profile;
   logic                   policy_valid;
   logic                   policy_hit;
   logic [1:0]             policy_state;
@@ -63,10 +66,9 @@ module nac_slice
   logic                   held_from_host;
   logic [1:0]             held_way;
   logic [7:0]             held_index;
-  logic [62:0]            held_entry;
-  logic                   held_session_valid;
+  logic [3:0]             held_select;
+  logic                   held_authorized;
   logic [7:0]             held_profile;
-  logic [1:0]             held_state;
   logic [3:0]             held_port;
   logic [47:0]            held_mac;
 
@@ -77,7 +79,12 @@ module nac_slice
   logic                   host_write;
   logic [1:0]             host_way;
   logic [3:0][7:0]        host_index;
-  logic [63:0]            staged_session;
+  logic                   install_load;
+  logic [3:0]             install_match;
+  logic [3:0]             install_free;
+  logic [3:0]             read_select;
+  logic [1:0]             read_word;
+  session_t               staged_session;
   logic [31:0]            staged_timer;
   logic                   register_write;
   logic [5:0]             register_address;
@@ -88,12 +95,21 @@ module nac_slice
   logic                   sweep_read_request;
   logic [1:0]             sweep_way;
   logic [7:0]             sweep_address;
-  logic [63:0]            sweep_session;
-  logic [31:0]            sweep_timer;
   logic                   sweep_write_grant;
   logic                   sweep_read_grant;
   logic                   sweep_event;
   logic [1:0]             sweep_event_kind;
+  logic [14:0]            tick_count;
+  logic                   credit_available;
+  logic                   sweep_load;
+  logic [3:0]             sweep_done;
+  logic [3:0]             sweep_pending;
+  logic [3:0]             sweep_session_due;
+  logic [3:0][1:0]        sweep_way_event_kind;
+
+  logic [3:0][52:0]       way_word;
+  logic [1:0][52:0]       pair_word;
+  logic [52:0]            slice_word;
 
   logic [PORTS-1:0][6:0]  port_control;
   logic [PORTS-1:0][31:0] port_profiles;
@@ -129,33 +145,55 @@ module nac_slice
 
   assign maintenance_cycle = !slot;
 
-  // session ways and timer banks
+  // session ways and timer banks with all the work on their read data
   for (genvar way = 0; way < 4; way++) begin : g_way
-    nac_sram_256x64 u_session (
-      .clk       (clk),
-      .enable    (session_enable[way]),
-      .write     (session_write[way]),
-      .address   (session_address[way]),
-      .write_data(session_write_data),
-      .read_data (session_read_data[way])
-    );
-
-    nac_sram_256x32 u_timer (
-      .clk       (clk),
-      .enable    (timer_enable[way]),
-      .write     (timer_write[way]),
-      .address   (timer_address[way]),
-      .write_data(timer_write_data),
-      .read_data (timer_read_data[way])
+    nac_slice_way u_way (
+      .clk              (clk),
+      .reset_n          (reset_n),
+      .test_mode        (test_mode),
+      .session_enable   (session_enable[way]),
+      .session_write    (session_write[way]),
+      .session_address  (session_address[way]),
+      .timer_enable     (timer_enable[way]),
+      .timer_write      (timer_write[way]),
+      .timer_address    (timer_address[way]),
+      .host_write       (host_write),
+      .sweep_write      (sweep_write_request),
+      .staged_session   (staged_session),
+      .staged_timer     (staged_timer),
+      .lookup_load      (compare_load),
+      .lookup_port      (compare_port),
+      .lookup_mac       (compare_mac),
+      .forward          (compare_forward[way]),
+      .forward_from_host(held_from_host),
+      .host_hit         (host_hit),
+      .hit              (way_hit[way]),
+      .state            (way_state[way]),
+      .profile          (way_profile[way]),
+      .install_load     (install_load),
+      .install_match    (install_match[way]),
+      .install_free     (install_free[way]),
+      .tick             (tick_count),
+      .sweep_load       (sweep_load),
+      .sweep_done       (sweep_done[way]),
+      .credit_available (credit_available),
+      .sweep_pending    (sweep_pending[way]),
+      .sweep_session_due(sweep_session_due[way]),
+      .sweep_event_kind (sweep_way_event_kind[way]),
+      .read_select      (read_select[way]),
+      .read_word        (read_word),
+      .held_select      (held_select[way]),
+      .word             (way_word[way])
     );
   end
 
-  assign {held_session_valid, held_profile, held_state, held_port, held_mac} = held_entry;
-
-  // lookups need no notify bit
-  for (genvar way = 0; way < 4; way++) begin : g_lookup_data
-    assign lookup_read_data[way] = session_read_data[way][62:0];
+  // At most one way shows a word, so XOR combines the words as OR would. Synthesis cannot see that the registered
+  // selects are one-hot, so XOR keeps it from merging the ways' word selects into cells shared by both banks.
+  for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+    assign pair_word[pair] = way_word[2 * pair] ^ way_word[2 * pair + 1];
   end
+
+  assign slice_word = pair_word[0] ^ pair_word[1];
 
   nac_slice_lookup u_lookup (
     .clk              (clk),
@@ -165,11 +203,20 @@ module nac_slice
     .descriptor_data  (desc_data),
     .lookup_enable    (lookup_enable),
     .lookup_index     (lookup_index),
-    .session_read_data(lookup_read_data),
     .write_valid      (write_grant),
     .write_way        (write_way),
     .write_index      (write_index),
-    .held_entry       (held_entry),
+    .staged_valid     (staged_session.valid),
+    .staged_port      (staged_session.port),
+    .staged_mac       (staged_session.mac),
+    .compare_load     (compare_load),
+    .compare_port     (compare_port),
+    .compare_mac      (compare_mac),
+    .compare_forward  (compare_forward),
+    .host_hit         (host_hit),
+    .way_hit          (way_hit),
+    .way_state        (way_state),
+    .way_profile      (way_profile),
     .policy_valid     (policy_valid),
     .policy_hit       (policy_hit),
     .policy_state     (policy_state),
@@ -215,25 +262,23 @@ module nac_slice
     .host_write         (host_write),
     .host_way           (host_way),
     .host_index         (host_index),
-    .staged_session     (staged_session),
-    .staged_timer       (staged_timer),
+    .staged_valid       (staged_session.valid),
+    .staged_state       (staged_session.state),
+    .staged_port        (staged_session.port),
+    .staged_profile     (staged_session.profile),
     .sweep_write_request(sweep_write_request),
     .sweep_read_request (sweep_read_request),
     .sweep_way          (sweep_way),
     .sweep_address      (sweep_address),
-    .sweep_session      (sweep_session),
-    .sweep_timer        (sweep_timer),
     .sweep_write_grant  (sweep_write_grant),
     .sweep_read_grant   (sweep_read_grant),
     .clearing           (clearing),
     .session_enable     (session_enable),
     .session_write      (session_write),
     .session_address    (session_address),
-    .session_write_data (session_write_data),
     .timer_enable       (timer_enable),
     .timer_write        (timer_write),
     .timer_address      (timer_address),
-    .timer_write_data   (timer_write_data),
     .write_grant        (write_grant),
     .write_way          (write_way),
     .write_index        (write_index),
@@ -241,19 +286,28 @@ module nac_slice
     .held_from_host     (held_from_host),
     .held_way           (held_way),
     .held_index         (held_index),
-    .held_entry         (held_entry)
+    .held_select        (held_select),
+    .held_word          (slice_word),
+    .held_authorized    (held_authorized),
+    .held_port          (held_port),
+    .held_profile       (held_profile),
+    .held_mac           (held_mac)
   );
 
   nac_slice_sweep u_sweep (
     .clk              (clk),
     .reset_n          (reset_n),
-    .test_mode        (test_mode),
     .maintenance_cycle(maintenance_cycle),
     .clearing         (clearing),
     .tick             (tick),
     .evt_credit       (evt_credit),
-    .session_read_data(session_read_data),
-    .timer_read_data  (timer_read_data),
+    .tick_count       (tick_count),
+    .credit_available (credit_available),
+    .load             (sweep_load),
+    .way_done         (sweep_done),
+    .way_pending      (sweep_pending),
+    .way_session_due  (sweep_session_due),
+    .way_event_kind   (sweep_way_event_kind),
     .host_write       (host_write),
     .host_way         (host_way),
     .host_index       (host_index),
@@ -261,8 +315,6 @@ module nac_slice
     .read_request     (sweep_read_request),
     .write_way        (sweep_way),
     .address          (sweep_address),
-    .write_session    (sweep_session),
-    .write_timer      (sweep_timer),
     .write_grant      (sweep_write_grant),
     .read_grant       (sweep_read_grant),
     .event_valid      (sweep_event),
@@ -282,8 +334,12 @@ module nac_slice
     .rsp_valid          (rsp_valid),
     .rsp_status         (rsp_status),
     .rsp_rdata          (rsp_rdata),
-    .session_read_data  (session_read_data),
-    .timer_read_data    (timer_read_data),
+    .install_load       (install_load),
+    .install_match      (install_match),
+    .install_free       (install_free),
+    .read_select        (read_select),
+    .read_word          (read_word),
+    .read_data          (slice_word[31:0]),
     .host_edge          (host_edge),
     .host_read_all      (host_read_all),
     .host_read_one      (host_read_one),
@@ -312,8 +368,7 @@ module nac_slice
     .update_from_host(held_from_host),
     .update_way      (held_way),
     .update_index    (held_index),
-    .update_session_valid(held_session_valid),
-    .update_state    (held_state),
+    .update_authorized(held_authorized),
     .update_port     (held_port),
     .update_profile  (held_profile),
     .port_control    (port_control),

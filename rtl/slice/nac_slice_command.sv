@@ -13,8 +13,12 @@ module nac_slice_command
   output logic             rsp_valid,
   output logic [1:0]       rsp_status,
   output logic [31:0]      rsp_rdata,
-  input  logic [3:0][63:0] session_read_data,
-  input  logic [3:0][31:0] timer_read_data,
+  output logic             install_load,
+  input  logic [3:0]       install_match,
+  input  logic [3:0]       install_free,
+  output logic [3:0]       read_select,
+  output logic [1:0]       read_word,
+  input  logic [31:0]      read_data,
   output logic             host_edge,
   output logic             host_read_all,
   output logic             host_read_one,
@@ -54,8 +58,6 @@ module nac_slice_command
   logic [2:0]      stage_write;
   logic [51:0]     staged_key;
   logic [3:0][7:0] install_index;
-  logic [3:0]      install_match;
-  logic [3:0]      install_free;
   logic            install_found;
   logic [1:0]      install_way;
 
@@ -124,15 +126,8 @@ module nac_slice_command
     );
   end
 
-  // install compare, on the read data of the install edge
-  always_ff @(posedge clk) begin
-    if (state == COMMAND_INSTALL_COMPARE) begin
-      for (int way = 0; way < 4; way++) begin
-        install_match[way] <= session_read_data[way][62] && session_read_data[way][51:0] == staged_key;
-        install_free[way] <= !session_read_data[way][62];
-      end
-    end
-  end
+  // the ways compare the staged key with the read data of the install edge
+  assign install_load = state == COMMAND_INSTALL_COMPARE;
 
   // same key first, then the lowest free way
   always_comb begin
@@ -163,6 +158,20 @@ module nac_slice_command
   end
 
   assign host_read_timer = slot_select == 2'd2;
+
+  // slot read word, chosen in the way that was read
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_select <= '0;
+    end else begin
+      read_select <= '0;
+      if (host_read_one) begin
+        read_select[slot_way] <= 1'b1;
+      end
+    end
+  end
+
+  assign read_word = slot_select;
 
   // sequencing
   always_comb begin
@@ -268,11 +277,7 @@ module nac_slice_command
       COMMAND_READ_DATA: begin
         respond = 1'b1;
         next_state = COMMAND_IDLE;
-        case (slot_select)
-          2'd0: response_data = session_read_data[slot_way][31:0];
-          2'd1: response_data = session_read_data[slot_way][63:32];
-          default: response_data = timer_read_data[slot_way];
-        endcase
+        response_data = read_data;
       end
       default: begin
         next_state = COMMAND_IDLE;

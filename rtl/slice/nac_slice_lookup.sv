@@ -8,11 +8,20 @@ module nac_slice_lookup
   input  logic [95:0]      descriptor_data,
   output logic             lookup_enable,
   output logic [3:0][7:0]  lookup_index,
-  input  logic [3:0][62:0] session_read_data,
   input  logic             write_valid,
   input  logic [1:0]       write_way,
   input  logic [7:0]       write_index,
-  input  logic [62:0]      held_entry,
+  input  logic             staged_valid,
+  input  logic [3:0]       staged_port,
+  input  logic [47:0]      staged_mac,
+  output logic             compare_load,
+  output logic [3:0]       compare_port,
+  output logic [47:0]      compare_mac,
+  output logic [3:0]       compare_forward,
+  output logic             host_hit,
+  input  logic [3:0]       way_hit,
+  input  logic [3:0][1:0]  way_state,
+  input  logic [3:0][7:0]  way_profile,
   output logic             policy_valid,
   output logic             policy_hit,
   output logic [1:0]       policy_state,
@@ -39,19 +48,10 @@ module nac_slice_lookup
   logic [15:0]     compare_tag;
   logic            compare_eapol;
   logic [11:0]     compare_vid;
-  logic [3:0]      compare_port;
-  logic [47:0]     compare_mac;
-  logic [3:0]      compare_forward;
-  logic            held_session_valid;
-  logic [7:0]      held_profile;
-  logic [1:0]      held_state;
-  logic [3:0]      held_port;
-  logic [47:0]     held_mac;
-  logic            held_hit;
 
-  logic [3:0]      way_hit;
-  logic [3:0][1:0] way_state;
-  logic [3:0][7:0] way_profile;
+  logic [1:0]      pair_hit;
+  logic [1:0][1:0] pair_state;
+  logic [1:0][7:0] pair_profile;
   logic            hit;
   logic [1:0]      hit_state;
   logic [7:0]      hit_profile;
@@ -130,38 +130,20 @@ module nac_slice_lookup
     end
   end
 
-  assign {held_session_valid, held_profile, held_state, held_port, held_mac} = held_entry;
-  assign held_hit = held_session_valid && held_port == compare_port && held_mac == compare_mac;
+  // the ways compare in this stage; a forwarded host write is compared here once for all of them
+  assign compare_load = read_valid;
+  assign host_hit = staged_valid && staged_port == compare_port && staged_mac == compare_mac;
 
-  for (genvar way = 0; way < 4; way++) begin : g_way
-    nac_slice_way_compare u_compare (
-      .clk         (clk),
-      .load        (read_valid),
-      .read_data   (session_read_data[way]),
-      .forward     (compare_forward[way]),
-      .held_hit    (held_hit),
-      .held_state  (held_state),
-      .held_profile(held_profile),
-      .port        (compare_port),
-      .mac         (compare_mac),
-      .hit         (way_hit[way]),
-      .state       (way_state[way]),
-      .profile     (way_profile[way])
-    );
-  end
-
-  // lowest way wins
+  // lowest way wins, within each pair of ways first
   always_comb begin
-    hit = 1'b0;
-    hit_state = way_state[0];
-    hit_profile = way_profile[0];
-    for (int way = 3; way >= 0; way--) begin
-      if (way_hit[way]) begin
-        hit = 1'b1;
-        hit_state = way_state[way];
-        hit_profile = way_profile[way];
-      end
+    for (int pair = 0; pair < 2; pair++) begin
+      pair_hit[pair] = way_hit[2 * pair] || way_hit[2 * pair + 1];
+      pair_state[pair] = way_hit[2 * pair] ? way_state[2 * pair] : way_state[2 * pair + 1];
+      pair_profile[pair] = way_hit[2 * pair] ? way_profile[2 * pair] : way_profile[2 * pair + 1];
     end
+    hit = pair_hit[0] || pair_hit[1];
+    hit_state = pair_hit[0] ? pair_state[0] : pair_state[1];
+    hit_profile = pair_hit[0] ? pair_profile[0] : pair_profile[1];
   end
 
   // hit register, cycle 4

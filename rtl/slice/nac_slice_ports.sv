@@ -13,8 +13,7 @@ module nac_slice_ports
   input  logic                   update_from_host,
   input  logic [1:0]             update_way,
   input  logic [7:0]             update_index,
-  input  logic                   update_session_valid,
-  input  logic [1:0]             update_state,
+  input  logic                   update_authorized,
   input  logic [3:0]             update_port,
   input  logic [7:0]             update_profile,
   output logic [PORTS-1:0][6:0]  port_control,
@@ -27,10 +26,6 @@ module nac_slice_ports
   localparam logic [5:0] FLAGS_ADDRESS = 6'd63;
 
   logic [PORTS-1:0][31:0] owner_register;
-
-  logic update_authorized;
-
-  assign update_authorized = update_session_valid && update_state == STATE_AUTHORIZED;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     logic        control_write;

@@ -1,4 +1,6 @@
-module nac_slice_scheduler (
+module nac_slice_scheduler
+  import nac_pkg::*;
+(
   input  logic             clk,
   input  logic             reset_n,
   input  logic             maintenance_cycle,
@@ -11,25 +13,23 @@ module nac_slice_scheduler (
   input  logic             host_write,
   input  logic [1:0]       host_way,
   input  logic [3:0][7:0]  host_index,
-  input  logic [63:0]      staged_session,
-  input  logic [31:0]      staged_timer,
+  input  logic             staged_valid,
+  input  logic [1:0]       staged_state,
+  input  logic [3:0]       staged_port,
+  input  logic [7:0]       staged_profile,
   input  logic             sweep_write_request,
   input  logic             sweep_read_request,
   input  logic [1:0]       sweep_way,
   input  logic [7:0]       sweep_address,
-  input  logic [63:0]      sweep_session,
-  input  logic [31:0]      sweep_timer,
   output logic             sweep_write_grant,
   output logic             sweep_read_grant,
   output logic             clearing,
   output logic [3:0]       session_enable,
   output logic [3:0]       session_write,
   output logic [3:0][7:0]  session_address,
-  output logic [63:0]      session_write_data,
   output logic [3:0]       timer_enable,
   output logic [3:0]       timer_write,
   output logic [3:0][7:0]  timer_address,
-  output logic [31:0]      timer_write_data,
   output logic             write_grant,
   output logic [1:0]       write_way,
   output logic [7:0]       write_index,
@@ -37,7 +37,12 @@ module nac_slice_scheduler (
   output logic             held_from_host,
   output logic [1:0]       held_way,
   output logic [7:0]       held_index,
-  output logic [62:0]      held_entry
+  output logic [3:0]       held_select,
+  input  logic [52:0]      held_word,
+  output logic             held_authorized,
+  output logic [3:0]       held_port,
+  output logic [7:0]       held_profile,
+  output logic [47:0]      held_mac
 );
 
   logic       clear_grant;
@@ -92,21 +97,7 @@ module nac_slice_scheduler (
     assign timer_address[way] = maintenance_address;
   end
 
-  // write data, zero for the clearing pass
-  always_comb begin
-    if (host_write) begin
-      session_write_data = staged_session;
-      timer_write_data = staged_timer;
-    end else if (sweep_write_request) begin
-      session_write_data = sweep_session;
-      timer_write_data = sweep_timer;
-    end else begin
-      session_write_data = '0;
-      timer_write_data = '0;
-    end
-  end
-
-  // held write for the compare stage, the port owners and sweep events; notify is not kept
+  // held write for the compare stage, the port owners and sweep events
   assign write_grant = host_write || sweep_write_grant;
   assign write_way = host_write ? host_way : sweep_way;
   assign write_index = host_write ? host_index[host_way] : sweep_address;
@@ -125,8 +116,26 @@ module nac_slice_scheduler (
     if (write_grant) begin
       held_way <= write_way;
       held_index <= write_index;
-      held_entry <= session_write_data[62:0];
     end
   end
+
+  // The written word is not held here. In the cycle after a write the staging words still hold a host write, because
+  // a stage write needs a new command, and the written way still holds the session of its write-back, because no
+  // sweep read can take that edge. Each way shows its own written-back session only when selected.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      held_select <= '0;
+    end else begin
+      held_select <= '0;
+      if (sweep_write_grant) begin
+        held_select[sweep_way] <= 1'b1;
+      end
+    end
+  end
+
+  assign held_authorized = held_from_host ? staged_valid && staged_state == STATE_AUTHORIZED : held_word[52];
+  assign held_port = held_from_host ? staged_port : held_word[51:48];
+  assign held_profile = staged_profile;
+  assign held_mac = held_word[47:0];
 
 endmodule

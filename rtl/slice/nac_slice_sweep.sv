@@ -3,13 +3,17 @@ module nac_slice_sweep
 (
   input  logic             clk,
   input  logic             reset_n,
-  input  logic             test_mode,
   input  logic             maintenance_cycle,
   input  logic             clearing,
   input  logic [14:0]      tick,
   input  logic             evt_credit,
-  input  logic [3:0][63:0] session_read_data,
-  input  logic [3:0][31:0] timer_read_data,
+  output logic [14:0]      tick_count,
+  output logic             credit_available,
+  output logic             load,
+  output logic [3:0]       way_done,
+  input  logic [3:0]       way_pending,
+  input  logic [3:0]       way_session_due,
+  input  logic [3:0][1:0]  way_event_kind,
   input  logic             host_write,
   input  logic [1:0]       host_way,
   input  logic [3:0][7:0]  host_index,
@@ -17,18 +21,14 @@ module nac_slice_sweep
   output logic             read_request,
   output logic [1:0]       write_way,
   output logic [7:0]       address,
-  output logic [63:0]      write_session,
-  output logic [31:0]      write_timer,
   input  logic             write_grant,
   input  logic             read_grant,
   output logic             event_valid,
   output logic [1:0]       event_kind
 );
 
-  logic [14:0]      tick_count;
   logic             credit_return;
   logic [3:0]       credit_count;
-  logic             credit_available;
   logic             credit_used;
 
   logic [7:0]       index;
@@ -36,14 +36,7 @@ module nac_slice_sweep
   logic             hold_valid;
   logic             index_done;
   logic             host_cancel;
-
-  logic [3:0]       way_pending;
-  logic [3:0]       way_session_due;
-  logic [3:0]       way_done;
   logic [3:0]       candidate;
-  logic [3:0][1:0]  way_event_kind;
-  logic [3:0][63:0] way_session;
-  logic [3:0][31:0] way_timer;
 
   // spine inputs
   always_ff @(posedge clk) begin
@@ -73,24 +66,10 @@ module nac_slice_sweep
 
   for (genvar way = 0; way < 4; way++) begin : g_way
     assign way_done[way] = (write_grant && write_way == 2'(way)) || (host_cancel && host_way == 2'(way));
-
-    nac_slice_sweep_way u_way (
-      .clk              (clk),
-      .reset_n          (reset_n),
-      .test_mode        (test_mode),
-      .tick             (tick_count),
-      .load             (read_returning),
-      .session_read_data(session_read_data[way]),
-      .timer_read_data  (timer_read_data[way]),
-      .done             (way_done[way]),
-      .credit_available (credit_available),
-      .pending          (way_pending[way]),
-      .session_due      (way_session_due[way]),
-      .event_kind       (way_event_kind[way]),
-      .write_session    (way_session[way]),
-      .write_timer      (way_timer[way])
-    );
   end
+
+  // the ways load their held words and due flags in the cycle after the read
+  assign load = read_returning;
 
   // a due reauthentication or owed notify needs a credit on its own edge
   assign candidate = hold_valid ? way_pending & (way_session_due | {4{credit_available}}) : 4'b0;
@@ -108,8 +87,6 @@ module nac_slice_sweep
   assign write_request = maintenance_cycle && candidate != 4'b0;
   assign read_request = maintenance_cycle && !clearing && (!hold_valid || index_done);
   assign address = hold_valid && index_done ? index + 8'd1 : index;
-  assign write_session = way_session[write_way];
-  assign write_timer = way_timer[write_way];
 
   // walk
   always_ff @(posedge clk) begin

@@ -7,9 +7,11 @@ PYTHON := python3
 
 LEVELS := nac_slice nac_top
 DESIGN_DIR ?= designs
+# NAME=VALUE words for the top's parameters in synthesis, for trial builds in a BUILD folder of their own
+SYNTH_PARAMETERS ?=
 BUILD := build
 
-.PHONY: FORCE all ci synth place groute pictures check-floorplan check-floorplan-bad abstract-nac_slice $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) scan-$(level) place-$(level) groute-$(level) pictures-$(level) check-floorplan-$(level))
+.PHONY: FORCE all ci ci-flow synth place groute pictures check-floorplan check-floorplan-bad abstract-nac_slice $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) scan-$(level) place-$(level) groute-$(level) pictures-$(level) check-floorplan-$(level))
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -42,10 +44,11 @@ $(BUILD)/$(1)/files.f: $(DESIGN_DIR)/$(1).json
 	@mkdir -p $$(@D)
 	$(PYTHON) -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $$< > $$@
 $(BUILD)/$(1)/synth.stamp: FORCE $(BUILD)/$(1)/files.f
-	$$(call stamp,$$@,$(BUILD)/$(1)/files.f $(call rtl_files,$(1)) constraints/$(1).sdc $(SYNTH_SCRIPT) tools/tools.mk)
+	@echo "$(SYNTH_PARAMETERS)" > $(BUILD)/$(1)/parameters.txt
+	$$(call stamp,$$@,$(BUILD)/$(1)/files.f $(call rtl_files,$(1)) constraints/$(1).sdc $(SYNTH_SCRIPT) tools/tools.mk $(BUILD)/$(1)/parameters.txt)
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	DESIGN=$(1) FILE_LIST=$(BUILD)/$(1)/files.f SDC_FILE=constraints/$(1).sdc OUT_DIR=$(BUILD)/$(1) \
-	  BLACKBOXES="$(blackboxes_$(1))" $(SYNTH) $(SYNTH_SCRIPT) > $(BUILD)/$(1)/synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/synth.log; exit 1)
+	  BLACKBOXES="$(blackboxes_$(1))" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" $(SYNTH) $(SYNTH_SCRIPT) > $(BUILD)/$(1)/synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/synth.log; exit 1)
 	@grep -h "FLOW-040" $(BUILD)/$(1)/synth.log
 synth-$(1): $(BUILD)/$(1)/synth.v
 
@@ -112,7 +115,25 @@ check-floorplan-bad: $(BUILD)/nac_slice/7_place.odb
 	  fi; \
 	done
 
-# equivalence runs from tools/equivalence.mk, on the placed slice and the top's netlist
-ci: synth place check-floorplan check-floorplan-bad
-	$(MAKE) -f tools/equivalence.mk equivalence-nac_slice equivalence-nac_top
+# sign-off groups that need only the sources: design files, bench, mutants
+SIGNOFF_JOBS ?= 7
+function-%: FORCE
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function-$*
+
+# constraints and taps of each level on its placed design, in every mode and corner
+early-%: $(BUILD)/%/7_place.odb
+	signoff run signoff/$*.toml --early $(BUILD)/$*/7_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early-$*
+
+# landing checks: the flow through placement at both levels with its own checks, equivalence of the
+# placed slice and the top's netlist, the unknown-value simulation, the early sign-off, and the
+# function groups of both levels side by side
+ci-flow: synth place check-floorplan check-floorplan-bad
+	$(MAKE) -f tools/equivalence.mk equivalence
+	$(MAKE) -f tools/equivalence.mk equivalence-nac_top
+	$(MAKE) -f tools/simulation.mk xcheck xcheck-bad
+	$(MAKE) early-nac_slice
+	$(MAKE) early-nac_top
+
+ci: ci-flow
+	$(MAKE) -j 2 function-nac_slice function-nac_top
 

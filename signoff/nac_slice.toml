@@ -45,6 +45,11 @@ model = ["sim/fakeram_256x64.sv"]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
+# the top's queue, which the bench around the slice needs
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,6 +1,7 @@
 # gatesyn script: gatesyn tools/synth.tcl
 # inputs come from the environment: DESIGN, FILE_LIST, SDC_FILE, OUT_DIR, PLATFORM_DIR, BLACKBOXES, THREADS,
-# and SYNTH_THRESHOLDS (default RVT LVT; SLVT is left to timing repair in layout)
+# SYNTH_THRESHOLDS (default RVT LVT; SLVT is left to timing repair in layout), and SYNTH_PARAMETERS
+# (NAME=VALUE words for the top's parameters, none by default)
 
 set design $env(DESIGN)
 set out $env(OUT_DIR)
@@ -39,6 +40,11 @@ close $handle
 set options [list -top $design]
 foreach box $env(BLACKBOXES) {
   lappend options -blackbox $box
+}
+if {[info exists env(SYNTH_PARAMETERS)]} {
+  foreach parameter $env(SYNTH_PARAMETERS) {
+    lappend options -parameter $parameter
+  }
 }
 read_rtl {*}$options $files
 

@@ -77,7 +77,7 @@ groute-$(1): $(BUILD)/$(1)/8_groute.odb
 	@grep -h "GRT-0096" -A9 $(BUILD)/$(1)/8_groute.log | tail -3
 
 # pictures of the routed placement, drawn by openroad
-$(BUILD)/$(1)/layout.png $(BUILD)/$(1)/congestion.png &: $(BUILD)/$(1)/8_groute.odb flow/picture.tcl
+$(BUILD)/$(1)/layout.png $(BUILD)/$(1)/layout_small.png $(BUILD)/$(1)/congestion.png &: $(BUILD)/$(1)/8_groute.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen STAGE=7_place $(call pnr_env,$(1)) $(OPENROAD) flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 || (tail -20 $(BUILD)/$(1)/picture.log; exit 1)
 pictures-$(1): $(BUILD)/$(1)/layout.png $(BUILD)/$(1)/congestion.png
 

@@ -18,6 +18,7 @@ if {[info exists ::env(BLOCK_DIRS)]} {
 read_def $build/$::env(STAGE).def
 
 save_image -width 1200 -display_option {"Instances/Physical/*" false} $build/layout.png
+save_image -width 800 -display_option {"Instances/Physical/*" false} $build/layout_small.png
 
 # the map comes from openroad's own global route of the placement, with the flow's layers and adjustment
 set_routing_layers -signal $signal_layers

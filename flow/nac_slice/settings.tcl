@@ -1,8 +1,8 @@
 # floorplan
 set utilization 0.53
-# 480 rows (129.6 um): the banks' 96 um and routing bands of about 17 um above and below them, which
-# carry every route between the pin channels and the logic; 378 rows (102 um) overflowed badly
-set core_rows 480
+# 400 rows (108 um): the banks' 96 um and bands of 6 um above and below them; the entry buffers keep
+# the nets into the pin channels few enough for the band between each column's SRAMs to carry most of them
+set core_rows 400
 # a width of 0.216 over a multiple of 0.432 um keeps a mirrored copy's M5 pins on the top's tracks
 # with the copy on the site grid
 set width_step 0.432
@@ -30,6 +30,7 @@ set strap_pitch 5.4
 
 # placement
 set place_density 0.5
+set entry_buffer BUFx4_ASAP7_75t_R
 # chains by clock port: the scan_in and scan_out bits that each takes
 set scan_chains {clk {0 1 2 3}}
 

@@ -113,7 +113,9 @@ set third [expr {$core_width / 3}]
 foreach port {clk_core clk_fabric rst_core_n rst_fabric_n} offset {-0.48 0.48 -1.44 1.44} {
   place_pin -pin_name $port -layer $pin_layer_vertical -location "[expr {$centre + $offset}] $core_height" -force_to_die_boundary
 }
-set_io_pin_constraint -pin_names [get_ports {verdict* ahb_* irq}] -region top:[expr {$third + 3}]-[expr {2 * $third - 3}]
+# verdict and AHB pins only over the spine: pins above P1 drew their registers into the north strip
+# there, and the spine's nets to them overflowed the strip's M2 and M4
+set_io_pin_constraint -pin_names [get_ports {verdict* ahb_* irq}] -region top:[expr {max($spine_west, $third) + $macro_halo}]-[expr {min($spine_east, 2 * $third) - $macro_halo}]
 set west_scan [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set east_scan [get_ports {scan_in[8] scan_in[9] scan_in[1?] scan_out[8] scan_out[9] scan_out[1?]}]
 set_io_pin_constraint -pin_names $west_scan -region top:0-[expr {$third - 3}]

@@ -78,12 +78,12 @@ Runs are named by the bench's plusargs (``+test=NAME``); the test plan of the be
      - The core port delays refer to no stated clock point; at the clock pin with 540 ps of insertion the verdict outputs cannot meet 500 ps.
      - medium
      - Port delays count from the mean clock arrival at the port registers, which integration provides with a balanced chip clock; the block's insertion per corner is handed over.
-     - sign-off timing with port budgets against the mean arrival
+     - the early sign-off holds every port budget to ``at_mean_arrival``; the whole sign-off's slack with the built tree is not run yet
    * - 14
      - A fabric reset during an AHB write cleared address and data while the core side acted on the request, writing a wrong value to a wrong place.
      - high
      - Held address, data and read data have no reset and stay stable until the other side finishes; the reset lengths include that time.
-     - ``reset_cross``: each reset at its minimum length at every cycle offset of a transfer
+     - ``reset_fabric``: a fabric reset at every offset of a write; ``reset_cross``: a core reset during a read, and each reset at its minimum length at every cycle offset of a transfer
    * - 15
      - The sweep wrote several ways on one edge while a lookup forwards only one write, so a lookup could use its way's old state.
      - medium

@@ -271,7 +271,7 @@ In multi-host mode other hosts on the port are forwarded with the owner's profil
 Sweep
 -----
 
-The sweep walks the indices 0 to 255 and starts again.
+The sweep walks the indices in ascending order, from 0 after a core reset to 255, and starts again, so the events of one pass leave in index order.
 On a maintenance edge it reads the four ways and four timer banks at its index.
 For each way with a valid session it then finds what is due, comparing each enabled deadline ``d`` with the tick count ``t``: ``d`` is due when ``(t - d) mod 2^15`` is below ``2^14``.
 It then writes back, one way per maintenance edge, each way that needs it, and moves to the next index when the last such way is written or when none needs it.
@@ -286,10 +286,10 @@ It then writes back, one way per maintenance edge, each way that needs it, and m
      - state unauthorized, both enables cleared; ``notify`` set if no credit is held
      - expiry, if a credit is held
    * - reauthentication deadline due, session deadline not due
-     - reauthentication enable cleared, only if a credit is held
+     - reauthentication enable cleared, only if a credit is held; the session deadline and its enable are kept
      - reauthentication, if a credit is held
    * - ``notify`` set
-     - ``notify`` cleared, only if a credit is held
+     - ``notify`` cleared, only if a credit is held; the timer word is kept
      - expiry, if a credit is held
 
 Each way takes the first row that applies, and a write-back raises at most one event.
@@ -315,7 +315,7 @@ Clearing pass
 -------------
 
 After a core reset each slice writes zero words to all 256 indices of its eight memories, one index per maintenance edge (512 cycles), and the spine writes zero to the four profile copies.
-The pass ends, and ``desc_ready`` first rises, between 512 and 600 cycles after the core reset is released.
+The pass ends, and ``desc_ready`` is first high, in cycle 514 after the core reset is released, cycle 1 being the cycle that begins at the first clock edge after the release.
 Until its pass ends a slice holds ``desc_ready`` low and answers every command with ERROR, and the register block answers profile and slice accesses with ERROR and shows the pass in ``STATUS``.
 No lookup or sweep therefore reads a word that was never written, and a core reset empties the session table.
 
@@ -370,6 +370,7 @@ A round-robin arbiter takes one event per cycle from the FIFOs into a registered
 In the next cycle the coalescing window checks the winner's key (type, slice, port, MAC) against its entries, and the event is either dropped as a duplicate or written to the queue.
 
 The window has ``COALESCE_ENTRIES`` entries, each holding a key and the queue address of its event.
+``COALESCE_ENTRIES`` is 8, within the accepted 8 to 16, because that size comes nearest the top level's planned 16,000 cells (16,018 cells at synthesis, against 16,521 at 12 and 16,959 at 16); throughput does not depend on it.
 It holds a key only while that event is unread: a key is inserted when its event is written to the queue, in the next entry of a round-robin pointer, and removed when that queue entry is popped.
 A duplicate is therefore dropped only while an earlier copy waits in the queue.
 
@@ -457,6 +458,37 @@ The fabric clock reaches only the AHB-Lite slave and the fabric side of the sync
 Port delays refer to the mean clock arrival at the registers of the port's paths.
 Integration provides a chip clock balanced to that point, and the block's insertion delay at each corner is handed over with its views, so the 400 ps input and 500 ps output budgets are not spent on the block's own tree.
 Slice-to-spine paths are register to register, so the slice's port budgets are shares of the period, taken from the worst of the four slice positions; one set holds in R0 and MY.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+Slice port delays are shares of the core period, counted from the mean clock arrival at the slice's registers, and one set holds for every position.
+Each spine-facing bus of a slice ends at a register in the neighbouring channel or in the spine: a station for P0 and P3, a spine input register for P1 and P2.
+In MY the east pins become west pins facing the same neighbour, so the worst outside path is the same in both orientations.
+That path is the channel of at most 12 um plus the reach into the spine, some 40 um of buffered wire (under 60 ps), the receiving register's setup and the 60 ps of skew that the top may leave, well inside the 60% left outside the slice.
+The descriptor ports add the top's own budget to the port buffer and the short wire of the south strip, about 50 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - delay outside the slice, share of the period
+   * - ``desc_valid``, ``desc_data``
+     - in
+     - 45%
+   * - ``desc_ready``
+     - out
+     - 55%
+   * - ``evt_credit``, ``tick``, ``cmd_valid``, ``cmd_op``, ``cmd_addr``, ``cmd_wdata``
+     - in
+     - 40%
+   * - ``res_valid``, ``res_data``, ``evt_valid``, ``evt_data``, ``rsp_valid``, ``rsp_status``, ``rsp_rdata``
+     - out
+     - 40%
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 40% in both modes
 
 Power
 -----

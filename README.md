@@ -1,0 +1,69 @@
+# mitella-nac
+
+mitella-nac is the 802.1X port-authorization enforcement unit of a 48-port multi-gig access switch.
+Every ingress descriptor passes through one of four port-group slices, which checks its source MAC and port against a 4,096-entry session table, applies the port's control and host mode, and returns forward, drop or punt with a VLAN profile.
+The top level turns each slice's result into a verdict through a VLAN profile table, collects reauthentication, expiry and new-host events into a 256-entry punt queue, and serves a 32-bit AHB-Lite slave on the fabric clock.
+It is built on ASAP7 at 1.0 GHz as `nac_top` with four hardened copies of `nac_slice` (P2 and P3 mirrored).
+
+![nac_top after global route: slices P0 and P1, the spine with its five SRAMs, P2 and P3](doc/images/nac_top_layout.png)
+
+The picture is the top level at global route, drawn from commit 6584237 (run record 003).
+
+## Status
+
+The design is at its trial netlist: specified, modelled, tested, synthesized and placed at full size at both levels, through global route.
+Clock trees, detailed routing, GDS and a whole sign-off run are not done, so nothing is signed off.
+`signoff run --only lock,design,bench,coverage,mutants` and `signoff run --early` are the sign-off groups run so far.
+
+| target | specification | measured | run | state |
+|---|---|---|---|---|
+| throughput | 2,000 descriptors per 1,000 cycles | 2,000 | bench `workload`, commit b2cb621 | met |
+| latency, handshake to verdict | at most 12 cycles | 10 (9 inner, 10 outer slices) | every bench run, commit b2cb621 | met |
+| setup at SS, func, placement | WNS of -50 ps or better at each level (trial) | slice +81.7 ps, top +83.5 ps | record 003 | met at placement, ideal clocks |
+| setup at SS, func, global route | | slice +25.2 ps, top +13.2 ps | record 003 | met, ideal clocks |
+| setup and hold at SS and FF, flat through both levels | no violation | not measured | | open: no clock tree, no routing |
+| global-route overflow, `nac_slice` | none | 42 | record 003 | open |
+| global-route overflow, `nac_top` | none | 57 | record 003 | open |
+| outline | about 5:1, 53% utilization | 504.4 x 117.7 um (4.3:1), 52.2% | record 003 | open: the SRAM banks need a slice of 108 um |
+| core insertion delay | at most 595 ps | not measured | | open |
+| skew over core flops and SRAM pins | at most 100 ps | not measured | | open |
+| hold buffers | under 10% of cell area | not measured | | open |
+| SLVT cells | at most 28% | slice 4.3%, top 5.3% at placement | record 003 | met so far |
+| static IR drop | at most 3% per rail | not measured | | open |
+| slice budgets in R0 and MY | valid in both | derived in the specification, not measured | | open |
+| cells, slice | 24,000 planned, 48,000 ceiling | 8,061 at synthesis, 9,880 placed | records 001, 003 | a third of the estimate, see record 001 |
+| cells, top level without slices | 16,000 planned, 32,000 ceiling | 16,018 at synthesis with 8 coalescing entries | records 001, 003 | met |
+
+`COALESCE_ENTRIES` is 8, which comes nearest the top level's estimate: synthesis gave 16,018 cells at 8 entries, 16,521 at 12 and 16,959 at 16, with throughput unchanged.
+The SRAM timing views are typical-only, so every slack above is an estimate.
+
+## Building and testing
+
+The test command, which CI runs, is
+
+    bash .ci/run
+
+It installs the Debian packages it needs and runs `make ci`: synthesis and placement of both levels with the project's floorplan and scan check (and its bad inputs), equivalence of the placed slice and of the top's netlist with the RTL, the four-state unknown-value simulation, `signoff run --early` on both placed levels, and `signoff run --only lock,design,bench,coverage,mutants` on both levels.
+
+Other targets: `make synth-LEVEL`, `place-LEVEL`, `groute-LEVEL`, `pictures-LEVEL`, `check-floorplan-LEVEL` and `abstract-nac_slice`, with LEVEL `nac_slice` or `nac_top`.
+A stage reruns when the content of its inputs changes.
+Build products go to `build/`, which is not part of the repository.
+
+The project needs the installed `signoff` command (its sign-off), OpenROAD, Yosys, Verilator and the ASAP7 platform of OpenROAD-flow-scripts.
+Synthesis, place and route, simulation and equivalence run on the team's tools, which tools/README.rst names with their versions and steps.
+
+## Contents
+
+| folder | contents |
+|---|---|
+| `doc/` | the specification, the interface manual and the design review |
+| `rtl/` | SystemVerilog: `nac_top` and the spine in `rtl/spine/`, the slice in `rtl/slice/`, wrappers in `rtl/common/` |
+| `sim/` | simulation models of the SRAM macros and the clock-gate cell |
+| `tb/` | the self-checking testbench, its reference model and test plan |
+| `tests/` | the unknown-value simulation and the bad inputs of the project's own checks |
+| `constraints/` | SDC by level, with the mode from the sign-off run or the flow |
+| `flow/` | the layout flow, one Tcl script per stage, with each level's floorplan and power grid |
+| `scripts/` | the floorplan and scan check, and the stage netlist writer |
+| `designs/`, `signoff/` | design files and sign-off configurations of both levels, with the locked limits |
+| `runs/` | the table of runs and a record of each run that decided something |
+| `tools/` | the commands of the team's tools |

@@ -109,4 +109,16 @@ Slack figures rest on the typical-only SRAM views and are estimates.
      - 11,323
      - 22,276
 
+   * - 004
+     - 86e6f27
+     - ``nac_top``
+     - global route
+     - +26.9 (placement +58.5)
+     - 0
+     - not read
+     - 48
+     - not run
+     - not read
+     - not read
+
 Cell counts after placement include repair buffers and exclude taps; the top level's counts exclude the slices' cells.

@@ -19,11 +19,11 @@ Clock trees, detailed routing, GDS and a whole sign-off run are not done, so not
 |---|---|---|---|---|
 | throughput | 2,000 descriptors per 1,000 cycles | 2,000 | bench `workload`, commit b2cb621 | met |
 | latency, handshake to verdict | at most 12 cycles | 10 (9 inner, 10 outer slices) | every bench run, commit b2cb621 | met |
-| setup at SS, func, placement | WNS of -50 ps or better at each level (trial) | slice +81.7 ps, top +83.5 ps | record 003 | met at placement, ideal clocks |
-| setup at SS, func, global route | | slice +25.2 ps, top +13.2 ps | record 003 | met, ideal clocks |
+| setup at SS, func, placement | WNS of -50 ps or better at each level (trial) | slice +81.7 ps, top +58.5 ps | records 003, 004 | met at placement, ideal clocks |
+| setup at SS, func, global route | | slice +25.2 ps, top +26.9 ps | records 003, 004 | met, ideal clocks |
 | setup and hold at SS and FF, flat through both levels | no violation | not measured | | open: no clock tree, no routing |
-| global-route overflow, `nac_slice` | none | 42 | record 003 | open |
-| global-route overflow, `nac_top` | none | 57 | record 003 | open |
+| global-route overflow, `nac_slice` | none | 42 | records 003, 004 | open: the pin channels lack vertical room |
+| global-route overflow, `nac_top` | none | 48 | record 004 | open |
 | outline | about 5:1, 53% utilization | 504.4 x 117.7 um (4.3:1), 52.2% | record 003 | open: the SRAM banks need a slice of 108 um |
 | core insertion delay | at most 595 ps | not measured | | open |
 | skew over core flops and SRAM pins | at most 100 ps | not measured | | open |

@@ -1,7 +1,7 @@
 # mitella-nac
 
 mitella-nac is the 802.1X port-authorization enforcement unit of a 48-port multi-gig access switch.
-Every ingress descriptor passes through one of four port-group slices, which checks its source MAC and port against a 4,096-entry session table, applies the port's control and host mode, and returns forward, drop or punt with a VLAN profile.
+Every ingress descriptor passes through one of four port-group slices, which checks its source MAC and port against its 1,024 sessions of the table, applies the port's control and host mode, and returns forward, drop or punt with a VLAN profile.
 The top level turns each slice's result into a verdict through a VLAN profile table, collects reauthentication, expiry and new-host events into a 256-entry punt queue, and serves a 32-bit AHB-Lite slave on the fabric clock.
 It is built on ASAP7 at 1.0 GHz as `nac_top` with four hardened copies of `nac_slice` (P2 and P3 mirrored).
 
@@ -35,6 +35,7 @@ Clock trees, detailed routing, GDS and a whole sign-off run are not done, so not
 | cells, top level without slices | 16,000 planned, 32,000 ceiling | 16,018 at synthesis with 8 coalescing entries | records 001, 003 | met |
 
 `COALESCE_ENTRIES` is 8, which comes nearest the top level's estimate: synthesis gave 16,018 cells at 8 entries, 16,521 at 12 and 16,959 at 16, with throughput unchanged.
+The layout figures of records 003 and 004 were taken with 16 coalescing entries, before the size was set to 8; the top level has not been placed again since.
 The SRAM timing views are typical-only, so every slack above is an estimate.
 
 ## Building and testing

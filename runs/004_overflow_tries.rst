@@ -89,3 +89,12 @@ The pins are now kept over the spine, still inside the central third (commit 86e
      - 102%
 
 The 48 left sit at every second M5 strap pair in the north strip (x = 163.0 um and every 10.8 um after), which looks like the grid's via stacks blocking M4 and M2; that has not been checked.
+
+Rerun with 8 coalescing entries
+-------------------------------
+
+After the window was set to 8 entries (commit 888fca7) the top was placed and routed globally again on the same flow: 20,662 cells, utilization 0.521, WNS +112.5 ps at placement and +73.8 ps at global route, worst hold -9.1 ps with ideal clocks, SLVT 5.5%, and 77 overflows (M2 22, M4 47, M6 8) with a fill estimate of 101% and 0.0% of the die above 100%.
+The count rose from 48 although the fill estimate fell from 102% to 101%, which fits the placement noise seen in the slice; the cause has not been read.
+
+A wider pin channel in the slice (12 um, with the east logic strip kept) was also tried: the slice's tightest spot stayed in bank 1's channel at 103% and its WNS at global route fell to -22.3 ps, while the top's utilization fell to 0.504, under the 53% target's tolerance, because the spine cannot shrink below the 53.4 um its SRAMs need.
+It was reverted.

@@ -121,4 +121,16 @@ Slack figures rest on the typical-only SRAM views and are estimates.
      - not read
      - not read
 
+   * - 004
+     - 888fca7
+     - ``nac_top``, 8 entries
+     - global route
+     - +73.8 (placement +112.5)
+     - 0
+     - -9.1
+     - 77
+     - not run
+     - 11,007.8
+     - 20,662
+
 Cell counts after placement include repair buffers and exclude taps; the top level's counts exclude the slices' cells.

@@ -19,23 +19,23 @@ Clock trees, detailed routing, GDS and a whole sign-off run are not done, so not
 |---|---|---|---|---|
 | throughput | 2,000 descriptors per 1,000 cycles | 2,000 | bench `workload`, commit b2cb621 | met |
 | latency, handshake to verdict | at most 12 cycles | 10 (9 inner, 10 outer slices) | every bench run, commit b2cb621 | met |
-| setup at SS, func, placement | WNS of -50 ps or better at each level (trial) | slice +81.7 ps, top +58.5 ps | records 003, 004 | met at placement, ideal clocks |
-| setup at SS, func, global route | | slice +25.2 ps, top +26.9 ps | records 003, 004 | met, ideal clocks |
+| setup at SS, func, placement | WNS of -50 ps or better at each level (trial) | slice +81.7 ps, top +112.5 ps | records 003, 004 | met at placement, ideal clocks |
+| setup at SS, func, global route | | slice +25.2 ps, top +73.8 ps | records 003, 004 | met, ideal clocks |
 | setup and hold at SS and FF, flat through both levels | no violation | not measured | | open: no clock tree, no routing |
 | global-route overflow, `nac_slice` | none | 42 | records 003, 004 | open: the pin channels lack vertical room |
-| global-route overflow, `nac_top` | none | 48 | record 004 | open |
-| outline | about 5:1, 53% utilization | 504.4 x 117.7 um (4.3:1), 52.2% | record 003 | open: the SRAM banks need a slice of 108 um |
+| global-route overflow, `nac_top` | none | 77 (fill estimate 101%) | record 004 | open |
+| outline | about 5:1, 53% utilization | 500.5 x 117.7 um (4.3:1), 52.1% | record 004 | open: the SRAM banks need a slice of 108 um |
 | core insertion delay | at most 595 ps | not measured | | open |
 | skew over core flops and SRAM pins | at most 100 ps | not measured | | open |
 | hold buffers | under 10% of cell area | not measured | | open |
-| SLVT cells | at most 28% | slice 4.3%, top 5.3% at placement | record 003 | met so far |
+| SLVT cells | at most 28% | slice 4.3%, top 5.5% at placement | records 003, 004 | met so far |
 | static IR drop | at most 3% per rail | not measured | | open |
 | slice budgets in R0 and MY | valid in both | derived in the specification, not measured | | open |
 | cells, slice | 24,000 planned, 48,000 ceiling | 8,061 at synthesis, 9,880 placed | records 001, 003 | a third of the estimate, see record 001 |
 | cells, top level without slices | 16,000 planned, 32,000 ceiling | 16,018 at synthesis with 8 coalescing entries | records 001, 003 | met |
 
 `COALESCE_ENTRIES` is 8, which comes nearest the top level's estimate: synthesis gave 16,018 cells at 8 entries, 16,521 at 12 and 16,959 at 16, with throughput unchanged.
-The layout figures of records 003 and 004 were taken with 16 coalescing entries, before the size was set to 8; the top level has not been placed again since.
+The slice's layout figures and the picture were taken before the window was set to 8 entries, which does not change the slice; the top's figures are from the rerun at 8 entries.
 The SRAM timing views are typical-only, so every slack above is an estimate.
 
 ## Building and testing

@@ -7,7 +7,7 @@ It is built on ASAP7 at 1.0 GHz as `nac_top` with four hardened copies of `nac_s
 
 ![nac_top after global route: slices P0 and P1, the spine with its five SRAMs, P2 and P3](doc/images/nac_top_layout.png)
 
-The picture is the top level at global route, drawn from commit 6584237 (run record 003).
+The picture is the top level at global route, drawn from the sources of commit 888fca7 (run record 004, the rerun at 8 coalescing entries).
 
 ## Status
 
@@ -35,7 +35,7 @@ Clock trees, detailed routing, GDS and a whole sign-off run are not done, so not
 | cells, top level without slices | 16,000 planned, 32,000 ceiling | 16,018 at synthesis with 8 coalescing entries | records 001, 003 | met |
 
 `COALESCE_ENTRIES` is 8, which comes nearest the top level's estimate: synthesis gave 16,018 cells at 8 entries, 16,521 at 12 and 16,959 at 16, with throughput unchanged.
-The slice's layout figures and the picture were taken before the window was set to 8 entries, which does not change the slice; the top's figures are from the rerun at 8 entries.
+The slice's layout figures were taken before the window was set to 8 entries, which does not change the slice; the top's figures are from the rerun at 8 entries.
 The SRAM timing views are typical-only, so every slack above is an estimate.
 
 ## Building and testing

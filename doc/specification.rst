@@ -490,6 +490,44 @@ The descriptor ports add the top's own budget to the port buffer and the short w
      - in, out
      - 40% in both modes
 
+Floorplan
+---------
+
+The block lies between the ingress parser to the south and the forwarding lookup to the north, with the slices in the order P0 P1, spine, P2 P3 from west to east, and P2 and P3 mirrored (MY).
+The outline follows from a utilization of 53%: the standard-cell area of both levels, taps included, plus the SRAM area, over the core area.
+The die was planned at about 5:1.
+
+Inside a slice, drawn in R0, the eight SRAMs stand in two banks on the west side.
+Each bank is a two-high column of session ways, mirrored so that their pins face east, and a two-high column of timer banks, whose pins face west across a pin channel of 10 um, so that a way and its timer bank share a channel.
+The SRAMs block M1 to M4, so each way's logic (read-data registers, forwarding merge, compares, the sweep's words and the write-data select) is placed in its bank's channel, and each net from outside that feeds several cells in a channel enters it through one buffer placed there.
+A routing band of 10.8 um separates the two SRAMs of each column, and bands above and below the banks carry the nets between the channels and the logic region on the east side.
+The descriptor pins are on the south edge below the logic region, the spine-facing pins on the east edge, and the clock pin in the middle of the north edge, so that it lies in the same place in both orientations.
+
+The spine holds profile copies 0 and 1 on its west side and 2 and 3 on its east side, each with its pins facing inwards, and the queue in the middle.
+Verdict, AHB-Lite and interrupt pins are on the north edge over the spine, inside the central third; the descriptor pins lie on the south edge along their slices; scan pins are on the north edge outside the central third; clocks and resets are at its centre.
+Macros are placed in R0 or MY only, on the placement grid, with halos of at least 2 um.
+
+.. list-table:: Sizes at the trial netlist
+   :header-rows: 1
+
+   * - item
+     - size
+   * - core of ``nac_top``
+     - 500.5 x 117.7 um, 4.3:1
+   * - south and north strips
+     - 4.3 um and 5.4 um high
+   * - each slice
+     - 98.7 x 108.0 um
+   * - channels P0/P1 and P2/P3
+     - 10.6 um
+   * - spine, with its channels to P1 and P2
+     - 84.5 um wide
+   * - utilization
+     - 52.1% for the whole block, 54.8% within a slice
+
+The sizes are those of the trial netlist (run records 003 and 004) and are fixed at RTL freeze.
+The 5:1 aspect cannot be reached with this slice: its two SRAM banks and their band are 96 um tall, so the slice cannot be lower than about 98 um, and 53% utilization then gives a die of about 4.3:1.
+
 Power
 -----
 

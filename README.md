@@ -51,7 +51,7 @@ A stage reruns when the content of its inputs changes.
 Build products go to `build/`, which is not part of the repository.
 
 The project needs the installed `signoff` command (its sign-off), OpenROAD, Yosys, Verilator and the ASAP7 platform of OpenROAD-flow-scripts.
-Synthesis, place and route, simulation and equivalence run on the team's tools, which tools/README.rst names with their versions and steps.
+Synthesis, place and route, simulation and equivalence run on the team's tools; the Tools page in `tools/` names them with their versions and the step each runs.
 
 ## Contents
 

@@ -11,7 +11,7 @@ DESIGN_DIR ?= designs
 SYNTH_PARAMETERS ?=
 BUILD := build
 
-.PHONY: FORCE all ci ci-flow synth place groute pictures check-floorplan check-floorplan-bad abstract-nac_slice $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) scan-$(level) place-$(level) groute-$(level) pictures-$(level) check-floorplan-$(level))
+.PHONY: FORCE all ci ci-flow synth place groute pictures check-floorplan check-floorplan-bad abstract-nac_slice cts-nac_slice $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) scan-$(level) place-$(level) groute-$(level) pictures-$(level) check-floorplan-$(level))
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -102,6 +102,14 @@ $(BUILD)/nac_slice/abstract.stamp: FORCE $(BUILD)/nac_slice/7_place.odb
 $(BUILD)/nac_slice/abstract.lef $(BUILD)/nac_slice/timing_ss.lib &: $(BUILD)/nac_slice/abstract.stamp $(BUILD)/nac_slice/7_place.odb
 	$(call pnr_env,nac_slice) $(PNR) flow/abstract.tcl > $(BUILD)/nac_slice/abstract.log 2>&1 || (tail -20 $(BUILD)/nac_slice/abstract.log; exit 1)
 abstract-nac_slice: $(BUILD)/nac_slice/abstract.lef
+
+# the slice's clock tree, with timing repair against the built tree
+$(BUILD)/nac_slice/8_cts.stamp: FORCE $(BUILD)/nac_slice/7_place.odb
+	$(call stamp,$@,$(BUILD)/nac_slice/7_place.odb flow/clock_tree.tcl flow/nac_slice/clock_tree.tcl $(call common_flow,nac_slice))
+$(BUILD)/nac_slice/8_cts.odb: $(BUILD)/nac_slice/8_cts.stamp $(BUILD)/nac_slice/7_place.odb
+	$(call pnr_env,nac_slice) $(PNR) flow/clock_tree.tcl > $(BUILD)/nac_slice/8_cts.log 2>&1 || (tail -20 $(BUILD)/nac_slice/8_cts.log; exit 1)
+cts-nac_slice: $(BUILD)/nac_slice/8_cts.odb
+	@grep -h "^wns_ps\|^tns_ps\|^worst slack min\|^cells\|^insertion\|^skew\|^hold_buffer" $(BUILD)/nac_slice/reports/8_cts.txt
 
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
 

@@ -89,3 +89,13 @@ Runs are named by the bench's plusargs (``+test=NAME``); the test plan of the be
      - medium
      - The sweep writes back one way per maintenance edge, with that way's event and credit.
      - ``forward``: two ways of one index expiring together around a lookup of each
+   * - 16
+     - The AHB ready was a register with a synchronous reset, so on the first fabric edge of a reset it still read high; the master handed over an address phase that the reset then lost, and its data phase later ended OKAY without effect.
+     - medium
+     - The ready is gated by the synchronized fabric reset, which falls at once.
+     - every run: ``ahb_hreadyout`` low at every fabric edge inside a fabric reset (seen to fail on the previous RTL in ``reset_fabric`` and ``reset_cross``)
+   * - 17
+     - After a fabric reset the slave arms on seeing the acknowledge low, which also holds while the core is still busy with a transfer taken before the reset; an answer later than the reset would be taken for the next transfer.
+     - low
+     - None in the logic: the longest answer of the register block, about 16 core cycles, ends well within the 20 ns minimum reset and the synchronizer's release; the minimum length is stated for this reason.
+     - ``reset_fabric``: a fabric reset at every offset of a write, with the next transfers checked

@@ -417,6 +417,8 @@ Those synchronizer flops are the only flops with an asynchronous reset; every ot
 
 20 ns is 20 core cycles and 8 fabric cycles.
 It covers the two-flop synchronizers of both domains, the pipeline of each level, and the four-phase handshake, whose held words are not reset.
+The longest answer of the register block, a slice command of about 16 cycles, ends within a fabric reset of that length, so the slave, which arms after its reset on seeing the acknowledge low, never takes an old answer for a new transfer.
+``ahb_hreadyout`` falls with the synchronized fabric reset itself, so no transfer is handed over on an edge inside the reset; a transfer whose data phase is under way when the fabric reset starts is abandoned together with the master, which shares that reset.
 
 Scan and clock gating
 ---------------------

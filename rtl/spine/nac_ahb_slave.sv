@@ -40,6 +40,7 @@ module nac_ahb_slave (
   logic        core_active;
   logic [1:0]  settle;
   logic        armed;
+  logic        hreadyout_register;
   logic        core_down;
   logic        served;
   logic        unsupported;
@@ -93,6 +94,10 @@ module nac_ahb_slave (
     end
   end
 
+  // the synchronized reset falls at once, so the bus sees no ready in the cycle a reset begins;
+  // the registered ready alone would let the master hand over an address phase that the reset then loses
+  assign ahb_hreadyout = hreadyout_register && reset_n;
+
   // transfer state
   assign served = ahb_hsel && ahb_hready && ahb_htrans[1];
   assign unsupported = ahb_hsize != 3'd2 || ahb_haddr[1:0] != 2'b00;
@@ -105,22 +110,22 @@ module nac_ahb_slave (
     if (!reset_n) begin
       state <= STATE_IDLE;
       request <= 1'b0;
-      ahb_hreadyout <= 1'b0;
+      hreadyout_register <= 1'b0;
       ahb_hresp <= 1'b0;
     end else begin
       case (state)
         STATE_IDLE, STATE_ERROR_END: begin
           if (accept && (unsupported || core_down)) begin
             state <= STATE_ERROR;
-            ahb_hreadyout <= 1'b0;
+            hreadyout_register <= 1'b0;
             ahb_hresp <= 1'b1;
           end else if (accept) begin
             state <= STATE_DATA;
-            ahb_hreadyout <= 1'b0;
+            hreadyout_register <= 1'b0;
             ahb_hresp <= 1'b0;
           end else begin
             state <= STATE_IDLE;
-            ahb_hreadyout <= armed;
+            hreadyout_register <= armed;
             ahb_hresp <= 1'b0;
           end
         end
@@ -141,7 +146,7 @@ module nac_ahb_slave (
               ahb_hresp <= 1'b1;
             end else begin
               state <= STATE_IDLE;
-              ahb_hreadyout <= 1'b1;
+              hreadyout_register <= 1'b1;
             end
           end else if (abort) begin
             request <= 1'b0;
@@ -151,11 +156,11 @@ module nac_ahb_slave (
         end
         STATE_ERROR: begin
           state <= STATE_ERROR_END;
-          ahb_hreadyout <= 1'b1;
+          hreadyout_register <= 1'b1;
         end
         default: begin
           state <= STATE_IDLE;
-          ahb_hreadyout <= armed;
+          hreadyout_register <= armed;
           ahb_hresp <= 1'b0;
         end
       endcase

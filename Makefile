@@ -36,7 +36,7 @@ blocks_nac_top := $(BUILD)/nac_slice
 
 common_flow = flow/open.tcl flow/report.tcl flow/$(1)/settings.tcl constraints/$(1).sdc
 pnr_env = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(if $(blocks_$(1)),BLOCK_DIRS="$(blocks_$(1))")
-block_views = $(foreach dir,$(blocks_$(1)),$(dir)/abstract.lef $(dir)/timing_ss.lib)
+block_views = $(foreach dir,$(blocks_$(1)),$(dir)/abstract.lef $(dir)/timing_ss.lib $(dir)/reports/7_place.txt)
 
 define level_rules
 # synthesis

@@ -515,7 +515,7 @@ Macros are placed in R0 or MY only, on the placement grid, with halos of at leas
    * - item
      - size
    * - core of ``nac_top``
-     - 500.5 x 117.7 um, 4.3:1
+     - 491.0 x 117.7 um, 4.2:1
    * - south and north strips
      - 4.3 um and 5.4 um high
    * - each slice
@@ -523,12 +523,12 @@ Macros are placed in R0 or MY only, on the placement grid, with halos of at leas
    * - channels P0/P1 and P2/P3
      - 10.6 um
    * - spine, with its channels to P1 and P2
-     - 84.5 um wide
+     - 75.0 um wide, 53.8 um of it between the channels, the least that holds its SRAMs
    * - utilization
-     - 52.1% for the whole block, 54.8% within a slice
+     - 52.9% for the whole block, 54.8% within a slice
 
-The sizes are those of the trial netlist (run records 003 and 004) and are fixed at RTL freeze.
-The 5:1 aspect cannot be reached with this slice: its two SRAM banks and their band are 96 um tall, so the slice cannot be lower than about 98 um, and 53% utilization then gives a die of about 4.3:1.
+The sizes are those of the trial netlist (run records 003 and 006) and are fixed at RTL freeze.
+The 5:1 aspect cannot be reached with this slice: its two SRAM banks and their band are 96 um tall, so the slice cannot be lower than about 98 um, and 53% utilization then gives a die of about 4.2:1.
 
 Power
 -----

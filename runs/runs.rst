@@ -133,4 +133,16 @@ Slack figures rest on the typical-only SRAM views and are estimates.
      - 11,007.8
      - 20,662
 
+   * - 006
+     - see record
+     - ``nac_top``, 8 entries
+     - global route
+     - -35.6 (placement +114.6)
+     - -60.6
+     - -11.3
+     - 52
+     - not run
+     - 10,894.4
+     - 20,576
+
 Cell counts after placement include repair buffers and exclude taps; the top level's counts exclude the slices' cells.

@@ -7,7 +7,7 @@ It is built on ASAP7 at 1.0 GHz as `nac_top` with four hardened copies of `nac_s
 
 ![nac_top after global route: slices P0 and P1, the spine with its five SRAMs, P2 and P3](doc/images/nac_top_layout.png)
 
-The picture is the top level at global route, drawn from the sources of commit 888fca7 (run record 004, the rerun at 8 coalescing entries).
+The picture is the top level at global route, from run record 006.
 
 ## Status
 
@@ -19,16 +19,16 @@ Clock trees, detailed routing, GDS and a whole sign-off run are not done, so not
 |---|---|---|---|---|
 | throughput | 2,000 descriptors per 1,000 cycles | 2,000 | bench `workload`, commit b2cb621 | met |
 | latency, handshake to verdict | at most 12 cycles | 10 (9 inner, 10 outer slices) | every bench run, commit b2cb621 | met |
-| setup at SS, func, placement | WNS of -50 ps or better at each level (trial) | slice +81.7 ps, top +112.5 ps | records 003, 004 | met at placement, ideal clocks |
-| setup at SS, func, global route | | slice +25.2 ps, top +73.8 ps | records 003, 004 | met, ideal clocks |
+| setup at SS, func, placement | WNS of -50 ps or better at each level (trial) | slice +81.7 ps, top +114.6 ps | records 003, 006 | met at placement, ideal clocks |
+| setup at SS, func, global route | | slice +25.2 ps, top -35.6 ps | records 003, 006 | within the trial's -50 ps, ideal clocks |
 | setup and hold at SS and FF, flat through both levels | no violation | not measured | | open: no clock tree, no routing |
 | global-route overflow, `nac_slice` | none | 42 | records 003, 004 | open: the pin channels lack vertical room |
-| global-route overflow, `nac_top` | none | 77 (fill estimate 101%) | record 004 | open |
-| outline | about 5:1, 53% utilization | 500.5 x 117.7 um (4.3:1), 52.1% | record 004 | open: the SRAM banks need a slice of 108 um |
+| global-route overflow, `nac_top` | none | 52 (fill estimate 116%) | record 006 | open |
+| outline | about 5:1, 53% utilization | 491.0 x 117.7 um (4.2:1), 52.9% | record 006 | open: the SRAM banks need a slice of 108 um |
 | core insertion delay | at most 595 ps | not measured | | open |
 | skew over core flops and SRAM pins | at most 100 ps | not measured | | open |
 | hold buffers | under 10% of cell area | not measured | | open |
-| SLVT cells | at most 28% | slice 4.3%, top 5.5% at placement | records 003, 004 | met so far |
+| SLVT cells | at most 28% | slice 4.3%, top 8.4% at placement | records 003, 006 | met so far |
 | static IR drop | at most 3% per rail | not measured | | open |
 | slice budgets in R0 and MY | valid in both | derived in the specification, not measured | | open |
 | cells, slice | 24,000 planned, 48,000 ceiling | 8,061 at synthesis, 9,880 placed | records 001, 003 | a third of the estimate, see record 001 |

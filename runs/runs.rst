@@ -134,7 +134,7 @@ Slack figures rest on the typical-only SRAM views and are estimates.
      - 20,662
 
    * - 006
-     - see record
+     - 0809ef5
      - ``nac_top``, 8 entries
      - global route
      - -35.6 (placement +114.6)

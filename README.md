@@ -12,7 +12,7 @@ The picture is the top level at global route, from run record 006.
 ## Status
 
 The design is at its trial netlist: specified, modelled, tested, synthesized and placed at full size at both levels, through global route.
-Clock trees, detailed routing, GDS and a whole sign-off run are not done, so nothing is signed off.
+A first clock tree of the slice exists as a stage of its own (run record 005: insertion 281.7 ps against 280, skew about 50 ps against 40); the top's tree, detailed routing, GDS and a whole sign-off run are not done, so nothing is signed off.
 `signoff run --only lock,design,bench,coverage,mutants` and `signoff run --early` are the sign-off groups run so far.
 
 | target | specification | measured | run | state |
@@ -25,9 +25,9 @@ Clock trees, detailed routing, GDS and a whole sign-off run are not done, so not
 | global-route overflow, `nac_slice` | none | 42 | records 003, 004 | open: the pin channels lack vertical room |
 | global-route overflow, `nac_top` | none | 52 (fill estimate 116%) | record 006 | open |
 | outline | about 5:1, 53% utilization | 491.0 x 117.7 um (4.2:1), 52.9% | record 006 | open: the SRAM banks need a slice of 108 um |
-| core insertion delay | at most 595 ps | not measured | | open |
-| skew over core flops and SRAM pins | at most 100 ps | not measured | | open |
-| hold buffers | under 10% of cell area | not measured | | open |
+| core insertion delay | at most 595 ps | slice alone 295.8 ps with the late derate (budget 294) | record 005 | open: no top tree |
+| skew over core flops and SRAM pins | at most 100 ps | slice alone about 50 ps at SS (budget 40) | record 005 | open: no top tree, TT and FF not read |
+| hold buffers | under 10% of cell area | slice 1.3% after its tree | record 005 | open: top not built |
 | SLVT cells | at most 28% | slice 4.3%, top 8.4% at placement | records 003, 006 | met so far |
 | static IR drop | at most 3% per rail | not measured | | open |
 | slice budgets in R0 and MY | valid in both | derived in the specification, not measured | | open |

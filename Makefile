@@ -11,7 +11,7 @@ DESIGN_DIR ?= designs
 SYNTH_PARAMETERS ?=
 BUILD := build
 
-.PHONY: FORCE all ci ci-flow synth place groute pictures check-floorplan check-floorplan-bad abstract-nac_slice cts-nac_slice $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) scan-$(level) place-$(level) groute-$(level) pictures-$(level) check-floorplan-$(level))
+.PHONY: FORCE all ci ci-flow synth place groute pictures check-floorplan check-floorplan-bad abstract-nac_slice views-nac_slice cts-nac_slice $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) scan-$(level) place-$(level) groute-$(level) pictures-$(level) check-floorplan-$(level))
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -103,6 +103,19 @@ $(BUILD)/nac_slice/abstract.lef $(BUILD)/nac_slice/timing_ss.lib &: $(BUILD)/nac
 	$(call pnr_env,nac_slice) $(PNR) flow/abstract.tcl > $(BUILD)/nac_slice/abstract.log 2>&1 || (tail -20 $(BUILD)/nac_slice/abstract.log; exit 1)
 abstract-nac_slice: $(BUILD)/nac_slice/abstract.lef
 
+# the slice's views for sign-off at the top, from its placement: one session a corner
+VIEW_CORNERS := ss tt ff
+$(BUILD)/nac_slice/views.stamp: FORCE $(BUILD)/nac_slice/7_place.odb
+	$(call stamp,$@,$(BUILD)/nac_slice/7_place.odb flow/views.tcl constraints/nac_slice.sdc)
+$(BUILD)/nac_slice/views/nac_slice.lef $(BUILD)/nac_slice/views/nac_slice_ss.lib &: $(BUILD)/nac_slice/views.stamp $(BUILD)/nac_slice/7_place.odb
+	@mkdir -p $(@D)
+	$(call pnr_env,nac_slice) CORNER=ss $(PNR) flow/views.tcl > $(BUILD)/nac_slice/views/ss.log 2>&1 || (tail -20 $(BUILD)/nac_slice/views/ss.log; exit 1)
+$(BUILD)/nac_slice/views/nac_slice_%.lib: $(BUILD)/nac_slice/views.stamp $(BUILD)/nac_slice/7_place.odb
+	@mkdir -p $(@D)
+	$(call pnr_env,nac_slice) CORNER=$* $(PNR) flow/views.tcl > $(BUILD)/nac_slice/views/$*.log 2>&1 || (tail -20 $(BUILD)/nac_slice/views/$*.log; exit 1)
+slice_views := $(BUILD)/nac_slice/views/nac_slice.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/nac_slice/views/nac_slice_$(corner).lib)
+views-nac_slice: $(slice_views)
+
 # the slice's clock tree, with timing repair against the built tree
 $(BUILD)/nac_slice/8_cts.stamp: FORCE $(BUILD)/nac_slice/7_place.odb
 	$(call stamp,$@,$(BUILD)/nac_slice/7_place.odb flow/clock_tree.tcl flow/nac_slice/clock_tree.tcl $(call common_flow,nac_slice))
@@ -131,6 +144,7 @@ function-%: FORCE
 # constraints and taps of each level on its placed design, in every mode and corner
 early-%: $(BUILD)/%/7_place.odb
 	signoff run signoff/$*.toml --early $(BUILD)/$*/7_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early-$*
+early-nac_top: $(slice_views)
 
 # landing checks: the flow through placement at both levels with its own checks, equivalence of the
 # placed slice and the top's netlist, the unknown-value simulation, the early sign-off, and the

@@ -11,13 +11,14 @@ DESIGN_DIR ?= designs
 SYNTH_PARAMETERS ?=
 BUILD := build
 
-.PHONY: FORCE all ci ci-flow synth place groute pictures check-floorplan check-floorplan-bad abstract-nac_slice views-nac_slice cts-nac_slice $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) scan-$(level) place-$(level) groute-$(level) pictures-$(level) check-floorplan-$(level))
+.PHONY: FORCE all ci ci-flow synth place groute final pictures handoff signoff check-floorplan check-floorplan-bad views-nac_slice $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) scan-$(level) place-$(level) cts-$(level) groute-$(level) route-$(level) final-$(level) pictures-$(level) check-floorplan-$(level))
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-all: groute-nac_slice place-nac_top
+all: final
 synth: $(foreach level,$(LEVELS),synth-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
+final: $(foreach level,$(LEVELS),final-$(level))
 
 # stage inputs are keyed on content: a stamp is rewritten only when the digest of its inputs changes,
 # so a stage reruns after an edit and never for a touched file alone
@@ -35,8 +36,15 @@ blocks_nac_slice :=
 blocks_nac_top := $(BUILD)/nac_slice
 
 common_flow = flow/open.tcl flow/report.tcl flow/$(1)/settings.tcl constraints/$(1).sdc
+
+# layout views for streaming: the kit's technology and cells, the SRAMs, and hardened blocks with their own GDS
+layout_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram_256x128,$(PLATFORM_DIR)/lef/$(macro).lef) \
+  $(foreach dir,$(blocks_$(1)),$(dir)/views/$(notdir $(dir)).lef)
+layout_gds = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(call block_gds,$(1))
+block_gds = $(foreach dir,$(blocks_$(1)),$(dir)/final/final.gds)
 pnr_env = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(if $(blocks_$(1)),BLOCK_DIRS="$(blocks_$(1))")
-block_views = $(foreach dir,$(blocks_$(1)),$(dir)/abstract.lef $(dir)/timing_ss.lib $(dir)/reports/7_place.txt)
+block_views = $(foreach dir,$(blocks_$(1)),$(dir)/views/$(notdir $(dir)).lef $(dir)/views/$(notdir $(dir))_ss.lib $(dir)/views/$(notdir $(dir))_ff.lib $(dir)/reports/12_final.txt)
 
 define level_rules
 # synthesis
@@ -69,16 +77,34 @@ $(call stage_rule,$(1),4_scan,3_pdn,flow/scan_swap.tcl)
 $(call stage_rule,$(1),5_gpl,4_scan,flow/global_place.tcl)
 $(call stage_rule,$(1),6_stitch,5_gpl,flow/scan_stitch.tcl)
 $(call stage_rule,$(1),7_place,6_stitch,flow/place.tcl)
-$(call stage_rule,$(1),8_groute,7_place,flow/global_route.tcl)
+$(call stage_rule,$(1),8_cts,7_place,flow/clock_tree.tcl)
+$(call stage_rule,$(1),9_groute,8_cts,flow/global_route.tcl)
+$(call stage_rule,$(1),10_route,9_groute,flow/route.tcl)
+$(call stage_rule,$(1),11_eco,10_route,flow/eco.tcl)
 scan-$(1): $(BUILD)/$(1)/4_scan.odb
 place-$(1): $(BUILD)/$(1)/7_place.odb
 	@grep -h "^wns_ps\|^tns_ps\|^cells\|^utilization\|^slvt_share" $(BUILD)/$(1)/reports/7_place.txt
-groute-$(1): $(BUILD)/$(1)/8_groute.odb
-	@grep -h "GRT-0096" -A9 $(BUILD)/$(1)/8_groute.log | tail -3
+cts-$(1): $(BUILD)/$(1)/8_cts.odb
+	@grep -h "^wns_ps\|^tns_ps\|^worst slack min\|^cells\|^insertion\|^skew\|^hold_buffer" $(BUILD)/$(1)/reports/8_cts.txt
+groute-$(1): $(BUILD)/$(1)/9_groute.odb
+	@grep -h "GRT-0096" -A9 $(BUILD)/$(1)/9_groute.log | tail -1
+route-$(1): $(BUILD)/$(1)/10_route.odb
+	@grep -h "Number of violations\|DRT-9910" $(BUILD)/$(1)/10_route.log | tail -1
 
-# pictures of the routed placement, drawn by openroad
-$(BUILD)/$(1)/layout.png $(BUILD)/$(1)/layout_small.png $(BUILD)/$(1)/congestion.png &: $(BUILD)/$(1)/8_groute.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen STAGE=7_place $(call pnr_env,$(1)) $(OPENROAD) flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 || (tail -20 $(BUILD)/$(1)/picture.log; exit 1)
+# fill, netlist, constraints and parasitics of the routed layout
+$(BUILD)/$(1)/final.stamp: FORCE $(BUILD)/$(1)/11_eco.odb
+	$$(call stamp,$$@,$(BUILD)/$(1)/11_eco.odb flow/final.tcl $(call common_flow,$(1)))
+$(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/final/final.v $(BUILD)/$(1)/final/final.spef $(BUILD)/$(1)/final/final.sdc $(BUILD)/$(1)/reports/12_final.txt &: $(BUILD)/$(1)/final.stamp $(BUILD)/$(1)/11_eco.odb
+	$(call pnr_env,$(1)) $(PNR) flow/final.tcl > $(BUILD)/$(1)/12_final.log 2>&1 || (tail -20 $(BUILD)/$(1)/12_final.log; exit 1)
+$(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/final.def flow/stream.py $(call block_gds,$(1))
+	klayout -zz -r flow/stream.py -rd def_file=$$< -rd top=$(1) -rd out=$$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd lefs="$$(call layout_lefs,$(1))" -rd gds="$$(call layout_gds,$(1))" -rd empty='fakeram.*' > $(BUILD)/$(1)/stream.log 2>&1 || (tail -20 $(BUILD)/$(1)/stream.log; exit 1)
+final-$(1): $(BUILD)/$(1)/final/final.gds
+	@grep -h "^wns_ps\|^tns_ps\|^worst slack min\|^cells\|^utilization\|^slvt_share" $(BUILD)/$(1)/reports/12_final.txt
+
+# pictures of the final layout and of the congestion of its global route, drawn by openroad
+$(BUILD)/$(1)/layout.png $(BUILD)/$(1)/layout_small.png $(BUILD)/$(1)/congestion.png &: $(BUILD)/$(1)/final/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE=final/final $(call pnr_env,$(1)) $(OPENROAD) flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 || (tail -20 $(BUILD)/$(1)/picture.log; exit 1)
 pictures-$(1): $(BUILD)/$(1)/layout.png $(BUILD)/$(1)/congestion.png
 
 # the project's own floorplan and scan check of the placed design
@@ -96,33 +122,18 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# the slice's abstract and timing view for the top, from its placement
-$(BUILD)/nac_slice/abstract.stamp: FORCE $(BUILD)/nac_slice/7_place.odb
-	$(call stamp,$@,$(BUILD)/nac_slice/7_place.odb flow/abstract.tcl $(call common_flow,nac_slice))
-$(BUILD)/nac_slice/abstract.lef $(BUILD)/nac_slice/timing_ss.lib &: $(BUILD)/nac_slice/abstract.stamp $(BUILD)/nac_slice/7_place.odb
-	$(call pnr_env,nac_slice) $(PNR) flow/abstract.tcl > $(BUILD)/nac_slice/abstract.log 2>&1 || (tail -20 $(BUILD)/nac_slice/abstract.log; exit 1)
-abstract-nac_slice: $(BUILD)/nac_slice/abstract.lef
-
-# the slice's views for sign-off at the top, from its placement: one session a corner
+# the slice's views for the top, from its final layout: one session a corner
 VIEW_CORNERS := ss tt ff
-$(BUILD)/nac_slice/views.stamp: FORCE $(BUILD)/nac_slice/7_place.odb
-	$(call stamp,$@,$(BUILD)/nac_slice/7_place.odb flow/views.tcl constraints/nac_slice.sdc)
-$(BUILD)/nac_slice/views/nac_slice.lef $(BUILD)/nac_slice/views/nac_slice_ss.lib &: $(BUILD)/nac_slice/views.stamp $(BUILD)/nac_slice/7_place.odb
+$(BUILD)/nac_slice/views.stamp: FORCE $(BUILD)/nac_slice/final/final.odb
+	$(call stamp,$@,$(BUILD)/nac_slice/final/final.odb $(BUILD)/nac_slice/final/final.spef flow/views.tcl constraints/nac_slice.sdc)
+$(BUILD)/nac_slice/views/nac_slice.lef $(BUILD)/nac_slice/views/nac_slice_ss.lib &: $(BUILD)/nac_slice/views.stamp
 	@mkdir -p $(@D)
 	$(call pnr_env,nac_slice) CORNER=ss $(PNR) flow/views.tcl > $(BUILD)/nac_slice/views/ss.log 2>&1 || (tail -20 $(BUILD)/nac_slice/views/ss.log; exit 1)
-$(BUILD)/nac_slice/views/nac_slice_%.lib: $(BUILD)/nac_slice/views.stamp $(BUILD)/nac_slice/7_place.odb
+$(BUILD)/nac_slice/views/nac_slice_%.lib: $(BUILD)/nac_slice/views.stamp
 	@mkdir -p $(@D)
 	$(call pnr_env,nac_slice) CORNER=$* $(PNR) flow/views.tcl > $(BUILD)/nac_slice/views/$*.log 2>&1 || (tail -20 $(BUILD)/nac_slice/views/$*.log; exit 1)
 slice_views := $(BUILD)/nac_slice/views/nac_slice.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/nac_slice/views/nac_slice_$(corner).lib)
 views-nac_slice: $(slice_views)
-
-# the slice's clock tree, with timing repair against the built tree
-$(BUILD)/nac_slice/8_cts.stamp: FORCE $(BUILD)/nac_slice/7_place.odb
-	$(call stamp,$@,$(BUILD)/nac_slice/7_place.odb flow/clock_tree.tcl flow/nac_slice/clock_tree.tcl $(call common_flow,nac_slice))
-$(BUILD)/nac_slice/8_cts.odb: $(BUILD)/nac_slice/8_cts.stamp $(BUILD)/nac_slice/7_place.odb
-	$(call pnr_env,nac_slice) $(PNR) flow/clock_tree.tcl > $(BUILD)/nac_slice/8_cts.log 2>&1 || (tail -20 $(BUILD)/nac_slice/8_cts.log; exit 1)
-cts-nac_slice: $(BUILD)/nac_slice/8_cts.odb
-	@grep -h "^wns_ps\|^tns_ps\|^worst slack min\|^cells\|^insertion\|^skew\|^hold_buffer" $(BUILD)/nac_slice/reports/8_cts.txt
 
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
 
@@ -159,3 +170,22 @@ ci-flow: synth place check-floorplan check-floorplan-bad
 ci: ci-flow
 	$(MAKE) -j 2 function-nac_slice function-nac_top
 
+# hand-off views: each level's GDS, netlist, SPEF and constraints, the slice's LEF and Liberty by corner,
+# and the merged block with the slices' layouts in it
+HANDOFF := $(BUILD)/handoff
+handoff: final views-nac_slice
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	for level in $(LEVELS); do \
+	  for kind in gds v spef sdc def; do cp $(BUILD)/$$level/final/final.$$kind $(HANDOFF)/$$level.$$kind || exit 1; done; \
+	done
+	cp $(slice_views) $(HANDOFF)/
+	cp $(HANDOFF)/nac_top.gds $(HANDOFF)/nac_top_merged.gds
+	@ls -l $(HANDOFF)
+
+# every level from a clean checkout to GDS, the sign-off command on each level, slice first, and the
+# project's own checks of both levels together
+signoff: handoff
+	signoff run signoff/nac_slice.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/nac_top.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) targets targets-bad
+	$(MAKE) -f tools/simulation.mk scan-shift scan-shift-bad xcheck-netlist

@@ -1,17 +1,17 @@
 source flow/open.tcl
 source flow/$design/settings.tcl
-source flow/$design/clock_tree.tcl
 open_stage 7_place
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # clock wires are priced on M5, where the tree's upper levels run
 set_wire_rc -clock -layer $clock_wire_layer
 
-# the SRAMs come off the clock while the tree is built, or the builder gives them a macro tree of their own
+# the SRAMs come off the clock while the tree is built, or the builder gives them a macro tree of their own;
+# hardened blocks stay on it, balanced by the tree delay that their timing views give
 set block [ord::get_db_block]
 set sram_pins {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
   set pin [$inst findITerm clk]
   if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
     error "clock tree: [$inst getName] has no connected clock pin"
@@ -22,7 +22,8 @@ foreach inst [$block getInsts] {
 
 # core tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_tree_skew \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_sink_slew $clock_sink_slew
 
 # each SRAM clock pin joins the nearest last-level net of the register tree under its own clock net, reached
 # through tree buffers only, so that no SRAM lands behind a clock gate
@@ -56,6 +57,7 @@ proc leaf_nets {root} {
   }
   return $leaves
 }
+set sram_count 0
 foreach {pin root} $sram_pins {
   set leaves [leaf_nets $root]
   if {![llength $leaves]} {
@@ -73,10 +75,24 @@ foreach {pin root} $sram_pins {
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts [format "clock tree: %s/clk on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] \
-    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  # a buffer of its own beside the SRAM, fed from the net above that leaf, keeps the SRAM at the flops'
+  # depth without loading the leaf with the SRAM's 25 fF clock pin
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set name clkbuf_sram_[incr sram_count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_sram_buffer] $name]
+  set sram_net [odb::dbNet_create $block clknet_sram_$sram_count]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $sram_net
+  $pin connect $sram_net
+  $buffer setLocation $px $py
+  $buffer setPlacementStatus PLACED
+  puts [format "clock tree: %s/clk on %s beside %s, %.1f um from it" [[$pin getInst] getName] $name \
+    [$leaf_buffer getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
+global_connect
+detailed_placement
 repair_clock_tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -98,54 +114,3 @@ save_stage 8_cts
 
 source flow/report.tcl
 report_stage 8_cts
-
-# clock figures at the flop and SRAM clock pins, clock gates left out, then nominal without derates
-proc clock_arrivals {} {
-  set late {}
-  set early {}
-  foreach pin [all_registers -clock_pins] {
-    if {[regexp {^ICG} [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    lappend late [get_property $pin arrival_max_rise]
-    lappend early [get_property $pin arrival_min_rise]
-  }
-  if {![llength $late]} {
-    error "clock tree: no register clock pins to report"
-  }
-  list [llength $late] [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early] \
-    [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}] \
-    [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}]
-}
-lassign [clock_arrivals] sinks derated_max derated_min
-foreach type {-cell_delay -net_delay} {
-  set_timing_derate -early $type 1.0
-  set_timing_derate -late $type 1.0
-}
-set_timing_derate -early -cell_delay 1.0 [get_lib_cells */fakeram*]
-set_timing_derate -late -cell_delay 1.0 [get_lib_cells */fakeram*]
-lassign [clock_arrivals] sinks nominal_max nominal_min late_skew early_skew
-
-set hold_count 0
-set hold_area 0.0
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  if {![string match hold* [$inst getName]]} continue
-  set master [$inst getMaster]
-  incr hold_count
-  set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
-set report [open $build/reports/8_cts.txt r]
-regexp -line {^cell_area_um2 ([0-9.]+)} [read $report] -> cell_area
-close $report
-
-set report [open $build/reports/8_cts.txt a]
-puts $report "clock_sinks $sinks"
-puts $report [format "insertion_max_ps %.1f" $nominal_max]
-puts $report [format "insertion_min_ps %.1f" $nominal_min]
-puts $report [format "insertion_max_derated_ps %.1f" $derated_max]
-puts $report [format "insertion_min_derated_ps %.1f" $derated_min]
-puts $report [format "skew_late_ps %.1f" $late_skew]
-puts $report [format "skew_early_ps %.1f" $early_skew]
-puts $report [format "hold_buffers %d" $hold_count]
-puts $report [format "hold_buffer_area_um2 %.1f" $hold_area]
-puts $report [format "hold_buffer_share %.3f" [expr {$hold_area / $cell_area}]]
-close $report

@@ -58,7 +58,7 @@ foreach region [$block getRegions] {
     }
     if {$driven_inside || [llength $loads] < 2} continue
     set name [$region getName]_entry_$count
-    set buffer [odb::dbInst_create $block $entry_master $name]
+    set buffer [odb::dbInst_create $block $entry_master ${name}_buffer]
     set inner [odb::dbNet_create $block $name]
     foreach iterm $loads {
       $iterm disconnect

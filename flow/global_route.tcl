@@ -1,13 +1,22 @@
 source flow/open.tcl
 source flow/$design/settings.tcl
-open_stage 7_place
+open_stage 8_cts 1
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 file mkdir $build/reports
-global_route -guide_file $build/8_groute.guide -congestion_report_file $build/reports/congestion.rpt -congestion_iterations $congestion_iterations -allow_congestion -verbose
+global_route -guide_file $build/9_groute.guide -congestion_report_file $build/reports/congestion.rpt \
+  -congestion_iterations $congestion_iterations -allow_congestion -verbose
 estimate_parasitics -global_routing
 
-save_stage 8_groute
+# repair against routed wire lengths, legalized and rerouted incrementally
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+
+save_stage 9_groute
 source flow/report.tcl
-report_stage 8_groute
+report_stage 9_groute

@@ -1,4 +1,4 @@
-# libraries of the slow corner and the layout views, shared by every stage
+# libraries of the slow and fast corners and the layout views, shared by every stage
 set design $::env(DESIGN)
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
@@ -13,21 +13,26 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeram_256x128} {
 }
 if {[info exists ::env(BLOCK_DIRS)]} {
   foreach dir $::env(BLOCK_DIRS) {
-    read_lef $dir/abstract.lef
+    read_lef $dir/views/[file tail $dir].lef
   }
 }
 
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*] 0]
+# the slow corner for setup and the fast one for hold, repaired together
+define_corners ss ff
+foreach corner {ss ff} process {SS FF} {
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty -corner $corner [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib*] 0]
+    }
   }
-}
-foreach macro {fakeram_256x64 fakeram7_256x32 fakeram_256x128} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-if {[info exists ::env(BLOCK_DIRS)]} {
-  foreach dir $::env(BLOCK_DIRS) {
-    read_liberty $dir/timing_ss.lib
+  # the SRAMs have a typical view only, derated in the constraints
+  foreach macro {fakeram_256x64 fakeram7_256x32 fakeram_256x128} {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+  if {[info exists ::env(BLOCK_DIRS)]} {
+    foreach dir $::env(BLOCK_DIRS) {
+      read_liberty -corner $corner $dir/views/[file tail $dir]_$corner.lib
+    }
   }
 }
 
@@ -39,10 +44,14 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# reads the checkpoint of a stage, or nothing for the first
-proc open_stage {name} {
+# reads the checkpoint of a stage; behind a built tree the port budgets follow it
+proc open_stage {name {tree_built 0}} {
   read_db $::build/$name.odb
+  set ::clock_tree_built $tree_built
   read_sdc constraints/$::design.sdc
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 proc save_stage {name} {

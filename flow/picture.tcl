@@ -12,7 +12,7 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeram_256x128} {
 }
 if {[info exists ::env(BLOCK_DIRS)]} {
   foreach dir $::env(BLOCK_DIRS) {
-    read_lef $dir/abstract.lef
+    read_lef $dir/views/[file tail $dir].lef
   }
 }
 read_def $build/$::env(STAGE).def

@@ -7,6 +7,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
 
+# a buffer at every port, so that the wire outside meets one known cell
+buffer_ports -inputs -outputs
+
 # scan_en and test_mode are under case analysis and would keep all their loads unbuffered
 repair_design -case_ports
 detailed_placement

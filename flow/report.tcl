@@ -1,13 +1,13 @@
 # figures of a stage into build/DESIGN/reports/STAGE.txt
 
-# cell and SRAM area of a hardened block, from its own placement report
+# cell and SRAM area of a hardened block, from its own final report
 proc block_areas {name} {
   if {![info exists ::env(BLOCK_DIRS)]} {
     return {}
   }
   foreach dir $::env(BLOCK_DIRS) {
-    if {[file tail $dir] ne $name || ![file exists $dir/reports/7_place.txt]} continue
-    set handle [open $dir/reports/7_place.txt]
+    if {[file tail $dir] ne $name || ![file exists $dir/reports/12_final.txt]} continue
+    set handle [open $dir/reports/12_final.txt]
     set text [read $handle]
     close $handle
     if {[regexp -line {^cell_area_um2 ([0-9.]+)} $text -> cells] && [regexp -line {^macro_area_um2 ([0-9.]+)} $text -> srams]} {
@@ -25,6 +25,8 @@ proc report_stage {stage} {
   set cells 0
   set cell_area 0.0
   set macro_area 0.0
+  set hold_buffers 0
+  set hold_area 0.0
   array set threshold {R 0 L 0 SL 0}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -40,12 +42,17 @@ proc report_stage {stage} {
       }
       continue
     }
+    if {[$master getType] eq "CORE_SPACER"} continue
     if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE}} {
       set cell_area [expr {$cell_area + $area}]
       continue
     }
     incr cells
     set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} {
+      incr hold_buffers
+      set hold_area [expr {$hold_area + $area}]
+    }
     if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
       incr threshold($vt)
     }
@@ -70,6 +77,8 @@ proc report_stage {stage} {
   puts $handle [format "macro_area_um2 %.1f" $macro_area]
   puts $handle [format "core_area_um2 %.1f" $core_area]
   puts $handle [format "utilization %.3f" [expr {($cell_area + $macro_area) / $core_area}]]
+  puts $handle [format "hold_buffers %d" $hold_buffers]
+  puts $handle [format "hold_buffer_share %.3f" [expr {$hold_area / $cell_area}]]
   puts $handle [format "wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   puts $handle [format "tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
   puts $handle $timing

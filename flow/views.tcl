@@ -30,11 +30,13 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# the timing view takes no port drivers, which would count into every arc
+# the timing view takes no port drivers, which would count into every arc; its clock arcs follow the tree
 set ::views 1
-read_db $build/7_place.odb
+set ::clock_tree_built 1
+read_db $build/final/final.odb
 read_sdc constraints/$design.sdc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build/final/final.spef
 
 file mkdir $build/views
 if {$corner eq "ss"} {

@@ -34,7 +34,7 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeram_256x128} {
   read_lef $platform/lef/$macro.lef
 }
 if {$design eq "nac_top"} {
-  read_lef build/nac_slice/abstract.lef
+  read_lef build/nac_slice/views/nac_slice.lef
 }
 read_def $build/$stage.def
 set block [ord::get_db_block]

@@ -3,7 +3,7 @@ design = "designs/nac_slice.json"
 patience = 3
 
 [files]
-synth = "build/nac_slice/synth/netlist.v"
+synth = "build/nac_slice/synth.v"
 def = "build/nac_slice/final/final.def"
 gds = "build/nac_slice/final/final.gds"
 

@@ -3,7 +3,7 @@ design = "designs/nac_top.json"
 patience = 6
 
 [files]
-synth = "build/nac_top/synth/netlist.v"
+synth = "build/nac_top/synth.v"
 def = "build/nac_top/final/final.def"
 gds = "build/nac_top/final/final.gds"
 
@@ -81,7 +81,39 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first placement"
 
+# ahead of the reset entry, so that it takes the slices' reset pins
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_slice0.rst_n", "u_slice1.rst_n", "u_slice2.rst_n", "u_slice3.rst_n"]
+reason = "each slice releases the core reset through a synchronizer of its own, which the slice's sign-off run checks"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_fabric_n"]
 reason = "both resets are asynchronous and released through a synchronizer per level and domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.second_stage"]
+reason = "the synchronized core reset is synchronized again in the fabric domain, so that the AHB slave answers ERROR while the core is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spine.u_ahb_slave.request", "u_spine.u_registers.irq_request", "u_spine.u_request_port.acknowledge"]
+reason = "the four-phase request and acknowledge and the interrupt status, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_ahb_slave.held_write", "u_spine.u_ahb_slave.held_data", "u_spine.u_ahb_slave.held_address"]
+reason = "held by the AHB slave from before the request rises until the acknowledge falls; the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_request_port.response_error", "u_spine.u_request_port.response_data"]
+reason = "held by the core from before the acknowledge rises until the request falls; the AHB slave takes them on the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ are the transfers with HTRANS[1] set, and IDLE and BUSY, which differ from them only there, both take no action"

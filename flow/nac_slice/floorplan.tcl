@@ -151,7 +151,17 @@ set_io_pin_constraint -pin_names [get_ports {res_* evt_* tick* cmd_* rsp_*}] -re
 set north_west [expr {$core_width / 2 - 12}]
 set north_east [expr {$core_width / 2 + 12}]
 set_io_pin_constraint -pin_names [get_ports {rst_n scan_en test_mode scan_in* scan_out*}] -region top:$north_west-$north_east
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# pins on the north and south edges stay clear of the M5 strap pairs, and every pin leaves room for the
+# top's vias onto it, since the top reaches them from M6 over the blocked layers
+set pair_width [expr {2 * $strap_width + $strap_spacing}]
+set strap_keepouts {}
+for {set x [strap_offset $core_width]} {$x < $core_width} {set x [expr {$x + $strap_pitch}]} {
+  set low [expr {$x - $pin_strap_clearance}]
+  set high [expr {$x + $pair_width + $pin_strap_clearance}]
+  lappend strap_keepouts -exclude bottom:$low-$high -exclude top:$low-$high
+}
+set_pin_length -hor_length $pin_length -ver_length $pin_length
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_spacing {*}$strap_keepouts
 
 report_design_area
 save_stage 2_floorplan

@@ -17,10 +17,8 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M1 and M2 rails, M5 straps whose pairs are centred on the slice's centre line and its pitch,
-# so that a mirrored copy has its straps in the same places
-set pair_half [expr {$strap_width + $strap_spacing / 2}]
-set strap_offset [expr {fmod($core_width / 2 - $pair_half, $strap_pitch)}]
+# M1 and M2 rails, and M5 straps
+set strap_offset [strap_offset $core_width]
 define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins

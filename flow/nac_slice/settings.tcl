@@ -18,6 +18,11 @@ set channel_region_type INCLUSIVE
 set macro_y_step 2.16
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set pin_strap_clearance 0.2
+# six M6 tracks
+set pin_spacing 0.384
+# long enough for the top's vias onto a pin to stand apart from its neighbours'
+set pin_length 0.4
 
 # taps
 set tap_distance 25
@@ -27,6 +32,12 @@ set strap_layer M5
 set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
+# strap pairs stand symmetric about the slice's centre line, with the centre between two pairs, so that a
+# mirrored copy has its straps in the same places and the clock pin at the centre stays clear of them
+proc strap_offset {core_width} {
+  set pair_width [expr {2 * $::strap_width + $::strap_spacing}]
+  expr {fmod($core_width / 2 + $::strap_pitch / 2 - $pair_width / 2, $::strap_pitch)}
+}
 
 # placement
 set place_density 0.5
@@ -34,8 +45,29 @@ set entry_buffer BUFx4_ASAP7_75t_R
 # chains by clock port: the scan_in and scan_out bits that each takes
 set scan_chains {clk {0 1 2 3}}
 
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_tree_skew 10
+set clock_cluster_size 20
+set clock_cluster_diameter 20
+# at the slow corner, so that clock pins stay under 60 ps at the typical one
+set clock_sink_slew 60
+set clock_sram_buffer BUFx8_ASAP7_75t_L
+
+# timing repair
+set hold_margin 6
+
 # routing
 set signal_layers M2-M5
 set clock_layers M4-M5
 set layer_adjustment 0.25
 set congestion_iterations 200
+set route_iterations 64
+
+# routed repair: hold at the fast corner with extracted wires
+set eco_hold_margin 3
+
+# finishing: plain fillers, since decaps placed after routing can meet the wires
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

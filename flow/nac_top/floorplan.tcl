@@ -131,7 +131,15 @@ set_io_pin_constraint -pin_names $east_scan -region top:[expr {2 * $third + 3}]-
 foreach slice {0 1 2 3} x $slice_x {
   set_io_pin_constraint -pin_names [get_ports "desc${slice}_*"] -region bottom:$x-[expr {$x + $slice_width}]
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# pins on the north and south edges stay clear of the M5 strap pairs
+set pair_width [expr {2 * $strap_m5_width + $strap_m5_spacing}]
+set strap_keepouts {}
+for {set x [strap_offset $core_width]} {$x < $core_width} {set x [expr {$x + $strap_m5_pitch}]} {
+  set low [expr {$x - $pin_strap_clearance}]
+  set high [expr {$x + $pair_width + $pin_strap_clearance}]
+  lappend strap_keepouts -exclude bottom:$low-$high -exclude top:$low-$high
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$strap_keepouts
 
 report_design_area
 save_stage 2_floorplan

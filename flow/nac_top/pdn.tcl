@@ -2,6 +2,10 @@ source flow/open.tcl
 source flow/$design/settings.tcl
 open_stage 2_floorplan
 
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_width [expr {([$core xMax] - [$core xMin]) / double([$block getDbUnitsPerMicron])}]
+
 # taps
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -17,7 +21,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_m5_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing -pitch $strap_m5_pitch \
+  -offset [strap_offset $core_width]
 add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing 0.096 -pitch $strap_m6_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -spacing 0.096 -pitch $strap_m7_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 1.0 -pitch $mesh_pitch -offset 4.0

@@ -11,6 +11,7 @@ set macro_y_step 2.16
 set width_step 0.432
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set pin_strap_clearance 0.2
 
 # taps
 set tap_distance 25
@@ -18,6 +19,13 @@ set tap_distance 25
 # power grid
 set rail_width 0.018
 set strap_m5_pitch 5.4
+set strap_m5_width 0.12
+set strap_m5_spacing 0.072
+# M5 strap pairs stand symmetric about the centre line, with the centre between two pairs, clear of the clock pins
+proc strap_offset {core_width} {
+  set pair_width [expr {2 * $::strap_m5_width + $::strap_m5_spacing}]
+  expr {fmod($core_width / 2 + $::strap_m5_pitch / 2 - $pair_width / 2, $::strap_m5_pitch)}
+}
 set strap_m6_width 0.288
 set strap_m7_width 0.544
 set strap_m6_pitch 10.8
@@ -30,8 +38,30 @@ set place_density 0.5
 # chains by clock port: the scan_in and scan_out bits that each takes
 set scan_chains {clk_core {16 17 18} clk_fabric {19}}
 
+# clock tree: the trunk over the slices runs on M6 and M7, and each slice's clock pin is balanced by the
+# tree delay that its timing view gives
+set clock_wire_layer M6
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_tree_skew 10
+set clock_cluster_size 20
+set clock_cluster_diameter 20
+# at the slow corner, so that clock pins stay under 60 ps at the typical one
+set clock_sink_slew 60
+set clock_sram_buffer BUFx8_ASAP7_75t_L
+
+# timing repair
+set hold_margin 4
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
 set congestion_iterations 200
+set route_iterations 64
+
+# routed repair: hold at the fast corner with extracted wires
+set eco_hold_margin 3
+
+# finishing: plain fillers, since decaps placed after routing can meet the wires
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

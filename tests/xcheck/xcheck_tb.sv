@@ -21,8 +21,14 @@ module xcheck_tb;
 
   logic clk_core = 1'b0;
   logic clk_fabric = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_fabric_n = 1'b0;
+`ifdef XCHECK_WITHHOLD_RESET
+  // starts high, since a gate-level synchronizer takes a low initial value for a reset
+  localparam logic RESET_START = 1'b1;
+`else
+  localparam logic RESET_START = 1'b0;
+`endif
+  logic rst_core_n = RESET_START;
+  logic rst_fabric_n = RESET_START;
 
   logic [3:0]  desc_valid = '0;
   logic [95:0] desc_data [4] = '{default: '0};

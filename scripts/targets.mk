@@ -1,0 +1,103 @@
+# flat and cross-level targets of both levels, which the sign-off of each level alone does not measure
+
+TARGETS_DIR := $(BUILD)/targets
+TARGETS_TOP ?= $(BUILD)/nac_top/final
+TARGETS_SLICE ?= $(BUILD)/nac_slice/final
+TARGETS_SLICE_LEF ?= $(BUILD)/nac_slice/views/nac_slice.lef
+TARGETS_IR_TOP ?= $(BUILD)/signoff/nac_top/report.json
+TARGETS_IR_SLICE ?= $(BUILD)/signoff/nac_slice/report.json
+TARGETS_JOBS ?= 4
+# flat sessions run side by side, one thread each
+STA := sta -no_init -no_splash -exit -threads 1
+
+TARGETS_MODES := func shift
+TARGETS_CORNERS := ss ff
+targets_flat := $(foreach mode,$(TARGETS_MODES),$(foreach corner,$(TARGETS_CORNERS),targets-flat-$(mode)-$(corner)))
+targets_checks := $(targets_flat) targets-clock-ss targets-clock-ff targets-hold targets-slvt targets-utilization \
+  targets-ir targets-clock-slew
+targets_env = PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(TARGETS_TOP) SLICE_DIR=$(TARGETS_SLICE)
+targets_sdc := constraints/nac_top.sdc constraints/nac_slice.sdc
+
+.PHONY: targets targets-checks targets-bad targets-standin targets-cells $(targets_checks)
+
+# every check runs, then the results; a miss fails the target
+targets:
+	@mkdir -p $(TARGETS_DIR)
+	@rm -f $(TARGETS_DIR)/*.txt $(TARGETS_DIR)/*.log
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j $(TARGETS_JOBS) targets-checks; status=$$?; \
+	  for report in $(TARGETS_DIR)/*.txt; do \
+	    grep -q "^result" $$report && echo "$$(basename $$report .txt): $$(grep -m1 '^result' $$report | cut -d' ' -f2-)"; \
+	  done; \
+	  exit $$status
+targets-checks: $(targets_checks)
+
+# flat setup and hold through both levels
+$(targets_flat): targets-flat-%:
+	@mkdir -p $(TARGETS_DIR)
+	$(targets_env) MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) REPORT=$(TARGETS_DIR)/flat_$(subst -,_,$*).txt \
+	  $(STA) scripts/targets/flat_timing.tcl > $(TARGETS_DIR)/flat_$(subst -,_,$*).log 2>&1 || (grep -h "FAIL\|Error" $(TARGETS_DIR)/flat_$(subst -,_,$*).log; exit 1)
+
+# core clock insertion at the slow corner, skew at both
+targets-clock-ss targets-clock-ff: targets-clock-%:
+	@mkdir -p $(TARGETS_DIR)
+	$(targets_env) MODE=func CORNER=$* REPORT=$(TARGETS_DIR)/clock_$*.txt \
+	  $(STA) scripts/targets/clock.tcl > $(TARGETS_DIR)/clock_$*.log 2>&1 || (grep -h "FAIL\|Error" $(TARGETS_DIR)/clock_$*.log; exit 1)
+
+# cell figures of each level from its DEF, then hold buffers, SLVT and utilization of both together
+targets-cells:
+	@mkdir -p $(TARGETS_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(TARGETS_SLICE)/final.def REPORT=$(TARGETS_DIR)/cells_nac_slice.txt \
+	  $(OPENROAD) scripts/targets/cells.tcl > $(TARGETS_DIR)/cells_nac_slice.log 2>&1 || (tail -3 $(TARGETS_DIR)/cells_nac_slice.log; exit 1)
+	PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEF=$(TARGETS_SLICE_LEF) DEF=$(TARGETS_TOP)/final.def REPORT=$(TARGETS_DIR)/cells_nac_top.txt \
+	  $(OPENROAD) scripts/targets/cells.tcl > $(TARGETS_DIR)/cells_nac_top.log 2>&1 || (tail -3 $(TARGETS_DIR)/cells_nac_top.log; exit 1)
+targets-hold targets-slvt targets-utilization: targets-%: targets-cells
+	$(PYTHON) scripts/targets/cells.py $* $(TARGETS_DIR)/cells_nac_slice.txt $(TARGETS_DIR)/cells_nac_top.txt $(TARGETS_DIR)/$*.txt
+
+# static drop per rail, the slice's and the top's added, from each level's sign-off report
+targets-ir:
+	@mkdir -p $(TARGETS_DIR)
+	$(PYTHON) scripts/targets/ir.py $(TARGETS_IR_SLICE) $(TARGETS_IR_TOP) $(TARGETS_DIR)/ir.txt
+
+targets-clock-slew:
+	@mkdir -p $(TARGETS_DIR)
+	$(PYTHON) scripts/targets/clock_slew.py $(TARGETS_DIR)/clock_slew.txt $(targets_sdc)
+
+# each check must fail on each of its bad inputs
+targets_bad_dir := tests/cases/targets_bad
+targets_bad_out := $(TARGETS_DIR)/bad
+targets_expect_fail = if { $(1); } > $(targets_bad_out)/$(2).log 2>&1; then echo "targets: $(3) passed a bad input: $(2)"; exit 1; \
+  else echo "targets: $(3) failed as it must on $(2): $$(grep 'FAIL\|Error' $(targets_bad_out)/$(2).log | tr '\n' ' ')"; fi
+targets_bad_cells = PLATFORM_DIR=$(PLATFORM_DIR) CASE=$$case $(2) DEF=$(TARGETS_$(if $(filter nac_top,$(1)),TOP,SLICE))/final.def \
+  REPORT=$(targets_bad_out)/$$name.$(1).txt $(OPENROAD) scripts/targets/cells.tcl
+targets-bad:
+	@mkdir -p $(targets_bad_out)
+	@for case in $(wildcard $(targets_bad_dir)/flat_*.tcl); do \
+	  name=$$(basename $$case .tcl); \
+	  $(call targets_expect_fail,$(targets_env) MODE=func CORNER=ss CASE=$$case REPORT=$(targets_bad_out)/$$name.txt $(STA) scripts/targets/flat_timing.tcl,$$name,flat timing); \
+	done
+	@for case in $(wildcard $(targets_bad_dir)/clock_*.tcl); do \
+	  name=$$(basename $$case .tcl); \
+	  $(call targets_expect_fail,$(targets_env) MODE=func CORNER=ss CASE=$$case REPORT=$(targets_bad_out)/$$name.txt $(STA) scripts/targets/clock.tcl,$$name,clock); \
+	done
+	@for case in $(wildcard $(targets_bad_dir)/hold_*.tcl $(targets_bad_dir)/slvt_*.tcl $(targets_bad_dir)/utilization_*.tcl); do \
+	  name=$$(basename $$case .tcl); check=$${name%%_*}; \
+	  $(call targets_expect_fail,$(call targets_bad_cells,nac_slice,) && $(call targets_bad_cells,nac_top,BLOCK_LEF=$(TARGETS_SLICE_LEF)) && \
+	    $(PYTHON) scripts/targets/cells.py $$check $(targets_bad_out)/$$name.nac_slice.txt $(targets_bad_out)/$$name.nac_top.txt $(targets_bad_out)/$$name.txt,$$name,$$check); \
+	done
+	@for case in $(wildcard $(targets_bad_dir)/ir_*.top.json); do \
+	  name=$$(basename $$case .top.json); \
+	  $(call targets_expect_fail,$(PYTHON) scripts/targets/ir.py $(targets_bad_dir)/$$name.slice.json $$case $(targets_bad_out)/$$name.txt,$$name,ir); \
+	done
+	@for case in $(wildcard $(targets_bad_dir)/clock_slew_*.sdc); do \
+	  name=$$(basename $$case .sdc); \
+	  $(call targets_expect_fail,$(PYTHON) scripts/targets/clock_slew.py $(targets_bad_out)/$$name.txt $(targets_sdc) $$case,$$name,clock slew); \
+	done
+
+# stand-ins until the final layouts exist: netlist and placement-estimated parasitics of each level's latest
+# stage, the slice with its clock tree and the top at placement
+targets-standin:
+	@mkdir -p $(TARGETS_DIR)/standin
+	DESIGN=nac_slice THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/nac_slice/8_cts.def OUT_DIR=$(TARGETS_DIR)/standin/nac_slice \
+	  $(OPENROAD) scripts/targets/standin.tcl > $(TARGETS_DIR)/standin/nac_slice.log 2>&1 || (tail -3 $(TARGETS_DIR)/standin/nac_slice.log; exit 1)
+	DESIGN=nac_top THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEF=$(TARGETS_SLICE_LEF) DEF=$(BUILD)/nac_top/7_place.def \
+	  OUT_DIR=$(TARGETS_DIR)/standin/nac_top $(OPENROAD) scripts/targets/standin.tcl > $(TARGETS_DIR)/standin/nac_top.log 2>&1 || (tail -3 $(TARGETS_DIR)/standin/nac_top.log; exit 1)

@@ -1,0 +1,56 @@
+import json
+import re
+import sys
+
+RAILS = ("VDD", "VSS")
+LIMIT_PCT = 3.0
+
+
+def drops(path):
+    """{rail: percent} from the ir check's drop/RAIL items of one sign-off report."""
+    try:
+        with open(path) as stream:
+            report = json.load(stream)
+    except (OSError, ValueError) as error:
+        raise SystemExit(f"ir: cannot read {path}: {error}")
+    items = report.get("checks", {}).get("ir", {}).get("items", [])
+    found = {}
+    for item in items:
+        match = re.fullmatch(r"drop/(\S+)", item.get("name", ""))
+        value = re.match(r"([0-9.eE+-]+) %", item.get("text", ""))
+        if match and value:
+            found[match.group(1)] = float(value.group(1))
+    missing = [rail for rail in RAILS if rail not in found]
+    if missing:
+        raise SystemExit(f"ir: {path} has no measured drop for {', '.join(missing)}")
+    return found
+
+
+def main(slice_path, top_path, out_path):
+    slice_, top = drops(slice_path), drops(top_path)
+    lines, failed = [], []
+    for rail in RAILS:
+        total = slice_[rail] + top[rail]
+        lines.append(f"drop_pct {rail} slice {slice_[rail]:.3f} top {top[rail]:.3f} total {total:.3f}")
+        if total > LIMIT_PCT:
+            failed.append(f"{rail} drops {total:.3f}% through both levels, above {LIMIT_PCT}%")
+    lines += [f"fail {text}" for text in failed]
+    lines.append(f"result {'fail' if failed else 'pass'}")
+    with open(out_path, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    for text in failed:
+        print(f"FAIL: {text}")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    try:
+        main(*sys.argv[1:])
+    except (SystemExit, KeyError, ValueError, OSError) as error:
+        # a check that cannot run leaves a failed report
+        if isinstance(error, SystemExit) and not isinstance(error.code, str):
+            raise
+        with open(sys.argv[-1], "w") as stream:
+            stream.write(f"fail cannot run: {error}\nresult fail\n")
+        raise SystemExit(f"FAIL: cannot run: {error}")

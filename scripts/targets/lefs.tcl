@@ -1,0 +1,11 @@
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x64 fakeram7_256x32 fakeram_256x128} {
+  read_lef $platform/lef/$macro.lef
+}
+if {[info exists ::env(BLOCK_LEF)]} {
+  read_lef $::env(BLOCK_LEF)
+}

@@ -103,6 +103,51 @@ read_sdc constraints/$design.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# each hardened block's clock pin is balanced against the block's own mean insertion delay, which its final
+# report gives: delay buffers ahead of the pin bring the block's registers to the mean arrival of this level's
+# own registers, since the tree builder balances a block by its latest register alone
+if {[info exists ::env(BLOCK_DIRS)]} {
+  foreach type {-cell_delay -net_delay} {
+    set_timing_derate -early $type 1.0
+    set_timing_derate -late $type 1.0
+  }
+  set_timing_derate -early -cell_delay 1.0 [get_lib_cells */fakeram*]
+  set_timing_derate -late -cell_delay 1.0 [get_lib_cells */fakeram*]
+  set own {}
+  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[regexp {^ICG} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
+    lappend own [get_property $pin arrival_max_rise]
+  }
+  set own_mean [expr {[::tcl::mathop::+ {*}$own] / [llength $own]}]
+  foreach dir $::env(BLOCK_DIRS) {
+    set handle [open $dir/reports/12_final.txt]
+    regexp -line {^clock_insertion_mean_ps ([0-9.]+)} [read $handle] -> block_mean
+    close $handle
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne [file tail $dir]} continue
+      set pin [get_pins [$inst getName]/clk]
+      set target [expr {$own_mean - $block_mean}]
+      set added 0
+      while {[get_property $pin arrival_max_rise] < $target - $clock_balance_tolerance && $added < 12} {
+        set dbu [$block getDbUnitsPerMicron]
+        set box [[$inst findITerm clk] getBBox]
+        set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 1.0}]]
+        insert_buffer -load_pins [list $pin] -buffer_cell $clock_delay_buffer -location $location \
+          -buffer_name [$inst getName]_clock_delay -net_name [$inst getName]_clock
+        estimate_parasitics -placement
+        incr added
+      }
+      puts [format "clock tree: %s/clk at %.1f ps for a target of %.1f ps (own mean %.1f, block mean %.1f), %d delay buffers" \
+        [$inst getName] [get_property $pin arrival_max_rise] $target $own_mean $block_mean $added]
+    }
+  }
+  detailed_placement
+  read_sdc constraints/$design.sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
 # timing repair
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin

@@ -17,12 +17,16 @@ if {[info exists ::env(BLOCK_DIRS)]} {
 }
 read_def $build/$::env(STAGE).def
 
-save_image -width 1200 -display_option {"Instances/Physical/*" false} $build/layout.png
-save_image -width 800 -display_option {"Instances/Physical/*" false} $build/layout_small.png
-
-# the map comes from openroad's own global route of the placement, with the flow's layers and adjustment
-set_routing_layers -signal $signal_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-global_route -allow_congestion
-save_image -width 1200 -display_option {"Heat Maps/Routing Congestion" true} \
-  -display_option {"Instances/Physical/*" false} $build/congestion.png
+if {$::env(PICTURE) eq "layout"} {
+  # cells, macros and the power grid; the signal wires would hide them
+  set hide {-display_option {"Instances/Physical/*" false} -display_option {"Nets/Signal" false} -display_option {"Nets/Clock" false}}
+  save_image -width 1200 {*}$hide $build/layout.png
+  save_image -width 800 {*}$hide $build/layout_small.png
+} else {
+  # the map comes from openroad's own global route of the placement, with the flow's layers and adjustment
+  set_routing_layers -signal $signal_layers
+  set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+  global_route -allow_congestion
+  save_image -width 1200 -display_option {"Heat Maps/Routing Congestion" true} \
+    -display_option {"Instances/Physical/*" false} $build/congestion.png
+}

@@ -9,6 +9,12 @@ estimate_parasitics -placement
 
 # a buffer at every port, so that the wire outside meets one known cell
 buffer_ports -inputs -outputs
+# it passes by an input that reaches only asynchronous pins, as a reset does; that buffer is kept from
+# repair, which would take it out again
+foreach port $async_inputs {
+  set_dont_touch [insert_buffer -net [get_full_name [get_nets -of_objects [get_ports $port]]] -buffer_cell $port_buffer \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered]
+}
 
 # scan_en and test_mode are under case analysis and would keep all their loads unbuffered
 repair_design -case_ports

@@ -131,6 +131,17 @@ proc stripe_order {members band} {
   return $order
 }
 
+# the flops behind one clock gate stay together, in the order in which the path first meets them, since
+# each gate's branch of the clock tree is balanced on its own and every step between branches needs hold
+# buffers
+proc gate_groups {order} {
+  set groups [dict create]
+  foreach inst $order {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  concat {*}[dict values $groups]
+}
+
 proc scan_net {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL"} {
@@ -164,7 +175,7 @@ foreach {port chain_ports} $scan_chains {
   for {set chain 0} {$chain < $count} {incr chain} {
     set first [expr {$chain * $total / $count}]
     set last [expr {($chain + 1) * $total / $count - 1}]
-    set order [stripe_order [lrange $members $first $last] $band]
+    set order [gate_groups [stripe_order [lrange $members $first $last] $band]]
 
     # move a first stage off the end of the chain
     for {set tail [expr {[llength $order] - 1}]} {$tail > 0 && [dict exists $first_stages [lindex $order $tail]]} {incr tail -1} {}

@@ -1,8 +1,9 @@
 # floorplan
 set utilization 0.53
-# 400 rows (108 um): the banks' 96 um and bands of 6 um above and below them; the entry buffers keep
-# the nets into the pin channels few enough for the band between each column's SRAMs to carry most of them
-set core_rows 400
+# 372 rows (100.44 um), the height that the block's 5:1 outline leaves between the top's strips: the banks'
+# 95 um and bands of about 2.7 um above and below them; the entry buffers keep the nets into the pin
+# channels few enough for the band between each column's SRAMs to carry most of them
+set core_rows 372
 # a width of 0.216 over a multiple of 0.432 um keeps a mirrored copy's M5 pins on the top's tracks
 # with the copy on the site grid
 set width_step 0.432
@@ -40,6 +41,8 @@ proc strap_offset {core_width} {
 }
 
 # placement
+set port_buffer BUFx4_ASAP7_75t_R
+set async_inputs {rst_n}
 set place_density 0.5
 set entry_buffer BUFx4_ASAP7_75t_R
 # chains by clock port: the scan_in and scan_out bits that each takes

@@ -35,15 +35,6 @@ lassign [size_of nac_slice] slice_width slice_height
 lassign [size_of fakeram7_256x32] profile_width profile_height
 lassign [size_of fakeram_256x128] queue_width queue_height
 
-# outline: the whole block at the utilization target, each slice counted with its own placed cells and SRAMs
-set slice_report [lindex $::env(BLOCK_DIRS) 0]/reports/7_place.txt
-set handle [open $slice_report]
-set slice_text [read $handle]
-close $handle
-if {![regexp -line {^cell_area_um2 ([0-9.]+)} $slice_text -> slice_cells] ||
-    ![regexp -line {^macro_area_um2 ([0-9.]+)} $slice_text -> slice_srams]} {
-  error "floorplan: no slice areas in $slice_report"
-}
 set cell_area 0.0
 set sram_area 0.0
 foreach inst [$block getInsts] {
@@ -62,8 +53,8 @@ foreach inst [$block getInsts] {
 set row_height 0.27
 set south [expr {$south_rows * $row_height}]
 set core_height [expr {$south + $slice_height + $north_rows * $row_height}]
-set block_area [expr {(4 * ($slice_cells + $slice_srams) + $cell_area + $sram_area) / $utilization}]
-set core_width [expr {$block_area / $core_height}]
+# outline: the flat standard-cell and SRAM area of both levels at RTL freeze, at the utilization target
+set core_width [expr {$freeze_area / $utilization / $core_height}]
 # the core's width takes the slice's offset from the 0.432 um grid, so that every slice lands on sites and tracks
 set width_offset [expr {fmod($slice_width, $width_step)}]
 set core_width [expr {ceil(($core_width - $width_offset) / $width_step) * $width_step + $width_offset}]

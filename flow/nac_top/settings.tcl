@@ -1,5 +1,7 @@
 # floorplan
 set utilization 0.53
+# standard cells of both levels, taps included, and SRAMs, of the routed block at RTL freeze (um2)
+set freeze_area 32181.5
 set south_rows 16
 set north_rows 20
 # 10.584 um puts the inner slices on the 0.432 um grid of sites and M5 tracks
@@ -34,6 +36,8 @@ set mesh_width 1.6
 set mesh_pitch 25.0
 
 # placement
+set port_buffer BUFx4_ASAP7_75t_R
+set async_inputs {rst_core_n rst_fabric_n}
 set place_density 0.5
 # chains by clock port: the scan_in and scan_out bits that each takes
 set scan_chains {clk_core {16 17 18} clk_fabric {19}}
@@ -49,6 +53,9 @@ set clock_cluster_diameter 20
 # at the slow corner, so that clock pins stay under 60 ps at the typical one
 set clock_sink_slew 60
 set clock_sram_buffer BUFx8_ASAP7_75t_L
+# ahead of each slice's clock pin, in steps of about 15 ps at the slow corner
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_balance_tolerance 8
 
 # timing repair
 set hold_margin 4

@@ -3,8 +3,8 @@ design = "designs/nac_top.json"
 patience = 6
 # the chip's bumps, 50 um apart on each rail: points on the M9 straps in two rows 50 um apart, about the
 # die's middle, alternating between the VDD and VSS straps
-power.sources.VDD = [["M9", 4.0, 33.86], ["M9", 54.0, 33.86], ["M9", 104.0, 33.86], ["M9", 154.0, 33.86], ["M9", 204.0, 33.86], ["M9", 254.0, 33.86], ["M9", 304.0, 33.86], ["M9", 354.0, 33.86], ["M9", 404.0, 33.86], ["M9", 454.0, 33.86], ["M9", 4.0, 83.86], ["M9", 54.0, 83.86], ["M9", 104.0, 83.86], ["M9", 154.0, 83.86], ["M9", 204.0, 83.86], ["M9", 254.0, 83.86], ["M9", 304.0, 83.86], ["M9", 354.0, 83.86], ["M9", 404.0, 83.86], ["M9", 454.0, 83.86]]
-power.sources.VSS = [["M9", 31.6, 33.86], ["M9", 81.6, 33.86], ["M9", 131.6, 33.86], ["M9", 181.6, 33.86], ["M9", 231.6, 33.86], ["M9", 281.6, 33.86], ["M9", 331.6, 33.86], ["M9", 381.6, 33.86], ["M9", 431.6, 33.86], ["M9", 481.6, 33.86], ["M9", 31.6, 83.86], ["M9", 81.6, 83.86], ["M9", 131.6, 83.86], ["M9", 181.6, 83.86], ["M9", 231.6, 83.86], ["M9", 281.6, 83.86], ["M9", 331.6, 83.86], ["M9", 381.6, 83.86], ["M9", 431.6, 83.86], ["M9", 481.6, 83.86]]
+power.sources.VDD = [["M9", 4.0, 30.08], ["M9", 54.0, 30.08], ["M9", 104.0, 30.08], ["M9", 154.0, 30.08], ["M9", 204.0, 30.08], ["M9", 254.0, 30.08], ["M9", 304.0, 30.08], ["M9", 354.0, 30.08], ["M9", 404.0, 30.08], ["M9", 454.0, 30.08], ["M9", 504.0, 30.08], ["M9", 4.0, 80.08], ["M9", 54.0, 80.08], ["M9", 104.0, 80.08], ["M9", 154.0, 80.08], ["M9", 204.0, 80.08], ["M9", 254.0, 80.08], ["M9", 304.0, 80.08], ["M9", 354.0, 80.08], ["M9", 404.0, 80.08], ["M9", 454.0, 80.08], ["M9", 504.0, 80.08]]
+power.sources.VSS = [["M9", 31.6, 30.08], ["M9", 81.6, 30.08], ["M9", 131.6, 30.08], ["M9", 181.6, 30.08], ["M9", 231.6, 30.08], ["M9", 281.6, 30.08], ["M9", 331.6, 30.08], ["M9", 381.6, 30.08], ["M9", 431.6, 30.08], ["M9", 481.6, 30.08], ["M9", 531.6, 30.08], ["M9", 31.6, 80.08], ["M9", 81.6, 80.08], ["M9", 131.6, 80.08], ["M9", 181.6, 80.08], ["M9", 231.6, 80.08], ["M9", 281.6, 80.08], ["M9", 331.6, 80.08], ["M9", 381.6, 80.08], ["M9", 431.6, 80.08], ["M9", 481.6, 80.08], ["M9", 531.6, 80.08]]
 
 [files]
 synth = "build/nac_top/synth.v"

@@ -25,6 +25,26 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_sink_slew $clock_sink_slew
 
+# a clock gate stays where its enable logic drew it, while the builder puts its branch's first buffer among
+# the gated registers; a gate far from that buffer drives the whole distance alone and makes its branch late,
+# so it moves beside the buffer, and the enable, which has a whole cycle, takes the longer wire
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+  if {[llength $loads] != 1} continue
+  lassign [$inst getLocation] x y
+  lassign [[lindex $loads 0] getLocation] load_x load_y
+  if {abs($x - $load_x) + abs($y - $load_y) > $clock_gate_reach * $dbu} {
+    $inst setLocation $load_x $load_y
+    puts [format "clock tree: %s moved %.1f um to its branch's first buffer" [$inst getName] \
+      [expr {(abs($x - $load_x) + abs($y - $load_y)) / double($dbu)}]]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+repair_clock_tree
+
 # each SRAM clock pin joins the nearest last-level net of the register tree under its own clock net, reached
 # through tree buffers only, so that no SRAM lands behind a clock gate
 proc leaf_nets {root} {
@@ -130,7 +150,6 @@ if {[info exists ::env(BLOCK_DIRS)]} {
       set target [expr {$own_mean - $block_mean}]
       set added 0
       while {[get_property $pin arrival_max_rise] < $target - $clock_balance_tolerance && $added < 12} {
-        set dbu [$block getDbUnitsPerMicron]
         set box [[$inst findITerm clk] getBBox]
         set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 1.0}]]
         insert_buffer -load_pins [list $pin] -buffer_cell $clock_delay_buffer -location $location \

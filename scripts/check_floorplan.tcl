@@ -8,7 +8,9 @@ set stage $::env(STAGE)
 
 # targets
 set target_utilization 0.53
-# repair and taps may add this much after the outline is fixed
+# the top's outline holds the routed block at the target, so its placed design is short of it by what the
+# clock tree, hold repair and routing add later; a slice is sized at the target from its synthesized cells
+# and placement adds to it
 set utilization_growth 0.04
 set least_halo 2.0
 set most_slice_channel 12.0
@@ -122,8 +124,8 @@ set measured [expr {$used / ($width * $height)}]
 if {$utilization != $target_utilization} {
   fail "the flow sizes the outline for $utilization, the target is $target_utilization"
 }
-if {$measured < $target_utilization - 0.01 || $measured > $target_utilization + $utilization_growth} {
-  fail [format "utilization %.3f, the target is %.2f with %.2f of growth from repair" $measured $target_utilization $utilization_growth]
+if {abs($measured - $target_utilization) > $utilization_growth} {
+  fail [format "utilization %.3f, the target is %.2f within %.2f of growth" $measured $target_utilization $utilization_growth]
 } else {
   pass [format "utilization %.3f against %.2f" $measured $target_utilization]
 }

@@ -58,6 +58,8 @@ set clock_cluster_diameter 20
 # at the slow corner, so that clock pins stay under 60 ps at the typical one
 set clock_sink_slew 60
 set clock_sram_buffer BUFx8_ASAP7_75t_L
+# farther than this from its branch's first buffer, a clock gate moves next to it
+set clock_gate_reach 5.0
 
 # timing repair
 set hold_margin 6

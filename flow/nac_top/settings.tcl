@@ -53,6 +53,8 @@ set clock_cluster_diameter 20
 # at the slow corner, so that clock pins stay under 60 ps at the typical one
 set clock_sink_slew 60
 set clock_sram_buffer BUFx8_ASAP7_75t_L
+# farther than this from its branch's first buffer, a clock gate moves next to it
+set clock_gate_reach 5.0
 # ahead of each slice's clock pin, in steps of about 15 ps at the slow corner
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_balance_tolerance 8

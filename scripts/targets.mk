@@ -7,8 +7,6 @@ TARGETS_SLICE_LEF ?= $(BUILD)/nac_slice/views/nac_slice.lef
 TARGETS_IR_TOP ?= $(BUILD)/signoff/nac_top/report.json
 TARGETS_IR_SLICE ?= $(BUILD)/signoff/nac_slice/report.json
 TARGETS_JOBS ?= 4
-# flat sessions run side by side, one thread each
-STA := sta -no_init -no_splash -exit -threads 1
 
 TARGETS_MODES := func shift
 TARGETS_CORNERS := ss ff
@@ -35,13 +33,13 @@ targets-checks: $(targets_checks)
 $(targets_flat): targets-flat-%:
 	@mkdir -p $(TARGETS_DIR)
 	$(targets_env) MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) REPORT=$(TARGETS_DIR)/flat_$(subst -,_,$*).txt \
-	  $(STA) scripts/targets/flat_timing.tcl > $(TARGETS_DIR)/flat_$(subst -,_,$*).log 2>&1 || (grep -h "FAIL\|Error" $(TARGETS_DIR)/flat_$(subst -,_,$*).log; exit 1)
+	  $(PNR) scripts/targets/flat_timing.tcl > $(TARGETS_DIR)/flat_$(subst -,_,$*).log 2>&1 || (grep -h "FAIL\|Error" $(TARGETS_DIR)/flat_$(subst -,_,$*).log; exit 1)
 
 # core clock insertion at the slow corner, skew at both
 targets-clock-ss targets-clock-ff: targets-clock-%:
 	@mkdir -p $(TARGETS_DIR)
 	$(targets_env) MODE=func CORNER=$* REPORT=$(TARGETS_DIR)/clock_$*.txt \
-	  $(STA) scripts/targets/clock.tcl > $(TARGETS_DIR)/clock_$*.log 2>&1 || (grep -h "FAIL\|Error" $(TARGETS_DIR)/clock_$*.log; exit 1)
+	  $(PNR) scripts/targets/clock.tcl > $(TARGETS_DIR)/clock_$*.log 2>&1 || (grep -h "FAIL\|Error" $(TARGETS_DIR)/clock_$*.log; exit 1)
 
 # cell figures of each level from its DEF, then hold buffers, SLVT and utilization of both together
 targets-cells:
@@ -73,11 +71,11 @@ targets-bad:
 	@mkdir -p $(targets_bad_out)
 	@for case in $(wildcard $(targets_bad_dir)/flat_*.tcl); do \
 	  name=$$(basename $$case .tcl); \
-	  $(call targets_expect_fail,$(targets_env) MODE=func CORNER=ss CASE=$$case REPORT=$(targets_bad_out)/$$name.txt $(STA) scripts/targets/flat_timing.tcl,$$name,flat timing); \
+	  $(call targets_expect_fail,$(targets_env) MODE=func CORNER=ss CASE=$$case REPORT=$(targets_bad_out)/$$name.txt $(PNR) scripts/targets/flat_timing.tcl,$$name,flat timing); \
 	done
 	@for case in $(wildcard $(targets_bad_dir)/clock_*.tcl); do \
 	  name=$$(basename $$case .tcl); \
-	  $(call targets_expect_fail,$(targets_env) MODE=func CORNER=ss CASE=$$case REPORT=$(targets_bad_out)/$$name.txt $(STA) scripts/targets/clock.tcl,$$name,clock); \
+	  $(call targets_expect_fail,$(targets_env) MODE=func CORNER=ss CASE=$$case REPORT=$(targets_bad_out)/$$name.txt $(PNR) scripts/targets/clock.tcl,$$name,clock); \
 	done
 	@for case in $(wildcard $(targets_bad_dir)/hold_*.tcl $(targets_bad_dir)/slvt_*.tcl $(targets_bad_dir)/utilization_*.tcl); do \
 	  name=$$(basename $$case .tcl); check=$${name%%_*}; \

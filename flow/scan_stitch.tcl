@@ -84,7 +84,17 @@ foreach inst [$block getInsts] {
   set domain($inst) $port
 }
 
-# a synchronizer's first stage takes its data from another clock and must not end a chain
+# a synchronizer's first stage takes its data from another clock and must not end a chain; the other
+# clock's flop may be a reset synchronizer, which has no scan twin
+foreach inst [$block getInsts] {
+  if {[info exists domain($inst)] || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} continue
+  set port [clock_port $clock_pin]
+  if {$port ne ""} {
+    set domain($inst) $port
+  }
+}
 set first_stages {}
 dict for {port members} $flops {
   foreach inst $members {

@@ -1,5 +1,6 @@
 # stream a routed DEF to GDS with the cells' own layouts, in klayout batch mode:
 #   klayout -zz -r flow/stream.py -rd def_file=D -rd top=T -rd out=O -rd lefs="..." -rd gds="..." -rd empty=REGEX -rd platform=P
+import os
 import re
 import sys
 
@@ -8,8 +9,9 @@ import pya
 tech = pya.Technology()
 tech.load(f"{platform}/KLayout/asap7.lyt")
 options = tech.load_layout_options
-# LEF paths in the technology count from the DEF's folder: give them whole
-options.lefdef_config.lef_files = lefs.split()
+# LEF paths count from the DEF's folder, and a macro whose LEF is not found is placed without its size,
+# so that a mirrored copy lands a width off: give them whole
+options.lefdef_config.lef_files = [os.path.abspath(name) for name in lefs.split()]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()

@@ -1,10 +1,10 @@
 include = "signoff/nac_top.limits.toml"
 design = "designs/nac_top.json"
 patience = 6
-# the chip's bumps, 50 um apart on each rail: points on the M9 straps in two rows 50 um apart, about the
-# die's middle, alternating between the VDD and VSS straps
-power.sources.VDD = [["M9", 4.0, 30.08], ["M9", 54.0, 30.08], ["M9", 104.0, 30.08], ["M9", 154.0, 30.08], ["M9", 204.0, 30.08], ["M9", 254.0, 30.08], ["M9", 304.0, 30.08], ["M9", 354.0, 30.08], ["M9", 404.0, 30.08], ["M9", 454.0, 30.08], ["M9", 504.0, 30.08], ["M9", 4.0, 80.08], ["M9", 54.0, 80.08], ["M9", 104.0, 80.08], ["M9", 154.0, 80.08], ["M9", 204.0, 80.08], ["M9", 254.0, 80.08], ["M9", 304.0, 80.08], ["M9", 354.0, 80.08], ["M9", 404.0, 80.08], ["M9", 454.0, 80.08], ["M9", 504.0, 80.08]]
-power.sources.VSS = [["M9", 31.6, 30.08], ["M9", 81.6, 30.08], ["M9", 131.6, 30.08], ["M9", 181.6, 30.08], ["M9", 231.6, 30.08], ["M9", 281.6, 30.08], ["M9", 331.6, 30.08], ["M9", 381.6, 30.08], ["M9", 431.6, 30.08], ["M9", 481.6, 30.08], ["M9", 531.6, 30.08], ["M9", 31.6, 80.08], ["M9", 81.6, 80.08], ["M9", 131.6, 80.08], ["M9", 181.6, 80.08], ["M9", 231.6, 80.08], ["M9", 281.6, 80.08], ["M9", 331.6, 80.08], ["M9", 381.6, 80.08], ["M9", 431.6, 80.08], ["M9", 481.6, 80.08], ["M9", 531.6, 80.08]]
+# the chip's bumps, 50 um apart on each rail, each feeding the M9 straps under its 16 um pad;
+# written by scripts/bump_points.py from the top's power grid
+power.sources.VDD = [["M9", 22.000, 24.75], ["M9", 22.000, 30.08], ["M9", 22.000, 35.41], ["M9", 28.000, 24.75], ["M9", 28.000, 30.08], ["M9", 28.000, 35.41], ["M9", 22.000, 74.75], ["M9", 22.000, 80.08], ["M9", 22.000, 85.41], ["M9", 28.000, 74.75], ["M9", 28.000, 80.08], ["M9", 28.000, 85.41], ["M9", 70.000, 24.75], ["M9", 70.000, 30.08], ["M9", 70.000, 35.41], ["M9", 76.000, 24.75], ["M9", 76.000, 30.08], ["M9", 76.000, 35.41], ["M9", 82.000, 24.75], ["M9", 82.000, 30.08], ["M9", 82.000, 35.41], ["M9", 70.000, 74.75], ["M9", 70.000, 80.08], ["M9", 70.000, 85.41], ["M9", 76.000, 74.75], ["M9", 76.000, 80.08], ["M9", 76.000, 85.41], ["M9", 82.000, 74.75], ["M9", 82.000, 80.08], ["M9", 82.000, 85.41], ["M9", 118.000, 24.75], ["M9", 118.000, 30.08], ["M9", 118.000, 35.41], ["M9", 124.000, 24.75], ["M9", 124.000, 30.08], ["M9", 124.000, 35.41], ["M9", 130.000, 24.75], ["M9", 130.000, 30.08], ["M9", 130.000, 35.41], ["M9", 118.000, 74.75], ["M9", 118.000, 80.08], ["M9", 118.000, 85.41], ["M9", 124.000, 74.75], ["M9", 124.000, 80.08], ["M9", 124.000, 85.41], ["M9", 130.000, 74.75], ["M9", 130.000, 80.08], ["M9", 130.000, 85.41], ["M9", 172.000, 24.75], ["M9", 172.000, 30.08], ["M9", 172.000, 35.41], ["M9", 178.000, 24.75], ["M9", 178.000, 30.08], ["M9", 178.000, 35.41], ["M9", 172.000, 74.75], ["M9", 172.000, 80.08], ["M9", 172.000, 85.41], ["M9", 178.000, 74.75], ["M9", 178.000, 80.08], ["M9", 178.000, 85.41], ["M9", 220.000, 24.75], ["M9", 220.000, 30.08], ["M9", 220.000, 35.41], ["M9", 226.000, 24.75], ["M9", 226.000, 30.08], ["M9", 226.000, 35.41], ["M9", 232.000, 24.75], ["M9", 232.000, 30.08], ["M9", 232.000, 35.41], ["M9", 220.000, 74.75], ["M9", 220.000, 80.08], ["M9", 220.000, 85.41], ["M9", 226.000, 74.75], ["M9", 226.000, 80.08], ["M9", 226.000, 85.41], ["M9", 232.000, 74.75], ["M9", 232.000, 80.08], ["M9", 232.000, 85.41], ["M9", 268.000, 24.75], ["M9", 268.000, 30.08], ["M9", 268.000, 35.41], ["M9", 274.000, 24.75], ["M9", 274.000, 30.08], ["M9", 274.000, 35.41], ["M9", 280.000, 24.75], ["M9", 280.000, 30.08], ["M9", 280.000, 35.41], ["M9", 268.000, 74.75], ["M9", 268.000, 80.08], ["M9", 268.000, 85.41], ["M9", 274.000, 74.75], ["M9", 274.000, 80.08], ["M9", 274.000, 85.41], ["M9", 280.000, 74.75], ["M9", 280.000, 80.08], ["M9", 280.000, 85.41], ["M9", 322.000, 24.75], ["M9", 322.000, 30.08], ["M9", 322.000, 35.41], ["M9", 328.000, 24.75], ["M9", 328.000, 30.08], ["M9", 328.000, 35.41], ["M9", 322.000, 74.75], ["M9", 322.000, 80.08], ["M9", 322.000, 85.41], ["M9", 328.000, 74.75], ["M9", 328.000, 80.08], ["M9", 328.000, 85.41], ["M9", 370.000, 24.75], ["M9", 370.000, 30.08], ["M9", 370.000, 35.41], ["M9", 376.000, 24.75], ["M9", 376.000, 30.08], ["M9", 376.000, 35.41], ["M9", 382.000, 24.75], ["M9", 382.000, 30.08], ["M9", 382.000, 35.41], ["M9", 370.000, 74.75], ["M9", 370.000, 80.08], ["M9", 370.000, 85.41], ["M9", 376.000, 74.75], ["M9", 376.000, 80.08], ["M9", 376.000, 85.41], ["M9", 382.000, 74.75], ["M9", 382.000, 80.08], ["M9", 382.000, 85.41], ["M9", 418.000, 24.75], ["M9", 418.000, 30.08], ["M9", 418.000, 35.41], ["M9", 424.000, 24.75], ["M9", 424.000, 30.08], ["M9", 424.000, 35.41], ["M9", 430.000, 24.75], ["M9", 430.000, 30.08], ["M9", 430.000, 35.41], ["M9", 418.000, 74.75], ["M9", 418.000, 80.08], ["M9", 418.000, 85.41], ["M9", 424.000, 74.75], ["M9", 424.000, 80.08], ["M9", 424.000, 85.41], ["M9", 430.000, 74.75], ["M9", 430.000, 80.08], ["M9", 430.000, 85.41], ["M9", 472.000, 24.75], ["M9", 472.000, 30.08], ["M9", 472.000, 35.41], ["M9", 478.000, 24.75], ["M9", 478.000, 30.08], ["M9", 478.000, 35.41], ["M9", 472.000, 74.75], ["M9", 472.000, 80.08], ["M9", 472.000, 85.41], ["M9", 478.000, 74.75], ["M9", 478.000, 80.08], ["M9", 478.000, 85.41], ["M9", 520.000, 24.75], ["M9", 520.000, 30.08], ["M9", 520.000, 35.41], ["M9", 526.000, 24.75], ["M9", 526.000, 30.08], ["M9", 526.000, 35.41], ["M9", 532.000, 24.75], ["M9", 532.000, 30.08], ["M9", 532.000, 35.41], ["M9", 520.000, 74.75], ["M9", 520.000, 80.08], ["M9", 520.000, 85.41], ["M9", 526.000, 74.75], ["M9", 526.000, 80.08], ["M9", 526.000, 85.41], ["M9", 532.000, 74.75], ["M9", 532.000, 80.08], ["M9", 532.000, 85.41]]
+power.sources.VSS = [["M9", 43.000, 24.75], ["M9", 43.000, 30.08], ["M9", 43.000, 35.41], ["M9", 49.000, 24.75], ["M9", 49.000, 30.08], ["M9", 49.000, 35.41], ["M9", 55.000, 24.75], ["M9", 55.000, 30.08], ["M9", 55.000, 35.41], ["M9", 43.000, 74.75], ["M9", 43.000, 80.08], ["M9", 43.000, 85.41], ["M9", 49.000, 74.75], ["M9", 49.000, 80.08], ["M9", 49.000, 85.41], ["M9", 55.000, 74.75], ["M9", 55.000, 80.08], ["M9", 55.000, 85.41], ["M9", 97.000, 24.75], ["M9", 97.000, 30.08], ["M9", 97.000, 35.41], ["M9", 103.000, 24.75], ["M9", 103.000, 30.08], ["M9", 103.000, 35.41], ["M9", 97.000, 74.75], ["M9", 97.000, 80.08], ["M9", 97.000, 85.41], ["M9", 103.000, 74.75], ["M9", 103.000, 80.08], ["M9", 103.000, 85.41], ["M9", 145.000, 24.75], ["M9", 145.000, 30.08], ["M9", 145.000, 35.41], ["M9", 151.000, 24.75], ["M9", 151.000, 30.08], ["M9", 151.000, 35.41], ["M9", 157.000, 24.75], ["M9", 157.000, 30.08], ["M9", 157.000, 35.41], ["M9", 145.000, 74.75], ["M9", 145.000, 80.08], ["M9", 145.000, 85.41], ["M9", 151.000, 74.75], ["M9", 151.000, 80.08], ["M9", 151.000, 85.41], ["M9", 157.000, 74.75], ["M9", 157.000, 80.08], ["M9", 157.000, 85.41], ["M9", 193.000, 24.75], ["M9", 193.000, 30.08], ["M9", 193.000, 35.41], ["M9", 199.000, 24.75], ["M9", 199.000, 30.08], ["M9", 199.000, 35.41], ["M9", 205.000, 24.75], ["M9", 205.000, 30.08], ["M9", 205.000, 35.41], ["M9", 193.000, 74.75], ["M9", 193.000, 80.08], ["M9", 193.000, 85.41], ["M9", 199.000, 74.75], ["M9", 199.000, 80.08], ["M9", 199.000, 85.41], ["M9", 205.000, 74.75], ["M9", 205.000, 80.08], ["M9", 205.000, 85.41], ["M9", 247.000, 24.75], ["M9", 247.000, 30.08], ["M9", 247.000, 35.41], ["M9", 253.000, 24.75], ["M9", 253.000, 30.08], ["M9", 253.000, 35.41], ["M9", 247.000, 74.75], ["M9", 247.000, 80.08], ["M9", 247.000, 85.41], ["M9", 253.000, 74.75], ["M9", 253.000, 80.08], ["M9", 253.000, 85.41], ["M9", 295.000, 24.75], ["M9", 295.000, 30.08], ["M9", 295.000, 35.41], ["M9", 301.000, 24.75], ["M9", 301.000, 30.08], ["M9", 301.000, 35.41], ["M9", 307.000, 24.75], ["M9", 307.000, 30.08], ["M9", 307.000, 35.41], ["M9", 295.000, 74.75], ["M9", 295.000, 80.08], ["M9", 295.000, 85.41], ["M9", 301.000, 74.75], ["M9", 301.000, 80.08], ["M9", 301.000, 85.41], ["M9", 307.000, 74.75], ["M9", 307.000, 80.08], ["M9", 307.000, 85.41], ["M9", 343.000, 24.75], ["M9", 343.000, 30.08], ["M9", 343.000, 35.41], ["M9", 349.000, 24.75], ["M9", 349.000, 30.08], ["M9", 349.000, 35.41], ["M9", 355.000, 24.75], ["M9", 355.000, 30.08], ["M9", 355.000, 35.41], ["M9", 343.000, 74.75], ["M9", 343.000, 80.08], ["M9", 343.000, 85.41], ["M9", 349.000, 74.75], ["M9", 349.000, 80.08], ["M9", 349.000, 85.41], ["M9", 355.000, 74.75], ["M9", 355.000, 80.08], ["M9", 355.000, 85.41], ["M9", 397.000, 24.75], ["M9", 397.000, 30.08], ["M9", 397.000, 35.41], ["M9", 403.000, 24.75], ["M9", 403.000, 30.08], ["M9", 403.000, 35.41], ["M9", 397.000, 74.75], ["M9", 397.000, 80.08], ["M9", 397.000, 85.41], ["M9", 403.000, 74.75], ["M9", 403.000, 80.08], ["M9", 403.000, 85.41], ["M9", 445.000, 24.75], ["M9", 445.000, 30.08], ["M9", 445.000, 35.41], ["M9", 451.000, 24.75], ["M9", 451.000, 30.08], ["M9", 451.000, 35.41], ["M9", 457.000, 24.75], ["M9", 457.000, 30.08], ["M9", 457.000, 35.41], ["M9", 445.000, 74.75], ["M9", 445.000, 80.08], ["M9", 445.000, 85.41], ["M9", 451.000, 74.75], ["M9", 451.000, 80.08], ["M9", 451.000, 85.41], ["M9", 457.000, 74.75], ["M9", 457.000, 80.08], ["M9", 457.000, 85.41], ["M9", 493.000, 24.75], ["M9", 493.000, 30.08], ["M9", 493.000, 35.41], ["M9", 499.000, 24.75], ["M9", 499.000, 30.08], ["M9", 499.000, 35.41], ["M9", 505.000, 24.75], ["M9", 505.000, 30.08], ["M9", 505.000, 35.41], ["M9", 493.000, 74.75], ["M9", 493.000, 80.08], ["M9", 493.000, 85.41], ["M9", 499.000, 74.75], ["M9", 499.000, 80.08], ["M9", 499.000, 85.41], ["M9", 505.000, 74.75], ["M9", 505.000, 80.08], ["M9", 505.000, 85.41], ["M9", 547.000, 24.75], ["M9", 547.000, 30.08], ["M9", 547.000, 35.41], ["M9", 547.000, 74.75], ["M9", 547.000, 80.08], ["M9", 547.000, 85.41]]
 
 [files]
 synth = "build/nac_top/synth.v"

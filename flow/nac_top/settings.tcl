@@ -32,8 +32,10 @@ set strap_m6_width 0.288
 set strap_m7_width 0.544
 set strap_m6_pitch 10.8
 set strap_m7_pitch 10.8
-set mesh_width 1.6
-set mesh_pitch 25.0
+# M9 is thin, about 0.4 ohm a square, and no M8 or M9 strap may be wider than 2 um: a dense mesh keeps the
+# drop between the bumps within the top's 2%
+set mesh_width 2.0
+set mesh_pitch 6.0
 
 # placement
 set port_buffer BUFx4_ASAP7_75t_R

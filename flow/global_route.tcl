@@ -11,7 +11,8 @@ estimate_parasitics -global_routing
 
 # repair against routed wire lengths, legalized and rerouted incrementally
 global_route -start_incremental
-repair_design
+# scan_en and test_mode, under case analysis, again: the tree and the moves since placement lengthened them
+repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt

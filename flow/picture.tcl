@@ -18,8 +18,8 @@ if {[info exists ::env(BLOCK_DIRS)]} {
 read_def $build/$::env(STAGE).def
 
 if {$::env(PICTURE) eq "layout"} {
-  # cells, macros and the power grid; the signal wires would hide them
-  set hide {-display_option {"Instances/Physical/*" false} -display_option {"Nets/Signal" false} -display_option {"Nets/Clock" false}}
+  # cells and macros; the wires and the power mesh would hide them
+  set hide {-display_option {"Instances/Physical/*" false} -display_option {"Nets/Signal" false} -display_option {"Nets/Clock" false} -display_option {"Nets/Power" false} -display_option {"Nets/Ground" false}}
   save_image -width 1200 {*}$hide $build/layout.png
   save_image -width 800 {*}$hide $build/layout_small.png
 } else {

@@ -42,32 +42,33 @@ proc clock_port {iterm} {
   return ""
 }
 
-# the flops that feed a data pin within a few gates
+# the flops that feed a data pin within a few gates; buffers and inverters, as on a reset's fanout tree,
+# do not count as gates
 proc source_flops {iterm} {
   set found {}
-  set front [list $iterm]
-  for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
-    set next {}
-    foreach pin $front {
-      set net [$pin getNet]
-      if {$net eq "NULL"} continue
-      foreach candidate [$net getITerms] {
-        if {![$candidate isOutputSignal]} continue
-        set inst [$candidate getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock]} continue
-        if {[$master isSequential]} {
-          lappend found $inst
-          continue
-        }
-        foreach input [$inst getITerms] {
-          if {[$input isInputSignal]} {
-            lappend next $input
-          }
+  set front [list [list $iterm 0]]
+  while {[llength $front]} {
+    lassign [lindex $front 0] pin depth
+    set front [lrange $front 1 end]
+    set net [$pin getNet]
+    if {$net eq "NULL"} continue
+    foreach candidate [$net getITerms] {
+      if {![$candidate isOutputSignal]} continue
+      set inst [$candidate getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[$master isSequential]} {
+        lappend found $inst
+        continue
+      }
+      set next [expr {[regexp {^(BUF|INV|HB)} [$master getName]] ? $depth : $depth + 1}]
+      if {$next >= 4} continue
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend front [list $input $next]
         }
       }
     }
-    set front $next
   }
   return $found
 }

@@ -61,7 +61,8 @@ set clock_sram_buffer BUFx8_ASAP7_75t_L
 # farther than this from its branch's first buffer, a clock gate moves next to it
 set clock_gate_reach 5.0
 
-# timing repair
+# timing repair: a slew margin in percent, since routed wires come out longer than estimated
+set slew_margin 10
 set hold_margin 6
 
 # routing

@@ -61,7 +61,8 @@ set clock_gate_reach 5.0
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_balance_tolerance 8
 
-# timing repair
+# timing repair: a slew margin in percent, since routed wires come out longer than estimated
+set slew_margin 10
 set hold_margin 4
 
 # routing

@@ -1,4 +1,6 @@
-# slice 0's chains 2 and 3, of the same length and polarity, trade their scan inputs at the top
-s/^    \.scan_in({scan_in\[3\],$/    .scan_in({scan_in[2],/
-t
-s/^    scan_in\[2\],$/    scan_in[3],/
+# each slice's chains 3 and 2, of the same length and polarity, trade their scan inputs at the top; the
+# instance's scan_in list starts with bit 3 and goes on with bit 2 on the next line
+/^    \.scan_in({[^,]*,$/{
+  N
+  s/^\(    \.scan_in({\)\([^,]*\),\n    \([^,]*\),$/\1\3,\n    \2,/
+}

@@ -53,12 +53,12 @@ Runs are named by the bench's plusargs (``+test=NAME``); the test plan of the be
      - About 505 nets from the SRAM pin channels to the logic region need 80% of the tracks above and below the banks.
      - high
      - The way logic sits in its bank's pin channel, so only about 60 nets a bank leave it.
-     - placement and global route of ``nac_slice`` with no overflow; congestion map in the run records
+     - placement and global route of ``nac_slice`` with no overflow; congestion map in the run records. Detailed routing closes with no violation at both levels (record 009), but the global route after the tree still reports 3,584 overflows in the slice's bands, which are 2.7 um at the frozen outline: open
    * - 9
      - 300 ps of top insertion plus 280 ps in the slice is 609 ps with the 5% late derate, over the 595 ps limit.
      - medium
      - 260 ps top and 280 ps slice, nominal, 567 ps derated; insertion read at the slow corner with the late derate, skew without derates.
-     - the flat clock script on the routed levels, at every corner
+     - the flat clock check on the routed levels at SS and FF (``make targets``): 485.9 ps derated at SS, skew 77.0 ps at SS and 43.6 ps at FF (record 009)
    * - 10
      - The coalescing window kept a key after its event was read, so a later event of the same key was dropped with none queued, and a new-host event dropped at a full queue kept its key.
      - high
@@ -78,7 +78,7 @@ Runs are named by the bench's plusargs (``+test=NAME``); the test plan of the be
      - The core port delays refer to no stated clock point; at the clock pin with 540 ps of insertion the verdict outputs cannot meet 500 ps.
      - medium
      - Port delays count from the mean clock arrival at the port registers, which integration provides with a balanced chip clock; the block's insertion per corner is handed over.
-     - the early sign-off holds every port budget to ``at_mean_arrival``; the whole sign-off's slack with the built tree is not run yet
+     - the whole sign-off of each level times every port from ``at_mean_arrival`` with the built tree, and the flat timing check of both levels passes at SS and FF (record 010)
    * - 14
      - A fabric reset during an AHB write cleared address and data while the core side acted on the request, writing a wrong value to a wrong place.
      - high

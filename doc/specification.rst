@@ -426,6 +426,7 @@ Scan and clock gating
 Every flop except the reset synchronizers is a scan flop.
 Chains are per clock domain: four in each slice, three in the core domain of the top and one in its fabric domain, 20 at the top ports.
 No chain ends on a synchronizer's first stage.
+Chains are stitched by location after the first placement, and the flops behind one clock gate stay together in their chain, because each gate's branch of the tree is balanced on its own and every step between branches needs hold buffers in mode ``shift``.
 Clock gates are the kit's integrated clock gate behind a wrapper, with ``test_mode`` on its test enable.
 In mode ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns; in mode ``func`` both are 0.
 
@@ -435,7 +436,10 @@ Clocking
 The core clock enters at the north edge of the spine.
 The top level's tree is a balanced trunk that runs west and east in the north strip and reaches each slice's clock pin at the middle of its north edge, so the pin lies in the same place in R0 and MY.
 The outer slices are twice as far from the root as the inner ones, so the inner branches carry matching delay, and each slice pin is balanced against that slice's own measured insertion delay.
-The SRAM clock pins hang on the register tree of their level, not on a separate macro tree.
+The tree builder balances a slice by its latest register, which its timing view gives, and that left the slices' registers about 50 ps ahead of the top's.
+The flow therefore reads the slice's mean insertion delay at the slow corner from the slice's final report and puts delay buffers ahead of each slice's clock pin until the pin's arrival plus that mean matches the mean arrival at the top's own registers.
+The SRAM clock pins hang on the register tree of their level, not on a separate macro tree: each has a buffer of its own beside a register leaf, fed from the net above that leaf, so that its 25 fF pin does not slow the leaf.
+After the tree is built, each clock gate farther than 5 um from its branch's first buffer is moved beside it, because a gate left at its enable logic drives that distance alone and makes its branch late.
 The fabric clock reaches only the AHB-Lite slave and the fabric side of the synchronizers.
 
 .. list-table:: Clock budgets
@@ -497,7 +501,7 @@ Floorplan
 
 The block lies between the ingress parser to the south and the forwarding lookup to the north, with the slices in the order P0 P1, spine, P2 P3 from west to east, and P2 and P3 mirrored (MY).
 The outline follows from a utilization of 53%: the standard-cell area of both levels, taps included, plus the SRAM area, over the core area.
-The die was planned at about 5:1.
+The die is 5:1.
 
 Inside a slice, drawn in R0, the eight SRAMs stand in two banks on the west side.
 Each bank is a two-high column of session ways, mirrored so that their pins face east, and a two-high column of timer banks, whose pins face west across a pin channel of 10 um, so that a way and its timer bank share a channel.
@@ -509,32 +513,40 @@ The spine holds profile copies 0 and 1 on its west side and 2 and 3 on its east 
 Verdict, AHB-Lite and interrupt pins are on the north edge over the spine, inside the central third; the descriptor pins lie on the south edge along their slices; scan pins are on the north edge outside the central third; clocks and resets are at its centre.
 Macros are placed in R0 or MY only, on the placement grid, with halos of at least 2 um.
 
-.. list-table:: Sizes at the trial netlist
+.. list-table:: Outline at RTL freeze
    :header-rows: 1
 
    * - item
      - size
-   * - core of ``nac_top``
-     - 491.0 x 117.7 um, 4.2:1
+   * - standard cells of both levels (four slices and the top, taps included) and SRAMs, at freeze
+     - 32,181.5 um2
+   * - core of ``nac_top``, at 53% of that area
+     - 551.4 x 110.2 um, 5.0:1
    * - south and north strips
      - 4.3 um and 5.4 um high
    * - each slice
-     - 98.7 x 108.0 um
-   * - channels P0/P1 and P2/P3
+     - 106.1 x 100.4 um (372 rows)
+   * - channels P0/P1, P1/spine, spine/P2 and P2/P3
      - 10.6 um
-   * - spine, with its channels to P1 and P2
-     - 75.0 um wide, 53.8 um of it between the channels, the least that holds its SRAMs
-   * - utilization
-     - 52.9% for the whole block, 54.8% within a slice
+   * - spine between its channels
+     - 84.9 um
 
-The sizes are those of the trial netlist (run records 003 and 006) and are fixed at RTL freeze.
-The 5:1 aspect cannot be reached with this slice: its two SRAM banks and their band are 96 um tall, so the slice cannot be lower than about 98 um, and 53% utilization then gives a die of about 4.2:1.
+The area at freeze is that of the routed block of run record 009, and it is a fixed figure in the top's floorplan settings, so the outline no longer moves with the netlist.
+The slice's height is what the outline leaves between the top's strips: its two SRAM banks and their middle band take 95 um, and bands of about 2.7 um above and below them remain for the nets between the pin channels and the logic region.
+The slice's width follows from its own cells and SRAMs at 53%, and the spine takes the rest of the die.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen with the outline above (run record 009).
+From then on an RTL change needs a reason from a report, a review or a failing test, and the bench's coverage of lines and branches is held at 90% or more on every landing.
 
 Power
 -----
 
 The static drop limit of 3% per rail is shared between the levels, because their drops add: 1% inside a slice and 2% in the top's grid above it.
 The SRAMs are counted at 3.0 mW per session way, 2.0 mW per timer bank or profile copy and 5.0 mW for the queue.
-The top is fed at points on its M9 straps every 50 um, standing for the chip's bumps.
+The top is fed at the chip's bumps, 50 um apart on each rail, each with a 16 um pad that joins the M9 straps of its rail beneath it.
+M9 is thin (about 0.4 ohm a square) and no M8 or M9 strap may be wider than 2 um, so the top's M8 and M9 mesh has 2 um straps at a pitch of 6 um.
 Slices use M1 to M5 for signals and supply; the top uses M1 to M7 for signals and M8 and M9 for its power mesh.
 Hold buffers are kept under 10% of the cell area by balanced trees, and SLVT cells under 28% of the cells by using RVT and LVT first and SLVT only in repair.

@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is one layout run at the slow corner (SS) in mode ``func`` with scan flops, clock gates, 5% OCV (10% on the SRAMs) and uncertainty, and ideal clocks, since no clock tree is built yet.
-Hold is the worst hold slack with ideal clocks, before any hold repair.
-No run has reached detailed routing, so no DRC count exists yet.
+Each row is one layout run at the slow corner (SS) in mode ``func`` with scan flops, clock gates, 5% OCV (10% on the SRAMs) and uncertainty.
+Rows up to record 006 stop at global route with ideal clocks, and their hold column is the worst hold slack before any hold repair.
+From record 007 on, rows reach the final layout: slack is read on extracted parasitics with propagated clocks at SS for setup and at SS and FF for hold, overflow is that of the global route after the clock tree, and DRC is the detailed router's count.
 Slack figures rest on the typical-only SRAM views and are estimates.
+The top's cell area includes the slices' cells.
 
 .. list-table::
    :header-rows: 1
@@ -145,4 +146,90 @@ Slack figures rest on the typical-only SRAM views and are estimates.
      - 10,894.4
      - 20,576
 
-Cell counts after placement include repair buffers and exclude taps; the top level's counts exclude the slices' cells.
+   * - 007
+     - e6d1928
+     - ``nac_slice``, 108 um
+     - GDS
+     - +61.4
+     - 0
+     - +5.1
+     - 1,072
+     - 0
+     - 1,791
+     - 12,190
+
+   * - 007
+     - e6d1928
+     - ``nac_top``, 491 um
+     - GDS
+     - +24.6
+     - 0
+     - -12.3
+     - 181
+     - 0
+     - 13,407
+     - 38,502
+
+   * - 008
+     - 853fb2c
+     - ``nac_top``, 491 um
+     - GDS
+     - +21.3
+     - 0
+     - +4.0
+     - not read
+     - 0
+     - not read
+     - 31,576
+
+   * - 009
+     - 7cd12f7
+     - ``nac_slice``, 100.4 um
+     - GDS
+     - +59.3
+     - 0
+     - +7.3
+     - 3,584
+     - 0
+     - 1,845.5
+     - 12,255
+
+   * - 009
+     - 7cd12f7
+     - ``nac_top``, 551.4 um
+     - GDS
+     - +22.6
+     - 0
+     - +7.3
+     - 7
+     - 0
+     - 12,292.8
+     - 26,532
+
+   * - 010
+     - cc3a0e7
+     - ``nac_slice``, 100.4 um
+     - whole sign-off, SIGNOFF PASS
+     - +24.1
+     - 0
+     - +2.6
+     - 3,584
+     - 0
+     - 1,766.9
+     - 12,020
+
+   * - 010
+     - cc3a0e7
+     - ``nac_top``, 551.4 um
+     - whole sign-off, ir and drc fail
+     - +99.7
+     - 0
+     - +5.2
+     - 10
+     - 0 (16 DRC markers)
+     - 4,686.5 (without slices)
+     - 25,709
+
+Cell counts include repair, clock and hold buffers and exclude taps and fill; the top level's counts exclude the slices' cells.
+Rows of record 010 give the sign-off command's own figures, worst over modes and corners.
+The sign-off runs and the project's own flat checks of record 010 are in the README's targets table.

@@ -5,38 +5,44 @@ Every ingress descriptor passes through one of four port-group slices, which che
 The top level turns each slice's result into a verdict through a VLAN profile table, collects reauthentication, expiry and new-host events into a 256-entry punt queue, and serves a 32-bit AHB-Lite slave on the fabric clock.
 It is built on ASAP7 at 1.0 GHz as `nac_top` with four hardened copies of `nac_slice` (P2 and P3 mirrored).
 
-![nac_top after global route: slices P0 and P1, the spine with its five SRAMs, P2 and P3](doc/images/nac_top_layout.png)
+![nac_top: slices P0 and P1, the spine with its four profile copies and the queue, and the mirrored P2 and P3](doc/images/nac_top_layout.png)
 
-The picture is the top level at global route, from run record 006.
+The picture is the routed top level of run record 010, with wires and the power mesh hidden.
 
 ## Status
 
-The design is at its trial netlist: specified, modelled, tested, synthesized and placed at full size at both levels, through global route.
-A first clock tree of the slice exists as a stage of its own (run record 005: insertion 281.7 ps against 280, skew about 50 ps against 40); the top's tree, detailed routing, GDS and a whole sign-off run are not done, so nothing is signed off.
-`signoff run --only lock,design,bench,coverage,mutants` and `signoff run --early` are the sign-off groups run so far.
+Both levels are routed to GDS at the frozen outline, 551.4 x 110.2 um (5.0:1), and the RTL is frozen (specification, section Floorplan).
+`signoff run` on `nac_slice`, whole, ends SIGNOFF PASS (27 checks passed, commit cc3a0e7, run record 010), so the slice is signed off on its own.
+`signoff run` on `nac_top`, whole, on the same commit, passed 27 checks and failed two: the static IR drop (5.05% against the top's 2%) and DRC (16 M4 spacing markers inside three slices, a fault of the slice's layout that the slice's own run did not sample). Both now stand in `signoff/pending`, which that run preceded, so the block as a whole is not signed off.
+The project's own checks of both levels together (`make targets`) pass but for the summed IR drop; every figure below is measured on commit cc3a0e7 (run record 010).
+Open items stand in `signoff/pending` with their figures.
+The SRAM timing and power views are typical-only, so every slack and power figure is an estimate.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| throughput | 2,000 descriptors per 1,000 cycles | 2,000 | bench `workload`, commit b2cb621 | met |
-| latency, handshake to verdict | at most 12 cycles | 10 (9 inner, 10 outer slices) | every bench run, commit b2cb621 | met |
-| setup at SS, func, placement | WNS of -50 ps or better at each level (trial) | slice +81.7 ps, top +114.6 ps | records 003, 006 | met at placement, ideal clocks |
-| setup at SS, func, global route | | slice +25.2 ps, top -35.6 ps | records 003, 006 | within the trial's -50 ps, ideal clocks |
-| setup and hold at SS and FF, flat through both levels | no violation | not measured | | open: no clock tree, no routing |
-| global-route overflow, `nac_slice` | none | 42 | records 003, 004 | open: the pin channels lack vertical room |
-| global-route overflow, `nac_top` | none | 52 (fill estimate 116%) | record 006 | open |
-| outline | about 5:1, 53% utilization | 491.0 x 117.7 um (4.2:1), 52.9% | record 006 | open: the SRAM banks need a slice of 108 um |
-| core insertion delay | at most 595 ps | slice alone 295.8 ps with the late derate (budget 294) | record 005 | open: no top tree |
-| skew over core flops and SRAM pins | at most 100 ps | slice alone about 50 ps at SS (budget 40) | record 005 | open: no top tree, TT and FF not read |
-| hold buffers | under 10% of cell area | slice 1.3% after its tree | record 005 | open: top not built |
-| SLVT cells | at most 28% | slice 4.3%, top 8.4% at placement | records 003, 006 | met so far |
-| static IR drop | at most 3% per rail | not measured | | open |
-| slice budgets in R0 and MY | valid in both | derived in the specification, not measured | | open |
-| cells, slice | 24,000 planned, 48,000 ceiling | 8,061 at synthesis, 9,880 placed | records 001, 003 | a third of the estimate, see record 001 |
-| cells, top level without slices | 16,000 planned, 32,000 ceiling | 16,018 at synthesis with 8 coalescing entries | records 001, 003 | met |
+| setup, flat through both levels, SS, `func` | no violation | +13.2 ps (worst path inside each slice, into `u_lookup.policy_state`) | `make targets`, record 010 | met |
+| hold, flat through both levels, FF, `func` | no violation | +5.9 ps | `make targets`, record 010 | met |
+| setup and hold, flat, `shift` | no violation | +4,550 ps at SS, +5.9 ps at FF | `make targets`, record 010 | met |
+| setup and hold, each level, SS, TT and FF, both modes | no violation | slice setup +24.1 ps and hold +2.6 ps; top setup +99.7 ps and hold +5.2 ps (the top times each slice by its views) | sign-off, record 010 | met |
+| slice budgets in R0 and MY | valid in both | the slice's port budgets hold in its own sign-off, and flat timing through P0 to P3 (P2 and P3 mirrored) passes | sign-off and `make targets`, record 010 | met |
+| core insertion delay, SS, late derate | at most 595 ps | 485.9 ps | `make targets`, record 010 | met |
+| skew over all core flops and SRAM clock pins, both levels | at most 100 ps | 77.0 ps at SS, 43.6 ps at FF | `make targets`, record 010 | met |
+| slice insertion and spread, SS, nominal | budgets 280 ps and 40 ps | 278.9 ps latest, 54 ps spread | slice final report, record 010 | insertion met, spread over its budget |
+| hold buffers | under 10% of cell area | 5.0% (7,320 buffers, both levels) | `make targets`, record 010 | met |
+| SLVT cells | at most 28% | 3.2% | `make targets`, record 010 | met |
+| static IR drop, per rail, levels added | at most 3% | slice 0.56% (VDD) and 0.45% (VSS), top 4.85% and 5.05%: 5.41% and 5.49% added | sign-off and `make targets`, record 010 | open: the top's grid misses its 2%, see `signoff/pending` |
+| utilization, flat | 53%, fixed at RTL freeze | 52.4% | `make targets`, record 010 | met |
+| outline | about 5:1 | 551.4 x 110.2 um, 5.0:1 | record 009 | met |
+| router violations | none | 0 at both levels | records 009, 010 | met |
+| DRC and LVS, sign-off decks | no class of error beyond a stock block's | slice passes both; top passes LVS, DRC has 16 M4.S.2 markers inside three slices | sign-off, record 010 | open, see `signoff/pending` |
+| global-route overflow, `nac_slice` | none (trial netlist) | 3,584 after the clock tree | record 009 | open |
+| throughput | 2,000 descriptors per 1,000 cycles | 2,000 | bench `workload`, sign-off of both levels | met |
+| latency, handshake to verdict | at most 12 cycles | 10 (9 inner, 10 outer slices) | every bench run | met |
+| cells, slice | 24,000 planned | 8,332 at synthesis, 12,020 routed | sign-off, record 001 | a third of the estimate, see record 001 |
+| cells, top level without slices | 16,000 planned | 15,787 at synthesis, 25,709 routed | sign-off | met |
 
-`COALESCE_ENTRIES` is 8, which comes nearest the top level's estimate: synthesis gave 16,018 cells at 8 entries, 16,521 at 12 and 16,959 at 16, with throughput unchanged.
-The slice's layout figures were taken before the window was set to 8 entries, which does not change the slice; the top's figures are from the rerun at 8 entries.
-The SRAM timing views are typical-only, so every slack above is an estimate.
+`COALESCE_ENTRIES` is 8, which comes nearest the top level's estimate (16,018 cells at 8 entries, 16,521 at 12 and 16,959 at 16 at the trial netlist), with throughput unchanged.
+The flat checks run in the router's timer; OpenSTA gives the same register-to-register slack but counts port budgets from a mean arrival up to 25 ps earlier (record 009).
 
 ## Building and testing
 
@@ -44,13 +50,16 @@ The test command, which CI runs, is
 
     bash .ci/run
 
-It installs the Debian packages it needs and runs `make ci`: synthesis and placement of both levels with the project's floorplan and scan check (and its bad inputs), equivalence of the placed slice and of the top's netlist with the RTL, the four-state unknown-value simulation, `signoff run --early` on both placed levels, and `signoff run --only lock,design,bench,coverage,mutants` on both levels.
+It installs the Debian packages it needs and runs `make ci`: synthesis of both levels, the slice through routing and its views, placement of the top, the project's floorplan and scan check with its bad inputs, equivalence of the placed slice and of the top's netlist with the RTL, the four-state unknown-value simulation, `signoff run --early` on both placed levels, and `signoff run --only lock,design,bench,coverage,mutants` on both levels.
 
-Other targets: `make synth-LEVEL`, `place-LEVEL`, `groute-LEVEL`, `pictures-LEVEL`, `check-floorplan-LEVEL` and `abstract-nac_slice`, with LEVEL `nac_slice` or `nac_top`.
+`make signoff` rebuilds both levels from a clean checkout to GDS, writes the hand-off views to `build/handoff/` (each level's GDS, netlist, SPEF, SDC and DEF, the slice's LEF and its Liberty at SS, TT and FF, and the merged block), runs the sign-off command on the slice and then on the top, and then the project's own checks: `make targets` and `targets-bad` (flat timing, insertion and skew, hold buffers, SLVT, utilization, summed IR drop, clock-path slew) and, from `tools/simulation.mk`, the scan shift flush through every chain of the routed netlists, its bad netlists, and the four-state run on the routed netlists.
+It takes about an hour, most of it the top's sign-off, and runs outside CI.
+
+Other targets: `make synth-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `final-LEVEL`, `pictures-LEVEL`, `check-floorplan-LEVEL`, `views-nac_slice` and `handoff`, with LEVEL `nac_slice` or `nac_top`.
 A stage reruns when the content of its inputs changes.
 Build products go to `build/`, which is not part of the repository.
 
-The project needs the installed `signoff` command (its sign-off), OpenROAD, Yosys, Verilator and the ASAP7 platform of OpenROAD-flow-scripts.
+The project needs the installed `signoff` command (its sign-off), OpenROAD, OpenSTA, Yosys, KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-scripts.
 Synthesis, place and route, simulation and equivalence run on the team's tools; the Tools page in `tools/` names them with their versions and the step each runs.
 
 ## Contents
@@ -61,10 +70,10 @@ Synthesis, place and route, simulation and equivalence run on the team's tools; 
 | `rtl/` | SystemVerilog: `nac_top` and the spine in `rtl/spine/`, the slice in `rtl/slice/`, wrappers in `rtl/common/` |
 | `sim/` | simulation models of the SRAM macros and the clock-gate cell |
 | `tb/` | the self-checking testbench, its reference model and test plan |
-| `tests/` | the unknown-value simulation and the bad inputs of the project's own checks |
+| `tests/` | the unknown-value simulation, the scan shift flush, and the bad inputs of the project's own checks |
 | `constraints/` | SDC by level, with the mode from the sign-off run or the flow |
 | `flow/` | the layout flow, one Tcl script per stage, with each level's floorplan and power grid |
-| `scripts/` | the floorplan and scan check, and the stage netlist writer |
+| `scripts/` | the floorplan and scan check, the project's own checks of both levels together (`targets/`), the stage netlist writer and the bump-point writer |
 | `designs/`, `signoff/` | design files and sign-off configurations of both levels, with the locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | the commands of the team's tools |

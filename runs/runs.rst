@@ -233,3 +233,4 @@ The top's cell area includes the slices' cells.
 Cell counts include repair, clock and hold buffers and exclude taps and fill; the top level's counts exclude the slices' cells.
 Rows of record 010 give the sign-off command's own figures, worst over modes and corners.
 The sign-off runs and the project's own flat checks of record 010 are in the README's targets table.
+``signoff.csv`` beside this table holds the main figures of the last whole sign-off run of each level, written by ``signoff run --record``; a later whole run compares its figures with it.

@@ -1,5 +1,6 @@
 include tools/tools.mk
 
+export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export THREADS ?= 4
 OPENROAD := openroad -exit -no_init

@@ -67,6 +67,7 @@ Both levels were rebuilt on commit cc3a0e7 and run whole, the slice first::
 The top's drop is worst at the slices' centres, midway between the two rows of bumps: the slices' current enters the top's grid there, and every path to a bump runs 25 um along the M9 and M8 straps.
 Straps 2 um wide, the widest the rules allow, 6 um apart, bring it from 8.6% to about 5%.
 A trial with M8 and M9 at a 5 um pitch and M6 and M7 at half their pitch left 308 router violations (wide-metal spacing on M8 and M9, 48 shorts on M5 and M6), and was dropped.
+A trial that halved the M7 pitch alone routed clean and read 4.01% on VDD and 4.34% on VSS, still twice the limit, so it was not taken into the build of this record.
 Meeting 2% needs a grid or a bump plan beyond this pass, and stands in ``signoff/pending``.
 
 The DRC markers lie in three slices at the same slice coordinates, two M4 shapes 33 nm apart beside the pins of a session way, so they are a fault of the slice's own layout.

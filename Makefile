@@ -188,9 +188,12 @@ handoff: final views-nac_slice
 	@ls -l $(HANDOFF)
 
 # every level from a clean checkout to GDS, the sign-off command on each level, slice first, and the
-# project's own checks of both levels together
+# project's own checks of both levels together; every step runs, and any failure fails the target
 signoff: handoff
-	signoff run signoff/nac_slice.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/nac_top.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) targets targets-bad
-	$(MAKE) -f tools/simulation.mk scan-shift scan-shift-bad xcheck-netlist
+	@status=0; \
+	signoff run signoff/nac_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/nac_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) targets || status=1; \
+	$(MAKE) targets-bad || status=1; \
+	$(MAKE) -f tools/simulation.mk scan-shift scan-shift-bad xcheck-netlist || status=1; \
+	exit $$status

@@ -75,4 +75,10 @@ The slice's sign-off passed its DRC because the deck reads a sample of windows (
 The router reported no violation there, so the fault lies between the SRAM's pin shapes as the deck sees them and the router's wire, and is open.
 
 The project's own checks (``make targets``) gave: flat setup +13.2 ps at SS and hold +5.9 ps at FF in ``func``, insertion 485.9 ps at SS with the late derate, skew 77.0 ps at SS and 43.6 ps at FF, hold buffers 5.0% of the cell area, SLVT 3.2% of the cells and flat utilization 52.4%; the summed drop, 5.41% on VDD and 5.49% on VSS, fails.
+``make signoff`` was then run from a clean checkout of commit 4d59d7a, with signoff/pending in place, and rebuilt both levels to the same figures::
+
+    SIGNOFF PASS nac_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF OPEN nac_top (not signed off): 28 passed; open: ir, drc; not applicable: frozen, antenna, rebuilt, faults
+
+Its own checks passed but for the summed drop, and the make target stopped there, before the scan flush and the bad inputs, which were run by hand on the same layouts; the target now runs every step and fails at the end.
 All slack and power figures rest on the typical-only SRAM views and are estimates.

@@ -13,7 +13,7 @@ The picture is the routed top level of run record 010, with wires and the power 
 
 Both levels are routed to GDS at the frozen outline, 551.4 x 110.2 um (5.0:1), and the RTL is frozen (specification, section Floorplan).
 `signoff run` on `nac_slice`, whole, ends SIGNOFF PASS (27 checks passed, commit cc3a0e7, run record 010), so the slice is signed off on its own.
-`signoff run` on `nac_top`, whole, on the same commit, passed 27 checks and failed two: the static IR drop (5.05% against the top's 2%) and DRC (16 M4 spacing markers inside three slices, a fault of the slice's layout that the slice's own run did not sample). Both now stand in `signoff/pending`, which that run preceded, so the block as a whole is not signed off.
+`signoff run` on `nac_top`, whole, on the same commit, passed 27 checks and failed two: the static IR drop (5.05% against the top's 2%) and DRC (16 M4 spacing markers inside three slices, a fault of the slice's layout that the slice's own run did not sample). Both now stand in `signoff/pending`; `make signoff` from a clean checkout of commit 4d59d7a then gave SIGNOFF PASS for `nac_slice` (28 checks, the record check included) and SIGNOFF OPEN for `nac_top` (28 passed, ir and drc open), so the block as a whole is not signed off.
 The project's own checks of both levels together (`make targets`) pass but for the summed IR drop; every figure below is measured on commit cc3a0e7 (run record 010).
 Open items stand in `signoff/pending` with their figures.
 The SRAM timing and power views are typical-only, so every slack and power figure is an estimate.

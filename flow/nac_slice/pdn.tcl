@@ -32,6 +32,36 @@ define_pdn_grid -name sram -macro -default -voltage_domains CORE -halo "$macro_h
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# a strap at an SRAM's pin edge lands vias on the ends of its M4 rails, which stop 33 nm from its signal pins
+# against the 40 nm M4 spacing rule; those vias go, and the other straps across the SRAM still join its rails
+set pin_edge_band [expr {round($sram_via_clearance * $dbu)}]
+set removed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia]} {
+          continue
+        }
+        lassign [$shape getViaXY] x y
+        if {$y < [$box yMin] || $y > [$box yMax]} {
+          continue
+        }
+        if {abs($x - [$box xMin]) < $pin_edge_band || abs($x - [$box xMax]) < $pin_edge_band} {
+          odb::dbSBox_destroy $shape
+          incr removed
+        }
+      }
+    }
+  }
+}
+puts "sram edge vias removed: $removed"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 save_stage 3_pdn

@@ -33,6 +33,8 @@ set strap_layer M5
 set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
+# vias within this distance of an SRAM's edge are taken out again
+set sram_via_clearance 0.2
 # strap pairs stand symmetric about the slice's centre line, with the centre between two pairs, so that a
 # mirrored copy has its straps in the same places and the clock pin at the centre stays clear of them
 proc strap_offset {core_width} {

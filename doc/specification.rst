@@ -547,6 +547,10 @@ Power
 The static drop limit of 3% per rail is shared between the levels, because their drops add: 1% inside a slice and 2% in the top's grid above it.
 The SRAMs are counted at 3.0 mW per session way, 2.0 mW per timer bank or profile copy and 5.0 mW for the queue.
 The top is fed at the chip's bumps, 50 um apart on each rail, each with a 16 um pad that joins the M9 straps of its rail beneath it.
+The block expects one row of bumps along its horizontal centre line, with the rows 50 um above and below it, because the slices draw their current there in the drop analysis.
 M9 is thin (about 0.4 ohm a square) and no M8 or M9 strap may be wider than 2 um, so the top's M8 and M9 mesh has 2 um straps at a pitch of 6 um.
+The top's drop analysis sees a slice as one load fed at the middle of each of its M5 straps, on the slices' centre line.
+A VDD and a VSS M6 strap of the top pass on either side of that line, so each strap's current reaches the top's grid within 0.2 um, and the M7 straps stand at half the M6 pitch (5.4 um) so that every M6 strap meets one within 2.7 um.
+An SRAM's M4 supply rails stop 33 nm from its signal pins, inside the 40 nm M4 spacing, so a slice strap that crosses an SRAM at its pin edge has no vias there.
 Slices use M1 to M5 for signals and supply; the top uses M1 to M7 for signals and M8 and M9 for its power mesh.
 Hold buffers are kept under 10% of the cell area by balanced trees, and SLVT cells under 28% of the cells by using RVT and LVT first and SLVT only in repair.

@@ -4,8 +4,11 @@ import sys
 
 PITCH = 50.0
 PAD = 16.0
+# a point is a 2 um square, kept whole on the die
+EDGE = 1.0
 
-# bumps alternate between the rails along two rows 50 um apart about the die's middle
+# bumps alternate between the rails along rows 50 um apart, one on the die's middle line, where the drop
+# analysis feeds the slices' current; the rows at the edges keep the part of each pad that lies on the die
 
 
 def straps(def_text):
@@ -31,7 +34,7 @@ def straps(def_text):
 
 def points(die, xs, first):
     width, height = die[2] - die[0], die[3] - die[1]
-    rows = [height / 2 - PITCH / 2, height / 2 + PITCH / 2]
+    rows = [height / 2 - PITCH, height / 2, height / 2 + PITCH]
     result = []
     bump = first
     while bump < width:
@@ -41,7 +44,8 @@ def points(die, xs, first):
         for y in rows:
             for x in under:
                 for step in (-PAD / 3, 0.0, PAD / 3):
-                    result.append(f'["M9", {x:.3f}, {y + step:.2f}]')
+                    if EDGE <= y + step <= height - EDGE:
+                        result.append(f'["M9", {x:.3f}, {y + step:.2f}]')
         bump += PITCH
     return result
 

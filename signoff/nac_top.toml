@@ -3,8 +3,8 @@ design = "designs/nac_top.json"
 patience = 6
 # the chip's bumps, 50 um apart on each rail, each feeding the M9 straps under its 16 um pad;
 # written by scripts/bump_points.py from the top's power grid
-power.sources.VDD = [["M9", 22.000, 24.75], ["M9", 22.000, 30.08], ["M9", 22.000, 35.41], ["M9", 28.000, 24.75], ["M9", 28.000, 30.08], ["M9", 28.000, 35.41], ["M9", 22.000, 74.75], ["M9", 22.000, 80.08], ["M9", 22.000, 85.41], ["M9", 28.000, 74.75], ["M9", 28.000, 80.08], ["M9", 28.000, 85.41], ["M9", 70.000, 24.75], ["M9", 70.000, 30.08], ["M9", 70.000, 35.41], ["M9", 76.000, 24.75], ["M9", 76.000, 30.08], ["M9", 76.000, 35.41], ["M9", 82.000, 24.75], ["M9", 82.000, 30.08], ["M9", 82.000, 35.41], ["M9", 70.000, 74.75], ["M9", 70.000, 80.08], ["M9", 70.000, 85.41], ["M9", 76.000, 74.75], ["M9", 76.000, 80.08], ["M9", 76.000, 85.41], ["M9", 82.000, 74.75], ["M9", 82.000, 80.08], ["M9", 82.000, 85.41], ["M9", 118.000, 24.75], ["M9", 118.000, 30.08], ["M9", 118.000, 35.41], ["M9", 124.000, 24.75], ["M9", 124.000, 30.08], ["M9", 124.000, 35.41], ["M9", 130.000, 24.75], ["M9", 130.000, 30.08], ["M9", 130.000, 35.41], ["M9", 118.000, 74.75], ["M9", 118.000, 80.08], ["M9", 118.000, 85.41], ["M9", 124.000, 74.75], ["M9", 124.000, 80.08], ["M9", 124.000, 85.41], ["M9", 130.000, 74.75], ["M9", 130.000, 80.08], ["M9", 130.000, 85.41], ["M9", 172.000, 24.75], ["M9", 172.000, 30.08], ["M9", 172.000, 35.41], ["M9", 178.000, 24.75], ["M9", 178.000, 30.08], ["M9", 178.000, 35.41], ["M9", 172.000, 74.75], ["M9", 172.000, 80.08], ["M9", 172.000, 85.41], ["M9", 178.000, 74.75], ["M9", 178.000, 80.08], ["M9", 178.000, 85.41], ["M9", 220.000, 24.75], ["M9", 220.000, 30.08], ["M9", 220.000, 35.41], ["M9", 226.000, 24.75], ["M9", 226.000, 30.08], ["M9", 226.000, 35.41], ["M9", 232.000, 24.75], ["M9", 232.000, 30.08], ["M9", 232.000, 35.41], ["M9", 220.000, 74.75], ["M9", 220.000, 80.08], ["M9", 220.000, 85.41], ["M9", 226.000, 74.75], ["M9", 226.000, 80.08], ["M9", 226.000, 85.41], ["M9", 232.000, 74.75], ["M9", 232.000, 80.08], ["M9", 232.000, 85.41], ["M9", 268.000, 24.75], ["M9", 268.000, 30.08], ["M9", 268.000, 35.41], ["M9", 274.000, 24.75], ["M9", 274.000, 30.08], ["M9", 274.000, 35.41], ["M9", 280.000, 24.75], ["M9", 280.000, 30.08], ["M9", 280.000, 35.41], ["M9", 268.000, 74.75], ["M9", 268.000, 80.08], ["M9", 268.000, 85.41], ["M9", 274.000, 74.75], ["M9", 274.000, 80.08], ["M9", 274.000, 85.41], ["M9", 280.000, 74.75], ["M9", 280.000, 80.08], ["M9", 280.000, 85.41], ["M9", 322.000, 24.75], ["M9", 322.000, 30.08], ["M9", 322.000, 35.41], ["M9", 328.000, 24.75], ["M9", 328.000, 30.08], ["M9", 328.000, 35.41], ["M9", 322.000, 74.75], ["M9", 322.000, 80.08], ["M9", 322.000, 85.41], ["M9", 328.000, 74.75], ["M9", 328.000, 80.08], ["M9", 328.000, 85.41], ["M9", 370.000, 24.75], ["M9", 370.000, 30.08], ["M9", 370.000, 35.41], ["M9", 376.000, 24.75], ["M9", 376.000, 30.08], ["M9", 376.000, 35.41], ["M9", 382.000, 24.75], ["M9", 382.000, 30.08], ["M9", 382.000, 35.41], ["M9", 370.000, 74.75], ["M9", 370.000, 80.08], ["M9", 370.000, 85.41], ["M9", 376.000, 74.75], ["M9", 376.000, 80.08], ["M9", 376.000, 85.41], ["M9", 382.000, 74.75], ["M9", 382.000, 80.08], ["M9", 382.000, 85.41], ["M9", 418.000, 24.75], ["M9", 418.000, 30.08], ["M9", 418.000, 35.41], ["M9", 424.000, 24.75], ["M9", 424.000, 30.08], ["M9", 424.000, 35.41], ["M9", 430.000, 24.75], ["M9", 430.000, 30.08], ["M9", 430.000, 35.41], ["M9", 418.000, 74.75], ["M9", 418.000, 80.08], ["M9", 418.000, 85.41], ["M9", 424.000, 74.75], ["M9", 424.000, 80.08], ["M9", 424.000, 85.41], ["M9", 430.000, 74.75], ["M9", 430.000, 80.08], ["M9", 430.000, 85.41], ["M9", 472.000, 24.75], ["M9", 472.000, 30.08], ["M9", 472.000, 35.41], ["M9", 478.000, 24.75], ["M9", 478.000, 30.08], ["M9", 478.000, 35.41], ["M9", 472.000, 74.75], ["M9", 472.000, 80.08], ["M9", 472.000, 85.41], ["M9", 478.000, 74.75], ["M9", 478.000, 80.08], ["M9", 478.000, 85.41], ["M9", 520.000, 24.75], ["M9", 520.000, 30.08], ["M9", 520.000, 35.41], ["M9", 526.000, 24.75], ["M9", 526.000, 30.08], ["M9", 526.000, 35.41], ["M9", 532.000, 24.75], ["M9", 532.000, 30.08], ["M9", 532.000, 35.41], ["M9", 520.000, 74.75], ["M9", 520.000, 80.08], ["M9", 520.000, 85.41], ["M9", 526.000, 74.75], ["M9", 526.000, 80.08], ["M9", 526.000, 85.41], ["M9", 532.000, 74.75], ["M9", 532.000, 80.08], ["M9", 532.000, 85.41]]
-power.sources.VSS = [["M9", 43.000, 24.75], ["M9", 43.000, 30.08], ["M9", 43.000, 35.41], ["M9", 49.000, 24.75], ["M9", 49.000, 30.08], ["M9", 49.000, 35.41], ["M9", 55.000, 24.75], ["M9", 55.000, 30.08], ["M9", 55.000, 35.41], ["M9", 43.000, 74.75], ["M9", 43.000, 80.08], ["M9", 43.000, 85.41], ["M9", 49.000, 74.75], ["M9", 49.000, 80.08], ["M9", 49.000, 85.41], ["M9", 55.000, 74.75], ["M9", 55.000, 80.08], ["M9", 55.000, 85.41], ["M9", 97.000, 24.75], ["M9", 97.000, 30.08], ["M9", 97.000, 35.41], ["M9", 103.000, 24.75], ["M9", 103.000, 30.08], ["M9", 103.000, 35.41], ["M9", 97.000, 74.75], ["M9", 97.000, 80.08], ["M9", 97.000, 85.41], ["M9", 103.000, 74.75], ["M9", 103.000, 80.08], ["M9", 103.000, 85.41], ["M9", 145.000, 24.75], ["M9", 145.000, 30.08], ["M9", 145.000, 35.41], ["M9", 151.000, 24.75], ["M9", 151.000, 30.08], ["M9", 151.000, 35.41], ["M9", 157.000, 24.75], ["M9", 157.000, 30.08], ["M9", 157.000, 35.41], ["M9", 145.000, 74.75], ["M9", 145.000, 80.08], ["M9", 145.000, 85.41], ["M9", 151.000, 74.75], ["M9", 151.000, 80.08], ["M9", 151.000, 85.41], ["M9", 157.000, 74.75], ["M9", 157.000, 80.08], ["M9", 157.000, 85.41], ["M9", 193.000, 24.75], ["M9", 193.000, 30.08], ["M9", 193.000, 35.41], ["M9", 199.000, 24.75], ["M9", 199.000, 30.08], ["M9", 199.000, 35.41], ["M9", 205.000, 24.75], ["M9", 205.000, 30.08], ["M9", 205.000, 35.41], ["M9", 193.000, 74.75], ["M9", 193.000, 80.08], ["M9", 193.000, 85.41], ["M9", 199.000, 74.75], ["M9", 199.000, 80.08], ["M9", 199.000, 85.41], ["M9", 205.000, 74.75], ["M9", 205.000, 80.08], ["M9", 205.000, 85.41], ["M9", 247.000, 24.75], ["M9", 247.000, 30.08], ["M9", 247.000, 35.41], ["M9", 253.000, 24.75], ["M9", 253.000, 30.08], ["M9", 253.000, 35.41], ["M9", 247.000, 74.75], ["M9", 247.000, 80.08], ["M9", 247.000, 85.41], ["M9", 253.000, 74.75], ["M9", 253.000, 80.08], ["M9", 253.000, 85.41], ["M9", 295.000, 24.75], ["M9", 295.000, 30.08], ["M9", 295.000, 35.41], ["M9", 301.000, 24.75], ["M9", 301.000, 30.08], ["M9", 301.000, 35.41], ["M9", 307.000, 24.75], ["M9", 307.000, 30.08], ["M9", 307.000, 35.41], ["M9", 295.000, 74.75], ["M9", 295.000, 80.08], ["M9", 295.000, 85.41], ["M9", 301.000, 74.75], ["M9", 301.000, 80.08], ["M9", 301.000, 85.41], ["M9", 307.000, 74.75], ["M9", 307.000, 80.08], ["M9", 307.000, 85.41], ["M9", 343.000, 24.75], ["M9", 343.000, 30.08], ["M9", 343.000, 35.41], ["M9", 349.000, 24.75], ["M9", 349.000, 30.08], ["M9", 349.000, 35.41], ["M9", 355.000, 24.75], ["M9", 355.000, 30.08], ["M9", 355.000, 35.41], ["M9", 343.000, 74.75], ["M9", 343.000, 80.08], ["M9", 343.000, 85.41], ["M9", 349.000, 74.75], ["M9", 349.000, 80.08], ["M9", 349.000, 85.41], ["M9", 355.000, 74.75], ["M9", 355.000, 80.08], ["M9", 355.000, 85.41], ["M9", 397.000, 24.75], ["M9", 397.000, 30.08], ["M9", 397.000, 35.41], ["M9", 403.000, 24.75], ["M9", 403.000, 30.08], ["M9", 403.000, 35.41], ["M9", 397.000, 74.75], ["M9", 397.000, 80.08], ["M9", 397.000, 85.41], ["M9", 403.000, 74.75], ["M9", 403.000, 80.08], ["M9", 403.000, 85.41], ["M9", 445.000, 24.75], ["M9", 445.000, 30.08], ["M9", 445.000, 35.41], ["M9", 451.000, 24.75], ["M9", 451.000, 30.08], ["M9", 451.000, 35.41], ["M9", 457.000, 24.75], ["M9", 457.000, 30.08], ["M9", 457.000, 35.41], ["M9", 445.000, 74.75], ["M9", 445.000, 80.08], ["M9", 445.000, 85.41], ["M9", 451.000, 74.75], ["M9", 451.000, 80.08], ["M9", 451.000, 85.41], ["M9", 457.000, 74.75], ["M9", 457.000, 80.08], ["M9", 457.000, 85.41], ["M9", 493.000, 24.75], ["M9", 493.000, 30.08], ["M9", 493.000, 35.41], ["M9", 499.000, 24.75], ["M9", 499.000, 30.08], ["M9", 499.000, 35.41], ["M9", 505.000, 24.75], ["M9", 505.000, 30.08], ["M9", 505.000, 35.41], ["M9", 493.000, 74.75], ["M9", 493.000, 80.08], ["M9", 493.000, 85.41], ["M9", 499.000, 74.75], ["M9", 499.000, 80.08], ["M9", 499.000, 85.41], ["M9", 505.000, 74.75], ["M9", 505.000, 80.08], ["M9", 505.000, 85.41], ["M9", 547.000, 24.75], ["M9", 547.000, 30.08], ["M9", 547.000, 35.41], ["M9", 547.000, 74.75], ["M9", 547.000, 80.08], ["M9", 547.000, 85.41]]
+power.sources.VDD = [["M9", 22.000, 5.08], ["M9", 22.000, 10.41], ["M9", 28.000, 5.08], ["M9", 28.000, 10.41], ["M9", 22.000, 49.75], ["M9", 22.000, 55.08], ["M9", 22.000, 60.41], ["M9", 28.000, 49.75], ["M9", 28.000, 55.08], ["M9", 28.000, 60.41], ["M9", 22.000, 99.75], ["M9", 22.000, 105.08], ["M9", 28.000, 99.75], ["M9", 28.000, 105.08], ["M9", 70.000, 5.08], ["M9", 70.000, 10.41], ["M9", 76.000, 5.08], ["M9", 76.000, 10.41], ["M9", 82.000, 5.08], ["M9", 82.000, 10.41], ["M9", 70.000, 49.75], ["M9", 70.000, 55.08], ["M9", 70.000, 60.41], ["M9", 76.000, 49.75], ["M9", 76.000, 55.08], ["M9", 76.000, 60.41], ["M9", 82.000, 49.75], ["M9", 82.000, 55.08], ["M9", 82.000, 60.41], ["M9", 70.000, 99.75], ["M9", 70.000, 105.08], ["M9", 76.000, 99.75], ["M9", 76.000, 105.08], ["M9", 82.000, 99.75], ["M9", 82.000, 105.08], ["M9", 118.000, 5.08], ["M9", 118.000, 10.41], ["M9", 124.000, 5.08], ["M9", 124.000, 10.41], ["M9", 130.000, 5.08], ["M9", 130.000, 10.41], ["M9", 118.000, 49.75], ["M9", 118.000, 55.08], ["M9", 118.000, 60.41], ["M9", 124.000, 49.75], ["M9", 124.000, 55.08], ["M9", 124.000, 60.41], ["M9", 130.000, 49.75], ["M9", 130.000, 55.08], ["M9", 130.000, 60.41], ["M9", 118.000, 99.75], ["M9", 118.000, 105.08], ["M9", 124.000, 99.75], ["M9", 124.000, 105.08], ["M9", 130.000, 99.75], ["M9", 130.000, 105.08], ["M9", 172.000, 5.08], ["M9", 172.000, 10.41], ["M9", 178.000, 5.08], ["M9", 178.000, 10.41], ["M9", 172.000, 49.75], ["M9", 172.000, 55.08], ["M9", 172.000, 60.41], ["M9", 178.000, 49.75], ["M9", 178.000, 55.08], ["M9", 178.000, 60.41], ["M9", 172.000, 99.75], ["M9", 172.000, 105.08], ["M9", 178.000, 99.75], ["M9", 178.000, 105.08], ["M9", 220.000, 5.08], ["M9", 220.000, 10.41], ["M9", 226.000, 5.08], ["M9", 226.000, 10.41], ["M9", 232.000, 5.08], ["M9", 232.000, 10.41], ["M9", 220.000, 49.75], ["M9", 220.000, 55.08], ["M9", 220.000, 60.41], ["M9", 226.000, 49.75], ["M9", 226.000, 55.08], ["M9", 226.000, 60.41], ["M9", 232.000, 49.75], ["M9", 232.000, 55.08], ["M9", 232.000, 60.41], ["M9", 220.000, 99.75], ["M9", 220.000, 105.08], ["M9", 226.000, 99.75], ["M9", 226.000, 105.08], ["M9", 232.000, 99.75], ["M9", 232.000, 105.08], ["M9", 268.000, 5.08], ["M9", 268.000, 10.41], ["M9", 274.000, 5.08], ["M9", 274.000, 10.41], ["M9", 280.000, 5.08], ["M9", 280.000, 10.41], ["M9", 268.000, 49.75], ["M9", 268.000, 55.08], ["M9", 268.000, 60.41], ["M9", 274.000, 49.75], ["M9", 274.000, 55.08], ["M9", 274.000, 60.41], ["M9", 280.000, 49.75], ["M9", 280.000, 55.08], ["M9", 280.000, 60.41], ["M9", 268.000, 99.75], ["M9", 268.000, 105.08], ["M9", 274.000, 99.75], ["M9", 274.000, 105.08], ["M9", 280.000, 99.75], ["M9", 280.000, 105.08], ["M9", 322.000, 5.08], ["M9", 322.000, 10.41], ["M9", 328.000, 5.08], ["M9", 328.000, 10.41], ["M9", 322.000, 49.75], ["M9", 322.000, 55.08], ["M9", 322.000, 60.41], ["M9", 328.000, 49.75], ["M9", 328.000, 55.08], ["M9", 328.000, 60.41], ["M9", 322.000, 99.75], ["M9", 322.000, 105.08], ["M9", 328.000, 99.75], ["M9", 328.000, 105.08], ["M9", 370.000, 5.08], ["M9", 370.000, 10.41], ["M9", 376.000, 5.08], ["M9", 376.000, 10.41], ["M9", 382.000, 5.08], ["M9", 382.000, 10.41], ["M9", 370.000, 49.75], ["M9", 370.000, 55.08], ["M9", 370.000, 60.41], ["M9", 376.000, 49.75], ["M9", 376.000, 55.08], ["M9", 376.000, 60.41], ["M9", 382.000, 49.75], ["M9", 382.000, 55.08], ["M9", 382.000, 60.41], ["M9", 370.000, 99.75], ["M9", 370.000, 105.08], ["M9", 376.000, 99.75], ["M9", 376.000, 105.08], ["M9", 382.000, 99.75], ["M9", 382.000, 105.08], ["M9", 418.000, 5.08], ["M9", 418.000, 10.41], ["M9", 424.000, 5.08], ["M9", 424.000, 10.41], ["M9", 430.000, 5.08], ["M9", 430.000, 10.41], ["M9", 418.000, 49.75], ["M9", 418.000, 55.08], ["M9", 418.000, 60.41], ["M9", 424.000, 49.75], ["M9", 424.000, 55.08], ["M9", 424.000, 60.41], ["M9", 430.000, 49.75], ["M9", 430.000, 55.08], ["M9", 430.000, 60.41], ["M9", 418.000, 99.75], ["M9", 418.000, 105.08], ["M9", 424.000, 99.75], ["M9", 424.000, 105.08], ["M9", 430.000, 99.75], ["M9", 430.000, 105.08], ["M9", 472.000, 5.08], ["M9", 472.000, 10.41], ["M9", 478.000, 5.08], ["M9", 478.000, 10.41], ["M9", 472.000, 49.75], ["M9", 472.000, 55.08], ["M9", 472.000, 60.41], ["M9", 478.000, 49.75], ["M9", 478.000, 55.08], ["M9", 478.000, 60.41], ["M9", 472.000, 99.75], ["M9", 472.000, 105.08], ["M9", 478.000, 99.75], ["M9", 478.000, 105.08], ["M9", 520.000, 5.08], ["M9", 520.000, 10.41], ["M9", 526.000, 5.08], ["M9", 526.000, 10.41], ["M9", 532.000, 5.08], ["M9", 532.000, 10.41], ["M9", 520.000, 49.75], ["M9", 520.000, 55.08], ["M9", 520.000, 60.41], ["M9", 526.000, 49.75], ["M9", 526.000, 55.08], ["M9", 526.000, 60.41], ["M9", 532.000, 49.75], ["M9", 532.000, 55.08], ["M9", 532.000, 60.41], ["M9", 520.000, 99.75], ["M9", 520.000, 105.08], ["M9", 526.000, 99.75], ["M9", 526.000, 105.08], ["M9", 532.000, 99.75], ["M9", 532.000, 105.08]]
+power.sources.VSS = [["M9", 43.000, 5.08], ["M9", 43.000, 10.41], ["M9", 49.000, 5.08], ["M9", 49.000, 10.41], ["M9", 55.000, 5.08], ["M9", 55.000, 10.41], ["M9", 43.000, 49.75], ["M9", 43.000, 55.08], ["M9", 43.000, 60.41], ["M9", 49.000, 49.75], ["M9", 49.000, 55.08], ["M9", 49.000, 60.41], ["M9", 55.000, 49.75], ["M9", 55.000, 55.08], ["M9", 55.000, 60.41], ["M9", 43.000, 99.75], ["M9", 43.000, 105.08], ["M9", 49.000, 99.75], ["M9", 49.000, 105.08], ["M9", 55.000, 99.75], ["M9", 55.000, 105.08], ["M9", 97.000, 5.08], ["M9", 97.000, 10.41], ["M9", 103.000, 5.08], ["M9", 103.000, 10.41], ["M9", 97.000, 49.75], ["M9", 97.000, 55.08], ["M9", 97.000, 60.41], ["M9", 103.000, 49.75], ["M9", 103.000, 55.08], ["M9", 103.000, 60.41], ["M9", 97.000, 99.75], ["M9", 97.000, 105.08], ["M9", 103.000, 99.75], ["M9", 103.000, 105.08], ["M9", 145.000, 5.08], ["M9", 145.000, 10.41], ["M9", 151.000, 5.08], ["M9", 151.000, 10.41], ["M9", 157.000, 5.08], ["M9", 157.000, 10.41], ["M9", 145.000, 49.75], ["M9", 145.000, 55.08], ["M9", 145.000, 60.41], ["M9", 151.000, 49.75], ["M9", 151.000, 55.08], ["M9", 151.000, 60.41], ["M9", 157.000, 49.75], ["M9", 157.000, 55.08], ["M9", 157.000, 60.41], ["M9", 145.000, 99.75], ["M9", 145.000, 105.08], ["M9", 151.000, 99.75], ["M9", 151.000, 105.08], ["M9", 157.000, 99.75], ["M9", 157.000, 105.08], ["M9", 193.000, 5.08], ["M9", 193.000, 10.41], ["M9", 199.000, 5.08], ["M9", 199.000, 10.41], ["M9", 205.000, 5.08], ["M9", 205.000, 10.41], ["M9", 193.000, 49.75], ["M9", 193.000, 55.08], ["M9", 193.000, 60.41], ["M9", 199.000, 49.75], ["M9", 199.000, 55.08], ["M9", 199.000, 60.41], ["M9", 205.000, 49.75], ["M9", 205.000, 55.08], ["M9", 205.000, 60.41], ["M9", 193.000, 99.75], ["M9", 193.000, 105.08], ["M9", 199.000, 99.75], ["M9", 199.000, 105.08], ["M9", 205.000, 99.75], ["M9", 205.000, 105.08], ["M9", 247.000, 5.08], ["M9", 247.000, 10.41], ["M9", 253.000, 5.08], ["M9", 253.000, 10.41], ["M9", 247.000, 49.75], ["M9", 247.000, 55.08], ["M9", 247.000, 60.41], ["M9", 253.000, 49.75], ["M9", 253.000, 55.08], ["M9", 253.000, 60.41], ["M9", 247.000, 99.75], ["M9", 247.000, 105.08], ["M9", 253.000, 99.75], ["M9", 253.000, 105.08], ["M9", 295.000, 5.08], ["M9", 295.000, 10.41], ["M9", 301.000, 5.08], ["M9", 301.000, 10.41], ["M9", 307.000, 5.08], ["M9", 307.000, 10.41], ["M9", 295.000, 49.75], ["M9", 295.000, 55.08], ["M9", 295.000, 60.41], ["M9", 301.000, 49.75], ["M9", 301.000, 55.08], ["M9", 301.000, 60.41], ["M9", 307.000, 49.75], ["M9", 307.000, 55.08], ["M9", 307.000, 60.41], ["M9", 295.000, 99.75], ["M9", 295.000, 105.08], ["M9", 301.000, 99.75], ["M9", 301.000, 105.08], ["M9", 307.000, 99.75], ["M9", 307.000, 105.08], ["M9", 343.000, 5.08], ["M9", 343.000, 10.41], ["M9", 349.000, 5.08], ["M9", 349.000, 10.41], ["M9", 355.000, 5.08], ["M9", 355.000, 10.41], ["M9", 343.000, 49.75], ["M9", 343.000, 55.08], ["M9", 343.000, 60.41], ["M9", 349.000, 49.75], ["M9", 349.000, 55.08], ["M9", 349.000, 60.41], ["M9", 355.000, 49.75], ["M9", 355.000, 55.08], ["M9", 355.000, 60.41], ["M9", 343.000, 99.75], ["M9", 343.000, 105.08], ["M9", 349.000, 99.75], ["M9", 349.000, 105.08], ["M9", 355.000, 99.75], ["M9", 355.000, 105.08], ["M9", 397.000, 5.08], ["M9", 397.000, 10.41], ["M9", 403.000, 5.08], ["M9", 403.000, 10.41], ["M9", 397.000, 49.75], ["M9", 397.000, 55.08], ["M9", 397.000, 60.41], ["M9", 403.000, 49.75], ["M9", 403.000, 55.08], ["M9", 403.000, 60.41], ["M9", 397.000, 99.75], ["M9", 397.000, 105.08], ["M9", 403.000, 99.75], ["M9", 403.000, 105.08], ["M9", 445.000, 5.08], ["M9", 445.000, 10.41], ["M9", 451.000, 5.08], ["M9", 451.000, 10.41], ["M9", 457.000, 5.08], ["M9", 457.000, 10.41], ["M9", 445.000, 49.75], ["M9", 445.000, 55.08], ["M9", 445.000, 60.41], ["M9", 451.000, 49.75], ["M9", 451.000, 55.08], ["M9", 451.000, 60.41], ["M9", 457.000, 49.75], ["M9", 457.000, 55.08], ["M9", 457.000, 60.41], ["M9", 445.000, 99.75], ["M9", 445.000, 105.08], ["M9", 451.000, 99.75], ["M9", 451.000, 105.08], ["M9", 457.000, 99.75], ["M9", 457.000, 105.08], ["M9", 493.000, 5.08], ["M9", 493.000, 10.41], ["M9", 499.000, 5.08], ["M9", 499.000, 10.41], ["M9", 505.000, 5.08], ["M9", 505.000, 10.41], ["M9", 493.000, 49.75], ["M9", 493.000, 55.08], ["M9", 493.000, 60.41], ["M9", 499.000, 49.75], ["M9", 499.000, 55.08], ["M9", 499.000, 60.41], ["M9", 505.000, 49.75], ["M9", 505.000, 55.08], ["M9", 505.000, 60.41], ["M9", 493.000, 99.75], ["M9", 493.000, 105.08], ["M9", 499.000, 99.75], ["M9", 499.000, 105.08], ["M9", 505.000, 99.75], ["M9", 505.000, 105.08], ["M9", 547.000, 5.08], ["M9", 547.000, 10.41], ["M9", 547.000, 49.75], ["M9", 547.000, 55.08], ["M9", 547.000, 60.41], ["M9", 547.000, 99.75], ["M9", 547.000, 105.08]]
 
 [files]
 synth = "build/nac_top/synth.v"

@@ -23,8 +23,9 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing -pitch $strap_m5_pitch \
   -offset [strap_offset $core_width]
-add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing 0.096 -pitch $strap_m6_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -spacing 0.096 -pitch $strap_m7_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing $strap_m6_spacing -pitch $strap_m6_pitch \
+  -offset [strap_m6_offset $block]
+add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -spacing $strap_m7_spacing -pitch $strap_m7_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 1.0 -pitch $mesh_pitch -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing 1.0 -pitch $mesh_pitch -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}

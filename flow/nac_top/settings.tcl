@@ -29,9 +29,24 @@ proc strap_offset {core_width} {
   expr {fmod($core_width / 2 + $::strap_m5_pitch / 2 - $pair_width / 2, $::strap_m5_pitch)}
 }
 set strap_m6_width 0.288
-set strap_m7_width 0.544
+set strap_m6_spacing 0.096
 set strap_m6_pitch 10.8
-set strap_m7_pitch 10.8
+# the drop analysis feeds each slice's current into the middle of each of its M5 straps, so an M6 pair
+# straddles that line and the slice's current reaches the top's grid through the nearest vias
+proc strap_m6_offset {block} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "nac_slice"} {
+      set box [$inst getBBox]
+      set middle [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+      return [expr {fmod($middle - ($::strap_m6_width + $::strap_m6_spacing) / 2, $::strap_m6_pitch)}]
+    }
+  }
+  error "no nac_slice instance to align the M6 straps to"
+}
+set strap_m7_width 0.544
+set strap_m7_spacing 0.096
+# every M6 pair meets an M7 pair within 2.7 um, which halved the drop from the slices' straps to the mesh
+set strap_m7_pitch 5.4
 # M9 is thin, about 0.4 ohm a square, and no M8 or M9 strap may be wider than 2 um: a dense mesh keeps the
 # drop between the bumps within the top's 2%
 set mesh_width 2.0

@@ -76,8 +76,9 @@ set clock_gate_reach 5.0
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_balance_tolerance 8
 
-# timing repair: a slew margin in percent, since routed wires come out longer than estimated
-set slew_margin 10
+# timing repair: a slew margin in percent, since routed wires come out longer than estimated; the scan
+# enable tree, repaired only here because case analysis hides it later, came out 16% over its estimate
+set slew_margin 20
 set hold_margin 4
 
 # routing

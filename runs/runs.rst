@@ -230,7 +230,31 @@ The top's cell area includes the slices' cells.
      - 4,686.5 (without slices)
      - 25,709
 
+   * - 011
+     - 8564449
+     - ``nac_slice``, 100.4 um
+     - whole sign-off, SIGNOFF PASS
+     - +24.1
+     - 0
+     - +2.6
+     - 3,584
+     - 0
+     - 1,766.9
+     - 12,020
+
+   * - 011
+     - 8564449
+     - ``nac_top``, 551.4 um
+     - whole sign-off, SIGNOFF PASS
+     - +99.2
+     - 0
+     - +5.1
+     - 9
+     - 0
+     - 4,690.0 (without slices)
+     - 25,502
+
 Cell counts include repair, clock and hold buffers and exclude taps and fill; the top level's counts exclude the slices' cells.
-Rows of record 010 give the sign-off command's own figures, worst over modes and corners.
-The sign-off runs and the project's own flat checks of record 010 are in the README's targets table.
+Rows of records 010 and 011 give the sign-off command's own figures, worst over modes and corners.
+The sign-off runs and the project's own flat checks of record 011 are in the README's targets table.
 ``signoff.csv`` beside this table holds the main figures of the last whole sign-off run of each level, written by ``signoff run --record``; a later whole run compares its figures with it.

@@ -16,16 +16,16 @@ nac_slice,timed_endpoints,9980
 nac_slice,wire_length_um,157810
 nac_top,bench_desc_per_kcycle,2000
 nac_top,bench_latency_cycles,10
-nac_top,cell_area_um2,4686.48
+nac_top,cell_area_um2,4690.01
 nac_top,core_area_um2,60747.5
 nac_top,die_area_um2,60747.5
 nac_top,excepted_endpoints,380
 nac_top,exceptions,10
-nac_top,hold_slack_ns,0.005216
+nac_top,hold_slack_ns,0.005103
 nac_top,max_delays_ns,11
 nac_top,period_ns,1
-nac_top,power_mw,213.809
-nac_top,setup_slack_ns,0.099665
+nac_top,power_mw,213.806
+nac_top,setup_slack_ns,0.09917
 nac_top,synth_cells,15787
 nac_top,timed_endpoints,33834
-nac_top,wire_length_um,337955
+nac_top,wire_length_um,338323

@@ -1,0 +1,103 @@
+Integration notes
+=================
+
+``nac_top`` is delivered as a hard block of 551.448 x 110.16 um with its four slices placed inside it.
+The chip places it between the ingress parser (south) and the forwarding lookup (north), in R0.
+Its ports and registers are described in the interface document, and its floorplan, clocking and power plan in the specification.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels to ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``nac_top.gds``, ``nac_top_merged.gds``
+     - the block with the slices' layout merged in (the same file under both names); the SRAMs are black boxes
+   * - ``nac_top.v``, ``nac_top.def``, ``nac_top.spef``, ``nac_top.sdc``
+     - the top level's routed netlist, layout, extracted parasitics and constraints, with each slice as an instance of ``nac_slice``
+   * - ``nac_slice.gds``, ``.v``, ``.def``, ``.spef``, ``.sdc``
+     - the slice, as placed four times
+   * - ``nac_slice.lef``, ``nac_slice_ss.lib``, ``nac_slice_tt.lib``, ``nac_slice_ff.lib``
+     - the slice's abstract and its timing views at SS, TT and FF, each corner written in a session of its own
+
+Flat timing reads ``nac_top.v`` with ``nac_slice.v`` linked into it, ``nac_top.spef`` for the top's nets and ``nac_slice.spef`` once for each slice instance by its path.
+
+Layers and pins
+---------------
+
+The block uses M1 to M7 for signals and M8 and M9 for its power mesh, over its whole area, so the chip routes nothing across it.
+Every signal pin is on M5, on the north or south edge, clear of the M5 strap pairs of the top's rows.
+The descriptor ports lie along their slices on the south edge, and the verdict, AHB and interrupt ports in the central third of the north edge, with the clock and reset pins at its centre.
+
+Clocks
+------
+
+The core clock enters at ``clk_core`` and the fabric clock at ``clk_fabric``, both at the middle of the north edge.
+The port budgets (400 ps in and 500 ps out on the core clock, 1.0 ns in and 1.1 ns out on the fabric clock) count from the mean clock arrival at the port registers, so the chip balances its clock tree to these arrivals, taken from the sign-off of run record 011:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``, mean arrival at the port registers
+     - 413 ps
+     - 304 ps
+     - 244 ps
+   * - ``fabric_clk``, mean arrival at the port registers
+     - 122 ps
+     - 86 ps
+     - 67 ps
+
+The latest core clock pin, in a slice, is reached 464 ps after ``clk_core`` at SS without derates (487 ps with the 5% late derate), and the spread over every core flop and SRAM clock pin of both levels is 79 ps at SS and 45 ps at FF.
+In mode ``shift`` both clocks run at 10 ns through the same ports.
+
+Power
+-----
+
+The supplies are ``VDD`` and ``VSS``, on M9 straps 2 um wide at a pitch of 6 um: VDD straps centred at x = 4 + 6k um and VSS straps at x = 7 + 6k um.
+The block is fed from the chip's bumps, 50 um apart on each rail, each bump joining the M9 straps of its rail under a 16 um pad.
+Its drop figures assume bump rows on the block's horizontal centre line (y = 55.08 um) and 50 um above and below it, VDD bumps at x = 25 + 50k um and VSS bumps at x = 50 + 50k um.
+With that plan the static drop is 1.87% on VDD and 1.47% on VSS in the top's grid, and 2.43% and 1.92% with a slice's own drop added, against 3%.
+These figures take the SRAMs at 3.0, 2.0 and 5.0 mW (session way, timer bank or profile copy, queue) and the logic at the activity of the testbench's sustained workload at TT, 214 mW in all, and are estimates.
+
+Resets and test
+---------------
+
+``rst_core_n`` and ``rst_fabric_n`` are asserted asynchronously and released synchronously inside the block; each needs the minimum length given in the specification (section Resets).
+In mode ``shift``, ``scan_en`` and ``test_mode`` are held at 1; in mode ``func`` both are 0.
+The 20 scan chains are flushed through the routed netlists by the project's own shift simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - runs through
+   * - 0 to 15
+     - ``clk_core``
+     - 541
+     - the slices, four chains each (P0 holds 0 to 3)
+   * - 16, 17, 18
+     - ``clk_core``
+     - 2,580, 2,580, 2,581
+     - the top level
+   * - 19
+     - ``clk_fabric``
+     - 109
+     - the AHB slave
+
+A chain's output is inverted from its input where it passes an odd number of inverting scan flops: chains 0 to 15, 18 and 19 invert, chains 16 and 17 do not.
+
+SRAM views
+----------
+
+The SRAMs (``fakeram_256x64``, ``fakeram7_256x32`` and ``fakeram_256x128``) have typical timing views only and no layout.
+The block's constraints derate them by 10%, so every slack that passes through them is an estimate, and the chip must replace them with the real memories' views and layout.

@@ -108,7 +108,7 @@ final-$(1): $(BUILD)/$(1)/final/final.gds
 # pictures of the final layout, and of the congestion of a global route after the clock tree, drawn by openroad
 $(BUILD)/$(1)/layout.png $(BUILD)/$(1)/layout_small.png &: $(BUILD)/$(1)/final/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=layout STAGE=final/final $(call pnr_env,$(1)) $(OPENROAD) flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 || (tail -20 $(BUILD)/$(1)/picture.log; exit 1)
-$(BUILD)/$(1)/congestion.png: $(BUILD)/$(1)/8_cts.odb flow/picture.tcl
+$(BUILD)/$(1)/congestion.png $(BUILD)/$(1)/congestion_small.png &: $(BUILD)/$(1)/8_cts.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=congestion STAGE=8_cts $(call pnr_env,$(1)) $(OPENROAD) flow/picture.tcl > $(BUILD)/$(1)/congestion.log 2>&1 || (tail -20 $(BUILD)/$(1)/congestion.log; exit 1)
 pictures-$(1): $(BUILD)/$(1)/layout.png $(BUILD)/$(1)/congestion.png
 

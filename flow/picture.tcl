@@ -26,7 +26,15 @@ if {$::env(PICTURE) eq "layout"} {
   # the map comes from openroad's own global route of the placement, with the flow's layers and adjustment
   set_routing_layers -signal $signal_layers
   set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+  # the router's congestion loop here frees the clock nets' non-default rules one at a time and routes again,
+  # which ran for over 20 minutes on the slice, so the map is drawn without them
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
   global_route -allow_congestion
-  save_image -width 1200 -display_option {"Heat Maps/Routing Congestion" true} \
-    -display_option {"Instances/Physical/*" false} $build/congestion.png
+  set heat {-display_option {"Heat Maps/Routing Congestion" true} -display_option {"Instances/Physical/*" false}}
+  save_image -width 1200 {*}$heat $build/congestion.png
+  save_image -width 700 {*}$heat $build/congestion_small.png
 }

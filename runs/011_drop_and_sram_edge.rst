@@ -115,5 +115,6 @@ Both levels rebuilt on commit 8564449 (the slice's inputs are those of 7789f68),
 The slice's own figures are unchanged (setup +24.1 ps, hold +2.6 ps, drop 0.56% and 0.45%).
 ``make targets`` and ``targets-bad`` pass, and the scan flush passes all 4 slice chains and all 20 top chains; the four-state run reads no unknown control output.
 The slice's global route gives the same 3,584 overflows as in record 010, which stay open.
-Its congestion picture was not redrawn: the picture script's own global route of the slice ran for 28 minutes without ending and was stopped, so the committed map is that of record 010.
+The picture script's own global route of the slice, which draws its congestion map, ran for 28 minutes and a second time for 20 without ending, freeing the clock nets' non-default rules one by one.
+The script now takes those rules off before it routes, and drew the slice's map of this record in under 7 minutes.
 All slack, power and drop figures rest on the typical-only SRAM views and are estimates.

@@ -113,6 +113,12 @@ Both levels rebuilt on commit 8564449 (the slice's inputs are those of 7789f68),
      - 25,502
 
 The slice's own figures are unchanged (setup +24.1 ps, hold +2.6 ps, drop 0.56% and 0.45%).
+``make signoff`` was then run from a clean checkout of commit 442b1d1 (the same flow, with the documents added) and rebuilt both levels to the same figures in 29 minutes::
+
+    SIGNOFF PASS nac_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS nac_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its own checks, their bad inputs, the scan flush and the four-state run all passed, and the target ended with status 0.
 ``make targets`` and ``targets-bad`` pass, and the scan flush passes all 4 slice chains and all 20 top chains; the four-state run reads no unknown control output.
 The slice's global route gives the same 3,584 overflows as in record 010, which stay open.
 The picture script's own global route of the slice, which draws its congestion map, ran for 28 minutes and a second time for 20 without ending, freeing the clock nets' non-default rules one by one.

@@ -12,8 +12,8 @@ The picture is the routed top level of run record 011, with wires and the power 
 ## Status
 
 Both levels are routed to GDS at the frozen outline, 551.4 x 110.2 um (5.0:1), and the RTL is frozen (specification, section Floorplan).
-`signoff run`, whole, ends SIGNOFF PASS on `nac_slice` (27 checks) and then on `nac_top` (29 checks), both on commit 8564449 (run record 011), so both levels are signed off by the sign-off command.
-The project's own checks of both levels together (`make targets`) pass, and so do the scan shift flush through every chain and the four-state run on the routed netlists; every figure below is measured on that commit.
+`make signoff` from a clean checkout of commit 442b1d1 rebuilt both levels and ended SIGNOFF PASS on `nac_slice` (28 checks) and then on `nac_top` (30 checks, the record check included), and the project's own checks all passed: flat timing, insertion and skew, hold buffers, SLVT, utilization and the summed drop (`make targets`), each check's bad inputs, the scan shift flush through every chain and the four-state run on the routed netlists (run record 011).
+The block is therefore signed off. Every figure below is measured on that layout, which commits 8564449 and 442b1d1 build alike.
 Two items of the plan stay open in `signoff/pending`, under the project's own keys: the slice's global-route overflow, a target of the trial netlist, and the slice's internal clock spread against the plan's 40 ps budget.
 The SRAM timing and power views are typical-only, so every slack, power and drop figure is an estimate.
 
@@ -52,7 +52,7 @@ The test command, which CI runs, is
 It installs the Debian packages it needs and runs `make ci`: synthesis of both levels, the slice through routing and its views, placement of the top, the project's floorplan and scan check with its bad inputs, equivalence of the placed slice and of the top's netlist with the RTL, the four-state unknown-value simulation, `signoff run --early` on both placed levels, and `signoff run --only lock,design,bench,coverage,mutants` on both levels.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes the hand-off views to `build/handoff/` (each level's GDS, netlist, SPEF, SDC and DEF, the slice's LEF and its Liberty at SS, TT and FF, and the merged block), runs the sign-off command on the slice and then on the top, and then the project's own checks: `make targets` and `targets-bad` (flat timing, insertion and skew, hold buffers, SLVT, utilization, summed IR drop, clock-path slew) and, from `tools/simulation.mk`, the scan shift flush through every chain of the routed netlists, its bad netlists, and the four-state run on the routed netlists.
-It takes about an hour, most of it the top's sign-off, and runs outside CI.
+It took 29 minutes on 15 cores for commit 442b1d1, most of it the two sign-off runs, and runs outside CI.
 
 Other targets: `make synth-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `final-LEVEL`, `pictures-LEVEL`, `check-floorplan-LEVEL`, `views-nac_slice` and `handoff`, with LEVEL `nac_slice` or `nac_top`.
 A stage reruns when the content of its inputs changes.

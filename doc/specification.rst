@@ -504,7 +504,7 @@ The outline follows from a utilization of 53%: the standard-cell area of both le
 The die is 5:1.
 
 Inside a slice, drawn in R0, the eight SRAMs stand in two banks on the west side.
-Each bank is a two-high column of session ways, mirrored so that their pins face east, and a two-high column of timer banks, whose pins face west across a pin channel of 10 um, so that a way and its timer bank share a channel.
+Each bank is a two-high column of session ways, mirrored so that their pins face east, and a two-high column of timer banks, whose pins face west across a pin channel of 13 um, so that a way and its timer bank share a channel.
 The SRAMs block M1 to M4, so each way's logic (read-data registers, forwarding merge, compares, the sweep's words and the write-data select) is placed in its bank's channel, and each net from outside that feeds several cells in a channel enters it through one buffer placed there.
 A routing band of 10.8 um separates the two SRAMs of each column, and bands above and below the banks carry the nets between the channels and the logic region on the east side.
 The descriptor pins are on the south edge below the logic region, the spine-facing pins on the east edge, and the clock pin in the middle of the north edge, so that it lies in the same place in both orientations.

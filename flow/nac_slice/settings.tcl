@@ -9,7 +9,9 @@ set core_rows 372
 set width_step 0.432
 set width_offset 0.216
 set macro_halo 2.0
-set pin_channel 10.0
+# 13 um halved the global-route overflow of 10 um (1,633 against 3,584) and its vertical share to nothing, and
+# left the logic region 20 um wide, enough for its cells
+set pin_channel 13.0
 # a routing band between the two SRAMs of each column, a third way out of the pin channels
 set bank_gap 10.8
 # gates from the read data that count as way logic, held in the bank's channel

@@ -53,7 +53,7 @@ Runs are named by the bench's plusargs (``+test=NAME``); the test plan of the be
      - About 505 nets from the SRAM pin channels to the logic region need 80% of the tracks above and below the banks.
      - high
      - The way logic sits in its bank's pin channel, so only about 60 nets a bank leave it.
-     - placement and global route of ``nac_slice`` with no overflow; congestion map in the run records. Detailed routing closes with no violation at both levels (record 009), but the global route after the tree still reports 3,584 overflows in the slice's bands, which are 2.7 um at the frozen outline: open
+     - placement and global route of ``nac_slice`` with no overflow; congestion map in the run records. Detailed routing closes with no violation at both levels (records 009 to 012); pin channels of 13 um took the global route after the tree from 3,584 overflows to 1,633, which lie in the bands that cross bank 1: open (record 012)
    * - 9
      - 300 ps of top insertion plus 280 ps in the slice is 609 ps with the 5% late derate, over the 595 ps limit.
      - medium

@@ -15,6 +15,9 @@ global_route -start_incremental
 repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+# timing repair resizes buffers of the scan enable tree, which case analysis hides from it (a BUFx8 there came
+# out a BUFx2 with 37 loads and 350 ps of slew), so that tree is repaired once more, last
+repair_design -case_ports -slew_margin $slew_margin
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 

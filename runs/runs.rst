@@ -254,7 +254,31 @@ The top's cell area includes the slices' cells.
      - 4,690.0 (without slices)
      - 25,502
 
+   * - 012
+     - 0809123
+     - ``nac_slice``, 100.4 um
+     - whole sign-off, SIGNOFF PASS
+     - +108.1
+     - 0
+     - +10.4
+     - 1,633
+     - 0
+     - 1,760.3
+     - 11,973
+
+   * - 012
+     - 0809123
+     - ``nac_top``, 551.4 um
+     - whole sign-off, SIGNOFF PASS
+     - +104.4
+     - 0
+     - +7.7
+     - 9
+     - 0
+     - 4,677.7 (without slices)
+     - 25,737
+
 Cell counts include repair, clock and hold buffers and exclude taps and fill; the top level's counts exclude the slices' cells.
-Rows of records 010 and 011 give the sign-off command's own figures, worst over modes and corners.
-The sign-off runs and the project's own flat checks of record 011 are in the README's targets table.
+Rows of records 010 to 012 give the sign-off command's own figures, worst over modes and corners.
+The sign-off runs and the project's own flat checks of record 012 are in the README's targets table.
 ``signoff.csv`` beside this table holds the main figures of the last whole sign-off run of each level, written by ``signoff run --record``; a later whole run compares its figures with it.

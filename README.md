@@ -7,38 +7,37 @@ It is built on ASAP7 at 1.0 GHz as `nac_top` with four hardened copies of `nac_s
 
 ![nac_top: slices P0 and P1, the spine with its four profile copies and the queue, and the mirrored P2 and P3](doc/images/nac_top_layout.png)
 
-The picture is the routed top level of run record 011, with wires and the power mesh hidden.
+The picture is the routed top level of run record 012, with wires and the power mesh hidden.
 
 ## Status
 
 Both levels are routed to GDS at the frozen outline, 551.4 x 110.2 um (5.0:1), and the RTL is frozen (specification, section Floorplan).
-`make signoff` from a clean checkout of commit 442b1d1 rebuilt both levels and ended SIGNOFF PASS on `nac_slice` (28 checks) and then on `nac_top` (30 checks, the record check included), and the project's own checks all passed: flat timing, insertion and skew, hold buffers, SLVT, utilization and the summed drop (`make targets`), each check's bad inputs, the scan shift flush through every chain and the four-state run on the routed netlists (run record 011).
-The block is therefore signed off. Every figure below is measured on that layout, which commits 8564449 and 442b1d1 build alike.
-Two items of the plan stay open in `signoff/pending`, under the project's own keys: the slice's global-route overflow, a target of the trial netlist, and the slice's internal clock spread against the plan's 40 ps budget.
+`signoff run`, whole, ends SIGNOFF PASS on `nac_slice` (27 checks) and then on `nac_top` (29 checks), both on commit 0809123 (run record 012), and the project's own checks all pass: flat timing, insertion and skew, hold buffers, SLVT, utilization and the summed drop (`make targets`), each check's bad inputs, the scan shift flush through every chain and the four-state run on the routed netlists.
+One item of the plan stays open in `signoff/pending`, under the project's own key: the slice's global-route overflow, a target of the trial netlist (1,633 after the clock tree; detailed routing is clean).
 The SRAM timing and power views are typical-only, so every slack, power and drop figure is an estimate.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| setup, flat through both levels, SS, `func` | no violation | +13.2 ps (worst path inside each slice, into `u_lookup.policy_state`) | `make targets`, record 011 | met |
-| hold, flat through both levels, FF, `func` | no violation | +5.3 ps | `make targets`, record 011 | met |
-| setup and hold, flat, `shift` | no violation | +4,550 ps at SS, +5.3 ps at FF | `make targets`, record 011 | met |
-| setup and hold, each level, SS, TT and FF, both modes | no violation | slice setup +24.1 ps and hold +2.6 ps; top setup +99.2 ps and hold +5.1 ps (the top times each slice by its views) | sign-off, record 011 | met |
-| slice budgets in R0 and MY | valid in both | the slice's port budgets hold in its own sign-off, and flat timing through P0 to P3 (P2 and P3 mirrored) passes | sign-off and `make targets`, record 011 | met |
-| core insertion delay, SS, late derate | at most 595 ps | 486.6 ps | `make targets`, record 011 | met |
-| skew over all core flops and SRAM clock pins, both levels | at most 100 ps | 78.8 ps at SS, 45.1 ps at FF | `make targets`, record 011 | met |
-| slice insertion and spread, SS, nominal | budgets 280 ps and 40 ps | 278.9 ps latest, 54 ps spread | slice final report, record 011 | insertion met, spread over its budget |
-| hold buffers | under 10% of cell area | 5.1% (7,419 buffers, both levels) | `make targets`, record 011 | met |
-| SLVT cells | at most 28% | 2.6% | `make targets`, record 011 | met |
-| static IR drop, per rail, levels added | at most 3% (1% slice, 2% top) | slice 0.56% (VDD) and 0.45% (VSS), top 1.87% and 1.47%: 2.43% and 1.92% added | sign-off and `make targets`, record 011 | met |
-| utilization, flat | 53%, fixed at RTL freeze | 52.4% | `make targets`, record 011 | met |
+| setup, flat through both levels, SS, `func` | no violation | +61.8 ps | `make targets`, record 012 | met |
+| hold, flat through both levels, FF, `func` | no violation | +8.6 ps | `make targets`, record 012 | met |
+| setup and hold, flat, `shift` | no violation | +4,562 ps at SS, +8.6 ps at FF | `make targets`, record 012 | met |
+| setup and hold, each level, SS, TT and FF, both modes | no violation | slice setup +108.1 ps and hold +10.4 ps; top setup +104.4 ps and hold +7.7 ps (the top times each slice by its views) | sign-off, record 012 | met |
+| slice budgets in R0 and MY | valid in both | the slice's port budgets hold in its own sign-off, and flat timing through P0 to P3 (P2 and P3 mirrored) passes | sign-off and `make targets`, record 012 | met |
+| core insertion delay, SS, late derate | at most 595 ps | 452.3 ps | `make targets`, record 012 | met |
+| skew over all core flops and SRAM clock pins, both levels | at most 100 ps | 66.1 ps at SS, 45.9 ps at FF | `make targets`, record 012 | met |
+| slice insertion and spread, SS, nominal | budgets 280 ps and 40 ps | 250.4 ps latest, 28.4 ps spread | slice final report, record 012 | met |
+| hold buffers | under 10% of cell area | 5.3% (7,509 buffers, both levels) | `make targets`, record 012 | met |
+| SLVT cells | at most 28% | 2.4% | `make targets`, record 012 | met |
+| static IR drop, per rail, levels added | at most 3% (1% slice, 2% top) | slice 0.36% (VDD) and 0.40% (VSS), top 1.87% and 1.47%: 2.23% and 1.86% added | sign-off and `make targets`, record 012 | met |
+| utilization, flat | 53%, fixed at RTL freeze | 52.3% | `make targets`, record 012 | met |
 | outline | about 5:1 | 551.4 x 110.2 um, 5.0:1 | record 009 | met |
-| router violations | none | 0 at both levels | records 009 to 011 | met |
-| DRC and LVS, sign-off decks | no class of error beyond a stock block's | both levels pass both; the deck reads a sample of windows (36 of the slice's 110, 135 of the top's 672), and a second top run with another draw also passed | sign-off, record 011 | met |
-| global-route overflow, `nac_slice` | none (trial netlist) | 3,584 after the clock tree | records 009 to 011 | open |
+| router violations | none | 0 at both levels | records 009 to 012 | met |
+| DRC and LVS, sign-off decks | no class of error beyond a stock block's | both levels pass both; the deck reads a sample of windows (36 of the slice's 110, 135 of the top's 672), and a second top run with another draw passed on the layout of record 011 | sign-off, records 011 and 012 | met |
+| global-route overflow, `nac_slice` | none (trial netlist) | 1,633 after the clock tree | record 012 | open |
 | throughput | 2,000 descriptors per 1,000 cycles | 2,000 | bench `workload`, sign-off of both levels | met |
 | latency, handshake to verdict | at most 12 cycles | 10 (9 inner, 10 outer slices) | every bench run | met |
-| cells, slice | 24,000 planned | 8,332 at synthesis, 12,020 routed | sign-off, record 001 | a third of the estimate, see record 001 |
-| cells, top level without slices | 16,000 planned | 15,787 at synthesis, 25,502 routed | sign-off, record 011 | met |
+| cells, slice | 24,000 planned | 8,332 at synthesis, 11,973 routed | sign-off, records 001 and 012 | a third of the estimate, see record 001 |
+| cells, top level without slices | 16,000 planned | 15,787 at synthesis, 25,737 routed | sign-off, record 012 | met |
 
 `COALESCE_ENTRIES` is 8, which comes nearest the top level's estimate (16,018 cells at 8 entries, 16,521 at 12 and 16,959 at 16 at the trial netlist), with throughput unchanged.
 The flat checks run in the router's timer; OpenSTA gives the same register-to-register slack but counts port budgets from a mean arrival up to 25 ps earlier (record 009).

@@ -127,4 +127,10 @@ Both levels rebuilt on commit 0809123, the slice run whole and then the top, bot
      - 11,973, 25,737
 
 ``make targets`` and ``targets-bad`` pass, the scan flush passes all 4 slice chains and all 20 top chains, and the four-state run reads no unknown control output.
+``make signoff`` from a clean checkout of commit c22c5ba, which holds this record's ``signoff.csv``, rebuilt both levels to the same figures in 22 minutes::
+
+    SIGNOFF PASS nac_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS nac_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+and its own checks, their bad inputs, the scan flush and the four-state run all passed.
 All slack, power and drop figures rest on the typical-only SRAM views and are estimates.

@@ -13,6 +13,7 @@ The picture is the routed top level of run record 012, with wires and the power 
 
 Both levels are routed to GDS at the frozen outline, 551.4 x 110.2 um (5.0:1), and the RTL is frozen (specification, section Floorplan).
 `signoff run`, whole, ends SIGNOFF PASS on `nac_slice` (27 checks) and then on `nac_top` (29 checks), both on commit 0809123 (run record 012), and the project's own checks all pass: flat timing, insertion and skew, hold buffers, SLVT, utilization and the summed drop (`make targets`), each check's bad inputs, the scan shift flush through every chain and the four-state run on the routed netlists.
+`make signoff` from a clean checkout of commit c22c5ba then rebuilt both levels to the same figures and ended SIGNOFF PASS on both (28 and 30 checks, the record check included) with every own check passed, so the block is signed off.
 One item of the plan stays open in `signoff/pending`, under the project's own key: the slice's global-route overflow, a target of the trial netlist (1,633 after the clock tree; detailed routing is clean).
 The SRAM timing and power views are typical-only, so every slack, power and drop figure is an estimate.
 
@@ -51,7 +52,7 @@ The test command, which CI runs, is
 It installs the Debian packages it needs and runs `make ci`: synthesis of both levels, the slice through routing and its views, placement of the top, the project's floorplan and scan check with its bad inputs, equivalence of the placed slice and of the top's netlist with the RTL, the four-state unknown-value simulation, `signoff run --early` on both placed levels, and `signoff run --only lock,design,bench,coverage,mutants` on both levels.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes the hand-off views to `build/handoff/` (each level's GDS, netlist, SPEF, SDC and DEF, the slice's LEF and its Liberty at SS, TT and FF, and the merged block), runs the sign-off command on the slice and then on the top, and then the project's own checks: `make targets` and `targets-bad` (flat timing, insertion and skew, hold buffers, SLVT, utilization, summed IR drop, clock-path slew) and, from `tools/simulation.mk`, the scan shift flush through every chain of the routed netlists, its bad netlists, and the four-state run on the routed netlists.
-It took 29 minutes on 15 cores for commit 442b1d1, most of it the two sign-off runs, and runs outside CI.
+It took 22 minutes on 15 cores for commit c22c5ba, most of it the two sign-off runs, and runs outside CI.
 
 Other targets: `make synth-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `final-LEVEL`, `pictures-LEVEL`, `check-floorplan-LEVEL`, `views-nac_slice` and `handoff`, with LEVEL `nac_slice` or `nac_top`.
 A stage reruns when the content of its inputs changes.

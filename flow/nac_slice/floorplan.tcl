@@ -9,7 +9,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# outline from the utilization target, with scan flops counted at their swapped size
+# the frozen outline, and the utilization that the netlist gives it, with scan flops counted at their swapped size
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -27,9 +27,11 @@ foreach inst [$block getInsts] {
 set row_height 0.27
 set site_width 0.054
 set core_height [expr {$core_rows * $row_height}]
-set core_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
-set core_width [expr {ceil(($core_width - $width_offset) / $width_step) * $width_step + $width_offset}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+if {abs(fmod($core_width - $width_offset, $width_step)) > 1e-6 && abs(fmod($core_width - $width_offset, $width_step) - $width_step) > 1e-6} {
+  error "floorplan: a core width of $core_width um is off the 0.432 um grid less 0.216"
+}
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.3f" $cell_area $macro_area $core_width $core_height \
+  [expr {($cell_area + $macro_area) / $core_width / $core_height}]]
 initialize_floorplan -die_area "0 0 $core_width $core_height" -core_area "0 0 $core_width $core_height" -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 

@@ -1,5 +1,6 @@
 # floorplan
-set utilization 0.53
+# the outline fixed at RTL freeze (106.056 x 100.44 um), from 53% utilization of the slice then
+set core_width 106.056
 # 372 rows (100.44 um), the height that the block's 5:1 outline leaves between the top's strips: the banks'
 # 95 um and bands of about 2.7 um above and below them; the entry buffers keep the nets into the pin
 # channels few enough for the band between each column's SRAMs to carry most of them
@@ -51,6 +52,7 @@ set place_density 0.5
 set entry_buffer BUFx4_ASAP7_75t_R
 # chains by clock port: the scan_in and scan_out bits that each takes
 set scan_chains {clk {0 1 2 3}}
+set scan_slices {}
 
 # clock tree
 set clock_wire_layer M5

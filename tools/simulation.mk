@@ -39,6 +39,8 @@ TOP_NETLIST ?= build/nac_top/final/final.v
 SCAN_DIR := build/scan
 SCAN_THREADS ?= 4
 SCAN_SEED ?= 1
+# the run named in the generated chain table
+SCAN_RUN ?= commit $(shell git rev-parse --short HEAD 2>/dev/null)
 # a wall-clock limit in seconds for each run, against a hang
 SCAN_WALL_S ?= 600
 cell_models = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(wildcard $(PLATFORM_DIR)/verilog/stdcell/empty.v)
@@ -57,7 +59,8 @@ scan-netlists:
 	$(PYTHON) tests/scan/trace_chains.py --top nac_slice --svh $(SCAN_DIR)/nac_slice/chains.svh \
 	  --report $(SCAN_DIR)/nac_slice/chains.txt $(SLICE_NETLIST)
 	$(PYTHON) tests/scan/trace_chains.py --top nac_top --svh $(SCAN_DIR)/nac_top/chains.svh \
-	  --report $(SCAN_DIR)/nac_top/chains.txt $(TOP_NETLIST) $(SLICE_NETLIST)
+	  --report $(SCAN_DIR)/nac_top/chains.txt --rst $(SCAN_DIR)/nac_top/chains.rst --run "$(SCAN_RUN)" \
+	  $(TOP_NETLIST) $(SLICE_NETLIST)
 	sed -f tests/scan/rvt_cells.sed $(SLICE_NETLIST) > $(SCAN_DIR)/nac_slice.v
 	sed -f tests/scan/rvt_cells.sed $(TOP_NETLIST) > $(SCAN_DIR)/nac_top.v
 	@{ echo $(cell_models) $(wildcard sim/fakeram*.sv) | tr ' ' '\n'; echo tests/scan/scan_tb.sv; } > $(SCAN_DIR)/common.f

@@ -4,6 +4,8 @@
 SYNTH        := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_REF    := gatesyn ref
+# the summary line of a synthesis log: cells, registers, area and the estimated slack
+SYNTH_SUMMARY := grep -h "FLOW-040"
 
 # place and route: $(PNR) SCRIPT.tcl runs an OpenROAD Tcl script and exits
 PNR          := laypnr -exit

@@ -1,7 +1,7 @@
 module nac_top
   import nac_pkg::*;
 #(
-  parameter int unsigned COALESCE_ENTRIES = 8
+  parameter int unsigned COALESCE_ENTRIES = 16
 ) (
   input  logic        clk_core,
   input  logic        clk_fabric,

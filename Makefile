@@ -14,7 +14,7 @@ BUILD := build
 
 include scripts/targets.mk
 
-.PHONY: FORCE all ci ci-flow synth place groute final pictures handoff signoff check-floorplan check-floorplan-bad views-nac_slice $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) scan-$(level) place-$(level) cts-$(level) groute-$(level) route-$(level) final-$(level) pictures-$(level) check-floorplan-$(level))
+.PHONY: FORCE all ci ci-flow synth place groute final pictures handoff signoff check-floorplan check-floorplan-bad window-path views-nac_slice $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) scan-$(level) place-$(level) cts-$(level) groute-$(level) route-$(level) final-$(level) pictures-$(level) check-floorplan-$(level))
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -47,7 +47,8 @@ layout_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$
 layout_gds = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(call block_gds,$(1))
 block_gds = $(foreach dir,$(blocks_$(1)),$(dir)/final/final.gds)
 pnr_env = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(if $(blocks_$(1)),BLOCK_DIRS="$(blocks_$(1))")
-block_views = $(foreach dir,$(blocks_$(1)),$(dir)/views/$(notdir $(dir)).lef $(dir)/views/$(notdir $(dir))_ss.lib $(dir)/views/$(notdir $(dir))_ff.lib $(dir)/reports/12_final.txt)
+block_views = $(foreach dir,$(blocks_$(1)),$(dir)/views/$(notdir $(dir)).lef $(dir)/views/$(notdir $(dir))_ss.lib $(dir)/views/$(notdir $(dir))_ff.lib $(dir)/reports/12_final.txt \
+  $(dir)/scan_chains.txt)
 
 define level_rules
 # synthesis
@@ -60,7 +61,7 @@ $(BUILD)/$(1)/synth.stamp: FORCE $(BUILD)/$(1)/files.f
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	DESIGN=$(1) FILE_LIST=$(BUILD)/$(1)/files.f SDC_FILE=constraints/$(1).sdc OUT_DIR=$(BUILD)/$(1) \
 	  BLACKBOXES="$(blackboxes_$(1))" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" $(SYNTH) $(SYNTH_SCRIPT) > $(BUILD)/$(1)/synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/synth.log; exit 1)
-	@grep -h "FLOW-040" $(BUILD)/$(1)/synth.log
+	@$(SYNTH_SUMMARY) $(BUILD)/$(1)/synth.log
 synth-$(1): $(BUILD)/$(1)/synth.v
 
 # layout stages, each from the checkpoint of the one before
@@ -85,6 +86,9 @@ $(call stage_rule,$(1),9_groute,8_cts,flow/global_route.tcl)
 $(call stage_rule,$(1),10_route,9_groute,flow/route.tcl)
 $(call stage_rule,$(1),11_eco,10_route,flow/eco.tcl)
 scan-$(1): $(BUILD)/$(1)/4_scan.odb
+# chain lengths for the level above, written by the stitch
+$(BUILD)/$(1)/scan_chains.txt: $(BUILD)/$(1)/6_stitch.odb
+	@test -f $$@
 place-$(1): $(BUILD)/$(1)/7_place.odb
 	@grep -h "^wns_ps\|^tns_ps\|^cells\|^utilization\|^slvt_share" $(BUILD)/$(1)/reports/7_place.txt
 cts-$(1): $(BUILD)/$(1)/8_cts.odb
@@ -141,15 +145,26 @@ slice_views := $(BUILD)/nac_slice/views/nac_slice.lef $(foreach corner,$(VIEW_CO
 views-nac_slice: $(slice_views)
 
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+# the top's chains pass through the slices by the lengths that the slice's check traced
+check-floorplan-nac_top: check-floorplan-nac_slice
 
-# the check must fail on each kept bad input
-check-floorplan-bad: $(BUILD)/nac_slice/7_place.odb
+# the check must fail on each kept bad input; a case named top_* edits the top, any other the slice
+check-floorplan-bad: $(BUILD)/nac_slice/7_place.odb $(BUILD)/nac_top/7_place.odb check-floorplan-nac_slice
 	@for case in tests/cases/floorplan_bad/*.tcl; do \
-	  if $(call pnr_env,nac_slice) STAGE=7_place CASE=$$case $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/nac_slice/check_bad.log 2>&1; then \
+	  case $$(basename $$case) in top_*) level=nac_top;; *) level=nac_slice;; esac; \
+	  if DESIGN=$$level BUILD_DIR=$(BUILD)/$$level STAGE=7_place CASE=$$case $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/$$level/check_bad.log 2>&1; then \
 	    echo "floorplan check passed a bad input: $$case"; exit 1; \
 	  else \
-	    echo "floorplan check failed as it must on $$case: $$(grep -m1 FAIL $(BUILD)/nac_slice/check_bad.log)"; \
+	    echo "floorplan check failed as it must on $$case: $$(grep -m1 FAIL $(BUILD)/$$level/check_bad.log)"; \
 	  fi; \
+	done
+
+# the coalescing window's worst path at the slow corner, at placement and on the routed layout
+window-path: $(BUILD)/nac_top/7_place.odb $(BUILD)/nac_top/final/final.odb
+	for stage in 7_place final; do \
+	  $(call pnr_env,nac_top) STAGE=$$stage REPORT=$(BUILD)/nac_top/reports/window_$$stage.txt $(PNR) scripts/window_path.tcl \
+	    > $(BUILD)/nac_top/window_$$stage.log 2>&1 || { tail -5 $(BUILD)/nac_top/window_$$stage.log; exit 1; }; \
+	  grep -h "^window_slack_ps" $(BUILD)/nac_top/reports/window_$$stage.txt; \
 	done
 
 # sign-off groups that need only the sources: design files, bench, mutants

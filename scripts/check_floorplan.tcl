@@ -14,7 +14,9 @@ set target_utilization 0.53
 set utilization_growth 0.04
 set least_halo 2.0
 set most_slice_channel 12.0
-set target_chains [dict create nac_slice {clk 4} nac_top {clk_core 3 clk_fabric 1}]
+set target_chains [dict create nac_slice {clk 4} nac_top {clk_core 19 clk_fabric 1}]
+# chains of one clock through both levels may differ by the rounding of the segments
+set chain_balance 0.01
 set limits_file signoff/$design.limits.toml
 
 set failures 0
@@ -121,8 +123,19 @@ if {[llength $slices]} {
   set used [expr {$used + [llength $slices] * ($slice_cells + $slice_srams)}]
 }
 set measured [expr {$used / ($width * $height)}]
-if {$utilization != $target_utilization} {
+if {[info exists utilization] && $utilization != $target_utilization} {
   fail "the flow sizes the outline for $utilization, the target is $target_utilization"
+}
+
+# outline: the die area that the limits fix at RTL freeze
+set die [$block getDieArea]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+if {![regexp {\[\[goal\]\]\s*figure\s*=\s*"die_area_um2"\s*min\s*=\s*([0-9.]+)\s*max\s*=\s*([0-9.]+)} $limits -> least most]} {
+  fail "no die_area_um2 goal in $limits_file"
+} elseif {$die_area < $least || $die_area > $most} {
+  fail [format "die area %.1f um2, the outline fixed at RTL freeze gives %s to %s" $die_area $least $most]
+} else {
+  pass [format "die area %.1f um2 (%.3f x %.3f um) within %s to %s" $die_area [um [$die dx]] [um [$die dy]] $least $most]
 }
 if {abs($measured - $target_utilization) > $utilization_growth} {
   fail [format "utilization %.3f, the target is %.2f within %.2f of growth" $measured $target_utilization $utilization_growth]
@@ -346,7 +359,7 @@ proc crosses {flop} {
   }
   return 0
 }
-# what drives a scan net, through buffers and inverters: {flop INST}, {port NAME} or empty
+# what drives a scan net, through buffers and inverters: {flop INST}, {port NAME}, {block INST PIN} or empty
 proc scan_source {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -368,6 +381,9 @@ proc scan_source {net} {
     if {[string match SDFH* $master]} {
       return [list flop $inst]
     }
+    if {[[$inst getMaster] isBlock]} {
+      return [list block $inst [[$driver getMTerm] getName]]
+    }
     if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
       return [list cell [$inst getName]]
     }
@@ -388,9 +404,41 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# a slice's chains as its own check traced them
+set slice_chain [dict create]
+if {[llength $scan_slices]} {
+  set traced build/nac_slice/reports/scan_chains_$stage.txt
+  if {![file exists $traced]} {
+    fail "no traced slice chains in $traced"
+  } else {
+    set handle [open $traced]
+    foreach line [split [string trim [read $handle]] \n] {
+      if {![regexp {^chain ([0-9]+) length ([0-9]+)$} $line -> index length]} {
+        fail "unread line in $traced: $line"
+        continue
+      }
+      dict set slice_chain $index $length
+    }
+    close $handle
+  }
+}
+set through [dict create]
+dict for {name indexes} $scan_slices {
+  foreach index $indexes chain {0 1 2 3} {
+    dict set through $index [list $name $chain]
+  }
+}
+
 set chained 0
 set domains {}
-foreach {port indexes} $scan_chains {
+set lengths {}
+set traced_lines {}
+set plan $scan_chains
+if {[dict size $through]} {
+  lappend plan $scan_segment_clock [lsort -integer [dict keys $through]]
+}
+foreach {port indexes} $plan {
   foreach index $indexes {
     set in [$block findBTerm "scan_in\[$index\]"]
     set out [$block findBTerm "scan_out\[$index\]"]
@@ -398,12 +446,30 @@ foreach {port indexes} $scan_chains {
       fail "no scan_in or scan_out \[$index\]"
       continue
     }
-    # walk back from scan_out through buffers and inverters that repair may have put in
+    # walk back from scan_out through buffers and inverters that repair may have put in, and through a
+    # slice by its traced chain
     set length 0
+    set own 0
+    set passed {}
     set last ""
     set source [scan_source [$out getNet]]
-    while {$source ne "" && [lindex $source 0] eq "flop"} {
+    while {$source ne "" && [lindex $source 0] in {flop block}} {
       set inst [lindex $source 1]
+      if {[lindex $source 0] eq "block"} {
+        set pin [lindex $source 2]
+        if {![regexp {^scan_out\[([0-9]+)\]$} $pin -> chain] || ![dict exists $slice_chain $chain]} {
+          fail "chain $index reaches [$inst getName] at $pin, which ends no traced chain"
+          break
+        }
+        set domain [clock_port [$inst findITerm clk]]
+        if {$domain ne $port} {
+          fail "chain $index on $port passes [$inst getName] on $domain"
+        }
+        lappend passed [list [$inst getName] $chain]
+        incr length [dict get $slice_chain $chain]
+        set source [scan_source [[$inst findITerm "scan_in\[$chain\]"] getNet]]
+        continue
+      }
       if {$last eq ""} {
         set last $inst
       }
@@ -412,20 +478,30 @@ foreach {port indexes} $scan_chains {
         fail "chain $index on $port holds [$inst getName] of $domain"
       }
       incr length
+      incr own
       if {$length > 1000000} break
       set source [scan_source [[$inst findITerm SI] getNet]]
     }
     if {$source ne [list port "scan_in\[$index\]"]} {
       fail "chain $index from scan_out\[$index\] does not start at scan_in\[$index\] ($source)"
     }
+    set want [expr {[dict exists $through $index] ? [list [dict get $through $index]] : {}}]
+    if {$passed ne $want} {
+      fail "chain $index passes slices {$passed}, the stitch plan is {$want}"
+    }
+    if {[llength $want] && $own == 0} {
+      fail "chain $index has no top segment ahead of its slice"
+    }
     if {$length == 0} {
       fail "chain $index holds no flop"
-    } elseif {[crosses $last]} {
+    } elseif {$last ne "" && [crosses $last]} {
       fail "chain $index ends on [$last getName], which takes its data from another clock"
     }
-    incr chained $length
+    incr chained $own
     dict incr domains $port
-    puts "chain $index: $length flops on $port"
+    dict lappend lengths $port $length
+    lappend traced_lines "chain $index length $length"
+    puts "chain $index: $length flops on $port, $own of this level[expr {[llength $passed] ? " ahead of [lindex $passed 0 0] chain [lindex $passed 0 1]" : ""}]"
   }
 }
 dict for {port count} [dict get $target_chains $design] {
@@ -436,10 +512,27 @@ dict for {port count} [dict get $target_chains $design] {
 if {[dict size $domains] != [dict size [dict get $target_chains $design]]} {
   fail "chains on [dict keys $domains], the targets are on [dict keys [dict get $target_chains $design]]"
 }
+dict for {port list} $lengths {
+  set mean [expr {double([tcl::mathop::+ {*}$list]) / [llength $list]}]
+  set spread [expr {max([tcl::mathfunc::max {*}$list] - $mean, $mean - [tcl::mathfunc::min {*}$list])}]
+  if {$spread > $chain_balance * $mean} {
+    fail [format "chains on %s are %s flops long, more than %.0f%% from their mean of %.1f" $port [join $list {, }] [expr {100 * $chain_balance}] $mean]
+  } else {
+    pass [format "%d chains on %s within %.1f flops of their mean of %.1f" [llength $list] $port $spread $mean]
+  }
+}
 if {$chained != $scan_flops} {
   fail "$chained of $scan_flops scan flops are on a chain"
 } else {
-  pass "$scan_flops scan flops on [llength [join [dict values $scan_chains]]] chains"
+  pass "$scan_flops scan flops on [dict size $through] + [llength [join [dict values $scan_chains]]] chains"
+}
+
+# the traced lengths, for the level above, from an unedited design only
+if {![info exists ::env(CASE)]} {
+  file mkdir $build/reports
+  set handle [open $build/reports/scan_chains_$stage.txt w]
+  puts $handle [join $traced_lines \n]
+  close $handle
 }
 
 if {$failures} {

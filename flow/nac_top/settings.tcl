@@ -56,8 +56,12 @@ set mesh_pitch 6.0
 set port_buffer BUFx4_ASAP7_75t_R
 set async_inputs {rst_core_n rst_fabric_n}
 set place_density 0.5
-# chains by clock port: the scan_in and scan_out bits that each takes
+# chains by clock port that hold top flops only: the scan_in and scan_out bits that each takes
 set scan_chains {clk_core {16 17 18} clk_fabric {19}}
+# chains through the slices, each led by a segment of top flops of this clock near the slice's side of the
+# spine: the slice instance and the scan_in and scan_out bits of its chains 0 to 3
+set scan_segment_clock clk_core
+set scan_slices {u_slice0 {0 1 2 3} u_slice1 {4 5 6 7} u_slice2 {8 9 10 11} u_slice3 {12 13 14 15}}
 
 # clock tree: the trunk over the slices runs on M6 and M7, and each slice's clock pin is balanced by the
 # tree delay that its timing view gives

@@ -9,15 +9,23 @@ global_route -guide_file $build/9_groute.guide -congestion_report_file $build/re
   -congestion_iterations $congestion_iterations -allow_congestion -verbose
 estimate_parasitics -global_routing
 
+# case analysis holds scan_en and test_mode constant, and the timer gives a constant net no slew, so their
+# trees are repaired with it lifted (a BUFx2 there with 36 loads read 0 ps under it and 261 ps without)
+proc repair_with_test_trees {} {
+  set ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $ports
+  repair_design -slew_margin $::slew_margin
+  set_case_analysis 0 $ports
+}
+
 # repair against routed wire lengths, legalized and rerouted incrementally
 global_route -start_incremental
-# scan_en and test_mode, under case analysis, again: the tree and the moves since placement lengthened them
-repair_design -case_ports -slew_margin $slew_margin
+repair_with_test_trees
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
-# timing repair resizes buffers of the scan enable tree, which case analysis hides from it (a BUFx8 there came
-# out a BUFx2 with 37 loads and 350 ps of slew), so that tree is repaired once more, last
-repair_design -case_ports -slew_margin $slew_margin
+# timing repair resizes buffers of the scan enable tree, which it cannot see (a BUFx8 there came out a BUFx2),
+# so the trees are repaired once more, last
+repair_with_test_trees
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 

@@ -13,8 +13,9 @@ SYNTH_PARAMETERS ?=
 BUILD := build
 
 include scripts/targets.mk
+include scripts/budgets.mk
 
-.PHONY: FORCE all ci ci-flow synth place groute final pictures handoff signoff check-floorplan check-floorplan-bad window-path views-nac_slice $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) scan-$(level) place-$(level) cts-$(level) groute-$(level) route-$(level) final-$(level) pictures-$(level) check-floorplan-$(level))
+.PHONY: FORCE all ci ci-flow synth place groute final pictures handoff signoff doc-tables check-floorplan check-floorplan-bad window-path views-nac_slice $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) scan-$(level) place-$(level) cts-$(level) groute-$(level) route-$(level) final-$(level) pictures-$(level) check-floorplan-$(level))
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -131,18 +132,7 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# the slice's views for the top, from its final layout: one session a corner
-VIEW_CORNERS := ss tt ff
-$(BUILD)/nac_slice/views.stamp: FORCE $(BUILD)/nac_slice/final/final.odb
-	$(call stamp,$@,$(BUILD)/nac_slice/final/final.odb $(BUILD)/nac_slice/final/final.spef flow/views.tcl constraints/nac_slice.sdc)
-$(BUILD)/nac_slice/views/nac_slice.lef $(BUILD)/nac_slice/views/nac_slice_ss.lib &: $(BUILD)/nac_slice/views.stamp
-	@mkdir -p $(@D)
-	$(call pnr_env,nac_slice) CORNER=ss $(PNR) flow/views.tcl > $(BUILD)/nac_slice/views/ss.log 2>&1 || (tail -20 $(BUILD)/nac_slice/views/ss.log; exit 1)
-$(BUILD)/nac_slice/views/nac_slice_%.lib: $(BUILD)/nac_slice/views.stamp
-	@mkdir -p $(@D)
-	$(call pnr_env,nac_slice) CORNER=$* $(PNR) flow/views.tcl > $(BUILD)/nac_slice/views/$*.log 2>&1 || (tail -20 $(BUILD)/nac_slice/views/$*.log; exit 1)
-slice_views := $(BUILD)/nac_slice/views/nac_slice.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/nac_slice/views/nac_slice_$(corner).lib)
-views-nac_slice: $(slice_views)
+include scripts/views.mk
 
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
 # the top's chains pass through the slices by the lengths that the slice's check traced
@@ -190,7 +180,7 @@ ci-flow: synth place check-floorplan check-floorplan-bad
 ci: ci-flow
 	$(MAKE) -j 2 function-nac_slice function-nac_top
 
-# hand-off views: each level's GDS, netlist, SPEF and constraints, the slice's LEF and Liberty by corner,
+# hand-off views: each level's GDS, netlist, SPEF and constraints, and its LEF and Liberty by corner,
 # and the merged block with the slices' layouts in it
 HANDOFF := $(BUILD)/handoff
 handoff: final views-nac_slice
@@ -198,7 +188,7 @@ handoff: final views-nac_slice
 	for level in $(LEVELS); do \
 	  for kind in gds v spef sdc def; do cp $(BUILD)/$$level/final/final.$$kind $(HANDOFF)/$$level.$$kind || exit 1; done; \
 	done
-	cp $(slice_views) $(HANDOFF)/
+	cp $(handoff_views) $(HANDOFF)/
 	cp $(HANDOFF)/nac_top.gds $(HANDOFF)/nac_top_merged.gds
 	@ls -l $(HANDOFF)
 
@@ -211,4 +201,14 @@ signoff: handoff
 	$(MAKE) targets || status=1; \
 	$(MAKE) targets-bad || status=1; \
 	$(MAKE) -f tools/simulation.mk scan-shift scan-shift-bad xcheck-netlist || status=1; \
+	$(MAKE) views-compare views-compare-bad || status=1; \
 	exit $$status
+
+# tables of the integration notes, generated from the routed build and named after its run:
+# make doc-tables RUN="run record NNN, commit ABCDEF"
+RUN ?=
+doc-tables:
+	@test -n "$(RUN)" || { echo "doc-tables: name the run with RUN=..."; exit 1; }
+	$(MAKE) budgets BUDGETS_RUN="$(RUN)"
+	$(MAKE) -f tools/simulation.mk scan-netlists SCAN_RUN="$(RUN)"
+	cp $(BUILD)/scan/nac_top/chains.rst doc/generated/scan_chains.rst

@@ -19,6 +19,10 @@ Hand-off views
      - the block with the slices' layout merged in (the same file under both names); the SRAMs are black boxes
    * - ``nac_top.v``, ``nac_top.def``, ``nac_top.spef``, ``nac_top.sdc``
      - the top level's routed netlist, layout, extracted parasitics and constraints, with each slice as an instance of ``nac_slice``
+   * - ``nac_top.lef``, ``nac_top_ss.lib``, ``nac_top_tt.lib``, ``nac_top_ff.lib``
+     - the block's abstract and its timing views at SS, TT and FF, each corner written in a session of its own with the slices' views of that corner.
+       The abstract's supply pins are the M9 straps alone.
+       The clock-to-output arcs of the timing views leave out the block's on-chip variation derates, so the chip derates them as it does any cell's arcs, while the setup and hold checks already hold the block's derated paths.
    * - ``nac_slice.gds``, ``.v``, ``.def``, ``.spef``, ``.sdc``
      - the slice, as placed four times
    * - ``nac_slice.lef``, ``nac_slice_ss.lib``, ``nac_slice_tt.lib``, ``nac_slice_ff.lib``

@@ -1,4 +1,4 @@
-# one corner's libraries only: with several corners loaded, every view gets the slow clock-to-output
+# one corner's libraries only: with several corners loaded, the fast view takes the slow minimum period
 set design $::env(DESIGN)
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
@@ -11,6 +11,10 @@ foreach vt {R L SL} {
 }
 foreach macro {fakeram_256x64 fakeram7_256x32 fakeram_256x128} {
   read_lef $platform/lef/$macro.lef
+}
+set blocks [expr {[info exists ::env(BLOCK_DIRS)] ? $::env(BLOCK_DIRS) : {}}]
+foreach dir $blocks {
+  read_lef $dir/views/[file tail $dir].lef
 }
 
 # the files of the slow corner's release, at this corner
@@ -25,6 +29,10 @@ foreach vt {RVT LVT SLVT} {
 foreach macro {fakeram_256x64 fakeram7_256x32 fakeram_256x128} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
+# hardened blocks at this corner only
+foreach dir $blocks {
+  read_liberty $dir/views/[file tail $dir]_$corner.lib
+}
 
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
@@ -38,8 +46,36 @@ read_sdc constraints/$design.sdc
 set_propagated_clock [all_clocks]
 read_spef $build/final/final.spef
 
-file mkdir $build/views
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build/views"}]
+file mkdir $views_dir
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
+  # pdngen made supply pins of the mesh and also of each rail and strap end at the die edge (M1, M2, M6 and
+  # M8 at the top), which the chip would take for connections under the blockage: keep the mesh's alone.
+  # The session saves nothing, so only the abstract loses them.
+  if {[info exists ::env(SUPPLY_PIN_LAYER)]} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[$bterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach bpin [$bterm getBPins] {
+        set shapes {}
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] eq $::env(SUPPLY_PIN_LAYER)} {
+            lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        if {[llength $shapes]} {
+          set pin [odb::dbBPin_create $bterm]
+          foreach shape $shapes {
+            odb::dbBox_create $pin {*}$shape
+          }
+          $pin setPlacementStatus $status
+        }
+      }
+    }
+  }
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 }
-write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib

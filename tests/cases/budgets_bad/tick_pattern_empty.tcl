@@ -1,0 +1,2 @@
+# the tick group under a name that no slice pin has
+set groups [string map {tick* tock*} $groups]

@@ -5,9 +5,9 @@ include Makefile
 endif
 equivalence_default_goal := $(.DEFAULT_GOAL)
 
-EQUIVALENCE_DIR := build/equivalence
+EQUIVALENCE_DIR ?= $(BUILD)/equivalence
 EQUIVALENCE_THREADS ?= 4
-EQUIVALENCE_BUDGET_S ?= 900
+EQUIVALENCE_BUDGET_S ?= 300
 EQUIVALENCE_SCAN_CONSTANTS := --constant scan_en=0 --constant test_mode=0
 
 equivalence_cells = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
@@ -18,12 +18,23 @@ equivalence_rtl = $(shell python3 -c 'import json,sys; print(" ".join(json.load(
 
 .PHONY: equivalence equivalence-nac_slice equivalence-nac_top equivalence-bad
 
-# runs the job of folder $$work in its real path; only the exit in $$expected passes
+# runs the job of folder $$work in its real path and leaves its exit in $$status
 equivalence_run = cd "$$(realpath $$work)" && rm -f report.json difference.vcd && start=$$(date +%s) && \
   { $(EQUIV) job.yaml > run.log 2>&1; status=$$?; cd - > /dev/null; } && \
   echo "equivalence $$work: exit $$status after $$(( $$(date +%s) - start )) s" && \
-  { grep -h "Verdict:" $$work/run.log | sed 's/^.*\] Verdict/Verdict/'; \
-    test $$status -eq $$expected || { echo "equivalence $$work: expected exit $$expected"; tail -5 $$work/run.log; false; }; }
+  { grep -h "Verdict:" $$work/run.log | sed 's/^.*\] Verdict/Verdict/'; true; }
+
+# only exit 0 of a proof register by register passes
+equivalence_pass = $(equivalence_run) && \
+  { test $$status -eq 0 && grep -q "Verdict: EQUIVALENT (exit 0): .* register by register" $$work/run.log || \
+    { echo "equivalence $$work: no proof register by register"; tail -5 $$work/run.log; false; }; }
+
+# a bad case is caught by a difference (exit 1), or by a paired step that fails at named points where no run
+# from the reset was found to show it (exit 2 with the points listed); the points and suspects are shown
+equivalence_caught = $(equivalence_run) && \
+  { grep -h "diagnosis: points that differ\|diagnosis: suspect" $$work/run.log | sed 's/^.*\] diagnosis/diagnosis/' | head -4; \
+    test $$status -eq 1 || { test $$status -eq 2 && grep -q "diagnosis: points that differ" $$work/run.log; } || \
+    { echo "equivalence $$work: the bad case was not caught"; tail -5 $$work/run.log; false; }; }
 
 # reference from the RTL, scan outputs left out
 $(EQUIVALENCE_DIR)/nac_slice/in/ref.v: designs/nac_slice.json $(call equivalence_rtl,nac_slice) tools/equivalence.mk
@@ -32,25 +43,26 @@ $(EQUIVALENCE_DIR)/nac_slice/in/ref.v: designs/nac_slice.json $(call equivalence
 	  --findings $@.findings -o $@ $(call equivalence_rtl,nac_slice) > $(@D)/ref.log 2>&1 || (tail -20 $(@D)/ref.log; exit 1)
 
 # netlist of the placed stage, written from its database
-$(EQUIVALENCE_DIR)/nac_slice/in/netlist.v: build/nac_slice/7_place.odb scripts/write_stage_netlist.tcl
+$(EQUIVALENCE_DIR)/nac_slice/in/netlist.v: $(BUILD)/nac_slice/7_place.odb scripts/write_stage_netlist.tcl
 	@mkdir -p $(@D)
 	STAGE_DB=$< NETLIST=$@ $(PNR) scripts/write_stage_netlist.tcl > $(@D)/netlist.log 2>&1 || (tail -20 $(@D)/netlist.log; exit 1)
 
 # synthesis stages as hints, and the job
 equivalence_slice_job = $(PYTHON) tools/equivalence_job.py --design designs/nac_slice.json --reference in/ref.v \
-  --netlist in/netlist.v --compared in/compared.v --remove-output scan_out $(EQUIVALENCE_SCAN_CONSTANTS) \
-  $(addprefix --lib ,$(equivalence_libs_nac_slice)) --hints in/stages \
+  --netlist in/netlist.v --compared in/compared.v --remove-output scan_out $(EQUIVALENCE_SCAN_CONSTANTS) --stitched \
+  $(addprefix --lib ,$(equivalence_libs_nac_slice)) --hints in/stages --register-record in/stages/ladder.txt \
   --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET_S)
 
 $(EQUIVALENCE_DIR)/nac_slice/job.yaml: $(EQUIVALENCE_DIR)/nac_slice/in/ref.v $(EQUIVALENCE_DIR)/nac_slice/in/netlist.v \
-    build/nac_slice/synth.v tools/equivalence_job.py tools/equivalence.mk
-	rm -rf $(@D)/in/stages && cp -r build/nac_slice/stages $(@D)/in/stages
+    $(BUILD)/nac_slice/synth.v tools/equivalence_job.py tools/equivalence.mk
+	rm -rf $(@D)/in/stages && cp -r $(BUILD)/nac_slice/stages $(@D)/in/stages
 	$(equivalence_slice_job) --work $(@D)
 
 equivalence-nac_slice: $(EQUIVALENCE_DIR)/nac_slice/job.yaml
-	@work=$(EQUIVALENCE_DIR)/nac_slice expected=0; $(equivalence_run)
+	@work=$(EQUIVALENCE_DIR)/nac_slice; $(equivalence_pass)
 
-# each kept bad case edits a copy of the placed netlist, and the check has to find the difference
+# each kept bad case edits a copy of the placed netlist, and either the job refuses its registers or the
+# check finds the difference
 equivalence_bad_cases := $(wildcard tests/cases/equivalence_bad/*.sed)
 
 equivalence-bad: $(EQUIVALENCE_DIR)/nac_slice/job.yaml
@@ -61,26 +73,29 @@ equivalence-bad: $(EQUIVALENCE_DIR)/nac_slice/job.yaml
 	  cp -r $(EQUIVALENCE_DIR)/nac_slice/in/ref.v $(EQUIVALENCE_DIR)/nac_slice/in/ref.v.boxes $(EQUIVALENCE_DIR)/nac_slice/in/stages $$work/in/ && \
 	  sed -f $$case $(EQUIVALENCE_DIR)/nac_slice/in/netlist.v > $$work/in/netlist.v || exit 1; \
 	  if cmp -s $$work/in/netlist.v $(EQUIVALENCE_DIR)/nac_slice/in/netlist.v; then echo "equivalence: $$case changes nothing"; exit 1; fi; \
-	  $(equivalence_slice_job) --work $$work || exit 1; \
-	  expected=1; $(equivalence_run) || exit 1; \
+	  $(equivalence_slice_job) --work $$work; job=$$?; \
+	  if [ $$job -eq 3 ]; then echo "equivalence $$work: refused by the register check"; continue; fi; \
+	  [ $$job -eq 0 ] || exit 1; \
+	  $(equivalence_caught) || exit 1; \
 	done
 
 equivalence: equivalence-nac_slice equivalence-bad
 
 # the top's synthesized netlist with the slices as boxes; no scan chains are stitched at this level yet
-$(EQUIVALENCE_DIR)/nac_top/in/ref.v: designs/nac_top.json $(call equivalence_rtl,nac_top) tools/equivalence.mk
+# the reference takes the parameters of synthesis, and is written anew with each netlist
+$(EQUIVALENCE_DIR)/nac_top/in/ref.v: designs/nac_top.json $(call equivalence_rtl,nac_top) $(BUILD)/nac_top/synth.v tools/equivalence.mk
 	@mkdir -p $(@D)
-	$(SYNTH_REF) --top nac_top $(addprefix --lib ,$(equivalence_libs_nac_top)) --blackbox nac_slice \
+	$(SYNTH_REF) --top nac_top $(addprefix --lib ,$(equivalence_libs_nac_top)) --blackbox nac_slice $(addprefix -G ,$(SYNTH_PARAMETERS)) \
 	  --findings $@.findings -o $@ $(call equivalence_rtl,nac_top) > $(@D)/ref.log 2>&1 || (tail -20 $(@D)/ref.log; exit 1)
 
-$(EQUIVALENCE_DIR)/nac_top/job.yaml: $(EQUIVALENCE_DIR)/nac_top/in/ref.v build/nac_top/synth.v tools/equivalence_job.py tools/equivalence.mk
-	rm -rf $(@D)/in/stages && cp -r build/nac_top/stages $(@D)/in/stages && cp build/nac_top/synth.v $(@D)/in/netlist.v
+$(EQUIVALENCE_DIR)/nac_top/job.yaml: $(EQUIVALENCE_DIR)/nac_top/in/ref.v $(BUILD)/nac_top/synth.v tools/equivalence_job.py tools/equivalence.mk
+	rm -rf $(@D)/in/stages && cp -r $(BUILD)/nac_top/stages $(@D)/in/stages && cp $(BUILD)/nac_top/synth.v $(@D)/in/netlist.v
 	$(PYTHON) tools/equivalence_job.py --work $(@D) --design designs/nac_top.json --reference in/ref.v \
 	  --netlist in/netlist.v --compared in/compared.v $(EQUIVALENCE_SCAN_CONSTANTS) \
-	  $(addprefix --lib ,$(equivalence_libs_nac_top)) --hints in/stages \
+	  $(addprefix --lib ,$(equivalence_libs_nac_top)) --hints in/stages --register-record in/stages/ladder.txt \
 	  --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET_S)
 
 equivalence-nac_top: $(EQUIVALENCE_DIR)/nac_top/job.yaml
-	@work=$(EQUIVALENCE_DIR)/nac_top expected=0; $(equivalence_run)
+	@work=$(EQUIVALENCE_DIR)/nac_top; $(equivalence_pass)
 
 .DEFAULT_GOAL := $(equivalence_default_goal)

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import collections
+import gzip
 import json
 import os
 import re
@@ -8,6 +10,53 @@ import sys
 
 def fail(message):
     sys.exit(f"equivalence job: {message}")
+
+
+# a netlist whose registers do not match the register record is refused with its own exit code
+REFUSED = 3
+
+
+def refuse(message, names):
+    listed = "\n  ".join(sorted(names)[:20])
+    more = f"\n  and {len(names) - 20} more" if len(names) > 20 else ""
+    print(f"equivalence job: {message} ({len(names)}):\n  {listed}{more}", file=sys.stderr)
+    sys.exit(REFUSED)
+
+
+def register_cells(libraries):
+    cells = set()
+    for path in libraries:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            cell = None
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?([^\s\")]+)", line)
+                if match:
+                    cell = match.group(1)
+                elif cell and re.match(r"\s*(ff|latch)\s*\(", line):
+                    cells.add(cell)
+    if not cells:
+        fail("no flip-flop or latch in the libraries")
+    return cells
+
+
+def read_record(path):
+    kept, other = [], []
+    for number, line in enumerate(open(path), 1):
+        line = line.rstrip("\n")
+        if not line or line.startswith("#") or line.startswith("stage\t"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 6:
+            fail(f"{path}:{number}: unparsed line: {line}")
+        source, fate, instance = fields[:3]
+        if fate == "kept":
+            kept.append(instance)
+        else:
+            other.append(f"{source}: {fate} {fields[5]}")
+    if not kept:
+        fail(f"{path} lists no register")
+    return kept, other
 
 
 def quoted(items):
@@ -45,6 +94,8 @@ def main():
     parser.add_argument("--constant", action="append", default=[], help="NAME=0|1")
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--hints", default="")
+    parser.add_argument("--register-record", required=True, help="ladder.txt of the synthesis stages, under the work folder")
+    parser.add_argument("--stitched", action="store_true", help="the netlist holds stitched scan chains")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, required=True, help="wall seconds")
     args = parser.parse_args()
@@ -57,7 +108,7 @@ def main():
         fail(f"{args.design} names no clock")
 
     # eqcheck refuses inputs in its own folder and paths through links
-    inputs = [args.reference, args.reference + ".boxes", args.netlist] + ([args.hints] if args.hints else [])
+    inputs = [args.reference, args.reference + ".boxes", args.netlist, args.register_record] + ([args.hints] if args.hints else [])
     for path in inputs + [args.compared]:
         if os.path.isabs(path) or os.path.dirname(os.path.normpath(path)) in ("", "."):
             fail(f"{path} must lie in a folder below {args.work}")
@@ -85,6 +136,26 @@ def main():
             fail(f"the netlist has no input {name}")
     open(os.path.join(work, args.compared), "w").write(remove_outputs(netlist, top, args.remove_output))
 
+    # every register of synthesis kept, and found under its own name in the netlist
+    kept, other = read_record(os.path.join(work, args.register_record))
+    if other:
+        refuse("registers that synthesis merged, removed or copied, which a paired proof cannot take", other)
+    twice = [name for name, count in collections.Counter(kept).items() if count > 1]
+    if twice:
+        refuse("instances named twice in the register record", twice)
+    sequential = register_cells(libraries)
+    instances = {}
+    for match in re.finditer(r"^\s*([A-Za-z_]\w*)\s+\\?(\S+)\s*\(", netlist, re.M):
+        if match.group(1) in sequential:
+            instances[match.group(2)] = match.group(1)
+    missing = set(kept) - set(instances)
+    if missing:
+        refuse("registers of the register record missing from the netlist", missing)
+    extra = set(instances) - set(kept)
+    if extra:
+        refuse("registers of the netlist that the register record does not name", extra)
+    print(f"equivalence job: {len(kept)} registers kept by synthesis, all found by name in {args.netlist}")
+
     lines = [
         "input_paths:",
         f"  - {quoted([args.reference, args.reference + '.boxes'])}",
@@ -92,13 +163,17 @@ def main():
         f"verilog_design1_top: '{top}'",
         f"verilog_design2_top: '{top}'",
         f"liberty_files: {quoted(libraries)}",
-        "mode: replace",
+        "registers: paired",
+        # the library's flip-flops store the complement of D, so every pair is an inverted one
+        "polarity: either",
+        "controls: plain",
         "golden_x: free",
         "coarse_cells: true",
         f"clock: {quoted(clocks)}",
     ]
-    # several clocks need the control rule off; glitches and crossings are left to timing and the crossing review
-    if len(clocks) > 1:
+    # the rule takes the scan chain's readers of a register for readers that the golden lacks, and several
+    # clocks need it off too; glitches and crossings are left to timing and the crossing review
+    if args.stitched or len(clocks) > 1:
         lines.append("control_rule: off")
     if constants:
         lines.append("constants: {" + ", ".join(f"{name}: {value}" for name, value in constants.items()) + "}")

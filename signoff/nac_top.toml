@@ -80,10 +80,10 @@ gds = "build/nac_slice/final/final.gds"
 lib = { slow = "build/nac_slice/views/nac_slice_ss.lib", typical = "build/nac_slice/views/nac_slice_tt.lib", fast = "build/nac_slice/views/nac_slice_ff.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after the first placement"
+reason = "scan chains are stitched after the first placement; each slice's scan inputs, which the RTL ties to the top's ports and the slice reads only in shift, then take the last flop of the segment of top flops ahead of the slice"
 
 # ahead of the reset entry, so that it takes the slices' reset pins
 [[crossing]]

@@ -260,6 +260,9 @@ A slice may send a reauthentication or expiry event only while it holds a credit
 A slice holds 8 credits after a core reset.
 New-host events use no credit.
 
+A new-host event is sent in the same cycle as the result of the descriptor that raised it.
+A reauthentication or expiry event is sent in the second cycle after the edge on which its sweep write-back lands, so a write-back whose event is high in cycle E lands on the edge that ends cycle E - 2, and the lookups taken from cycle E - 4 on see it.
+
 Slice commands
 ~~~~~~~~~~~~~~
 

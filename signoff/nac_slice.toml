@@ -60,3 +60,10 @@ reason = "scan chains are stitched after the first placement"
 scheme = "reset"
 from = ["rst_n"]
 reason = "the core reset is asynchronous and released through the slice's own synchronizer"
+
+# the slice alone at its own ports: each write against lookups of its slot on both sides of its edge
+[[extra_bench]]
+top = "nac_slice_tb"
+files = ["tb/slice/nac_slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=install", "+test=slot_write", "+test=sweep"]

@@ -99,3 +99,34 @@ Runs are named by the bench's plusargs (``+test=NAME``); the test plan of the be
      - low
      - None in the logic: the longest answer of the register block, about 16 core cycles, ends well within the 20 ns minimum reset and the synchronizer's release; the minimum length is stated for this reason.
      - ``reset_fabric``: a fabric reset at every offset of a write, with the next transfers checked
+
+Changes after RTL freeze
+------------------------
+
+The change of the coalescing window to 16 entries and the segments of top flops ahead of the slice chains were reviewed the same way, against the requirements, the plan and the landed design.
+The window's check and insert at 16 entries could not be shown to fail, but its margin could become small if it turned into the worst path, so it is timed again at placement and on the routed layout (run record 013).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 18
+     - A segment length fixed from the 8-entry netlist (320 flops) leaves the three top-only chains at about 1,052 flops with the 8,277 core flops of the 16-entry top, 18% over the balanced length.
+     - low
+     - The stitch computes the segment as (top core flops - 3 x slice chain length) / 19 from the netlist it stitches.
+     - the chain trace of the routed top and the floorplan and scan check: every core chain within 1% of their mean; the scan flush through all 20 chains
+   * - 19
+     - Chain tables kept by hand go stale: a tester or a slice pattern retargeted from the slice's own sign-off would shift a slice chain's length into the top's scan input, land it in the segment and the slice's first flops, and miscompare on every chain; inversion now depends on each segment's length.
+     - medium
+     - The integration notes' chain table (length, clock, inversion, path) is generated from the chain trace of the routed netlists, and the notes say that slice patterns must be padded through the segment or generated flat.
+     - the chain trace and the scan flush of the routed netlists, from whose trace the table is written
+   * - 20
+     - Stitch and scan check assumed chains from port to port inside one level: the RTL ties the slice's scan inputs to the top's ports, so a segment stitched onto the port net forks the chain; ending a chain on the top's ``scan_out`` bit would cut the slice's output off; and the check expected three top chains and could not walk back into a slice.
+     - medium
+     - The stitch drives the slice's scan input from the segment's last flop and leaves the slice's scan output on its port; the check walks through a slice by its traced chain length and expects 19 core chains and one fabric chain.
+     - the floorplan and scan check in CI with its bad input of a bypassed segment; the scan flush through all 20 chains of the routed netlists

@@ -41,7 +41,7 @@ Clocks
 ------
 
 The core clock enters at ``clk_core`` and the fabric clock at ``clk_fabric``, both at the middle of the north edge.
-The port budgets (400 ps in and 500 ps out on the core clock, 1.0 ns in and 1.1 ns out on the fabric clock) count from the mean clock arrival at the port registers, so the chip balances its clock tree to these arrivals, taken from the sign-off of run record 012:
+The port budgets (400 ps in and 500 ps out on the core clock, 1.0 ns in and 1.1 ns out on the fabric clock) count from the mean clock arrival at the port registers, so the chip balances its clock tree to these arrivals, taken from the sign-off of run record 013:
 
 .. list-table::
    :header-rows: 1
@@ -51,15 +51,16 @@ The port budgets (400 ps in and 500 ps out on the core clock, 1.0 ns in and 1.1 
      - TT
      - FF
    * - ``core_clk``, mean arrival at the port registers
-     - 379 ps
-     - 279 ps
-     - 223 ps
+     - 481 ps
+     - 355 ps
+     - 285 ps
    * - ``fabric_clk``, mean arrival at the port registers
-     - 137 ps
-     - 98 ps
-     - 77 ps
+     - 143 ps
+     - 101 ps
+     - 78 ps
 
-The latest core clock pin, in a slice, is reached 431 ps after ``clk_core`` at SS without derates (452 ps with the 5% late derate), and the spread over every core flop and SRAM clock pin of both levels is 66 ps at SS and 46 ps at FF.
+The latest core clock pin, in a slice, is reached 515 ps after ``clk_core`` at SS without derates (540 ps with the 5% late derate), and the spread over every core flop and SRAM clock pin of both levels is 52 ps at SS and 38 ps at FF (run record 013).
+The slice budgets below give each slice's clock latency at every corner.
 In mode ``shift`` both clocks run at 10 ns through the same ports.
 
 Power
@@ -68,7 +69,7 @@ Power
 The supplies are ``VDD`` and ``VSS``, on M9 straps 2 um wide at a pitch of 6 um: VDD straps centred at x = 4 + 6k um and VSS straps at x = 7 + 6k um.
 The block is fed from the chip's bumps, 50 um apart on each rail, each bump joining the M9 straps of its rail under a 16 um pad.
 Its drop figures assume bump rows on the block's horizontal centre line (y = 55.08 um) and 50 um above and below it, VDD bumps at x = 25 + 50k um and VSS bumps at x = 50 + 50k um.
-With that plan the static drop is 1.87% on VDD and 1.47% on VSS in the top's grid, and 2.23% and 1.86% with a slice's own drop added, against 3% (run record 012).
+With that plan the static drop is 1.87% on VDD and 1.47% on VSS in the top's grid, and 2.24% and 1.86% with a slice's own drop added, against 3% (run record 013).
 These figures take the SRAMs at 3.0, 2.0 and 5.0 mW (session way, timer bank or profile copy, queue) and the logic at the activity of the testbench's sustained workload at TT, 214 mW in all, and are estimates.
 
 Resets and test
@@ -77,28 +78,19 @@ Resets and test
 ``rst_core_n`` and ``rst_fabric_n`` are asserted asynchronously and released synchronously inside the block; each needs the minimum length given in the specification (section Resets).
 In mode ``shift``, ``scan_en`` and ``test_mode`` are held at 1; in mode ``func`` both are 0.
 The 20 scan chains are flushed through the routed netlists by the project's own shift simulation.
+Chains 0 to 15 each begin with a segment of top-level core flops and go on through one chain of a slice, so a chain's length, and whether its output is inverted from its input, is that of the whole path.
+A pattern set written for the slice alone must therefore be padded through the segment ahead of it (its length in flops of leading bits, with the segment's inversion), or the patterns generated flat for the block.
+The table below is written from the chain trace of the routed netlists.
 
-.. list-table::
-   :header-rows: 1
+.. include:: generated/scan_chains.rst
 
-   * - chains
-     - clock
-     - flops each
-     - runs through
-   * - 0 to 15
-     - ``clk_core``
-     - 541
-     - the slices, four chains each (P0 holds 0 to 3)
-   * - 16, 17, 18
-     - ``clk_core``
-     - 2,580, 2,580, 2,581
-     - the top level
-   * - 19
-     - ``clk_fabric``
-     - 109
-     - the AHB slave
+Slice budgets
+-------------
 
-A chain's output is inverted from its input where it passes an odd number of inverting scan flops: chains 0 to 15, 18 and 19 invert, chains 16 and 17 do not.
+The tables below are generated from the routed databases of both levels.
+They give each slice's position, its clock latency at every corner, and for each interface group of the slice the delay in the slice's constraints, the share that it leaves to the top, and the worst flat slack through the group at each position, so that one set of slice budgets is shown valid in both orientations.
+
+.. include:: generated/slice_budgets.rst
 
 SRAM views
 ----------

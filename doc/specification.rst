@@ -370,7 +370,9 @@ A round-robin arbiter takes one event per cycle from the FIFOs into a registered
 In the next cycle the coalescing window checks the winner's key (type, slice, port, MAC) against its entries, and the event is either dropped as a duplicate or written to the queue.
 
 The window has ``COALESCE_ENTRIES`` entries, each holding a key and the queue address of its event.
-``COALESCE_ENTRIES`` is 8, within the accepted 8 to 16, because that size comes nearest the top level's planned 16,000 cells (16,018 cells at synthesis, against 16,521 at 12 and 16,959 at 16); throughput does not depend on it.
+``COALESCE_ENTRIES`` is 16, the planned size, within the accepted 8 to 16.
+The size is chosen against the planned size of the whole block (about 112,000 cells placed, 40,000 unique), which the complete design falls well short of at every accepted setting, so the largest window comes nearest; throughput does not depend on it.
+The check against 16 keys and the insert must finish in the cycle after the arbiter's registered winner, and the timing of that path at the slow corner is recorded in run record 013.
 It holds a key only while that event is unread: a key is inserted when its event is written to the queue, in the next entry of a round-robin pointer, and removed when that queue entry is popped.
 A duplicate is therefore dropped only while an earlier copy waits in the queue.
 
@@ -424,7 +426,12 @@ Scan and clock gating
 ---------------------
 
 Every flop except the reset synchronizers is a scan flop.
-Chains are per clock domain: four in each slice, three in the core domain of the top and one in its fabric domain, 20 at the top ports.
+Chains are per clock domain and never mixed: four in each slice, and 19 core chains and one fabric chain at the top ports.
+Sixteen of the core chains pass through the slices.
+Each of them is led by a segment of top-level core flops placed near that slice's side of the spine, and goes on through one chain of the slice.
+A segment holds (top core flops - 3 x slice chain length) / 19 flops, computed by the stitch from the netlist, and the other three core chains hold the remaining top core flops, so that every core chain is about as long as the others.
+The stitch drives the slice's ``scan_in`` bit from its segment's last flop, not from the top's port, to which the RTL ties it, and the slice's ``scan_out`` bit stays on the top's port.
+The chain table of the integration notes gives the lengths and inversion of the routed netlists.
 No chain ends on a synchronizer's first stage.
 Chains are stitched by location after the first placement, and the flops behind one clock gate stay together in their chain, because each gate's branch of the tree is balanced on its own and every step between branches needs hold buffers in mode ``shift``.
 Clock gates are the kit's integrated clock gate behind a wrapper, with ``test_mode`` on its test enable.
@@ -533,13 +540,54 @@ Macros are placed in R0 or MY only, on the placement grid, with halos of at leas
 
 The area at freeze is that of the routed block of run record 009, and it is a fixed figure in the top's floorplan settings, so the outline no longer moves with the netlist.
 The slice's height is what the outline leaves between the top's strips: its two SRAM banks and their middle band take 95 um, and bands of about 2.7 um above and below them remain for the nets between the pin channels and the logic region.
-The slice's width follows from its own cells and SRAMs at 53%, and the spine takes the rest of the die.
+The slice's width followed from its own cells and SRAMs at 53% at freeze, and is now a fixed figure in the slice's floorplan settings, as the top's area is.
+The spine takes the rest of the die.
 
 RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen with the outline above (run record 009).
 From then on an RTL change needs a reason from a report, a review or a failing test, and the bench's coverage of lines and branches is held at 90% or more on every landing.
+
+.. list-table:: Changes after RTL freeze
+   :header-rows: 1
+
+   * - change
+     - reason
+     - record
+   * - ``COALESCE_ENTRIES`` from 8 to 16
+     - The size was first read against the top level's planned 16,000 cells, but the sizing rule refers to the planned size of the whole block, which every accepted setting falls well short of, so the planned 16 comes nearest. The one-cycle check and insert at 16 entries is a named risk that the hand-off must show met.
+     - 013
+   * - segments of top flops ahead of the slice chains
+     - The three top-only core chains held 2,581 flops each against the slices' 541, so they set the shift time alone. The segments bring every core chain to about 891 flops, and the stitch and the floorplan and scan check follow the chains through the slices (design review rows 10 to 12).
+     - 013
+   * - the slice's outline a fixed figure
+     - The outline is frozen, and deriving it from the netlist would move it with any change of the slice's cells.
+     - 013
+
+Sizes
+~~~~~
+
+The plan's sizes were estimates made before any RTL, and the first synthesis of the complete design corrected them.
+The slice keeps its state in its SRAMs, and no function of the slice is missing.
+
+.. list-table:: Sizes, planned and corrected
+   :header-rows: 1
+
+   * - level
+     - planned
+     - corrected
+   * - ``nac_slice``
+     - 24,000 cells
+     - 8,300 cells at synthesis
+   * - ``nac_top`` without slices, 16 coalescing entries
+     - 16,000 cells
+     - 16,963 cells at synthesis (run record 013)
+   * - whole block, placed
+     - about 112,000 cells, 40,000 unique
+     - 78,468 cells placed and 42,324 unique after layout (run record 013)
+
+The utilization in the frozen outline is 53.3% after layout (run record 013), inside the utilization check's band of 52% to 54%.
 
 Power
 -----

@@ -278,7 +278,31 @@ The top's cell area includes the slices' cells.
      - 4,677.7 (without slices)
      - 25,737
 
+   * - 013
+     - 373bf4f
+     - ``nac_slice``, 100.4 um
+     - whole sign-off, SIGNOFF PASS
+     - +78.2
+     - 0
+     - +7.3
+     - 1,633
+     - 0
+     - 1,768.5
+     - 12,048
+
+   * - 013
+     - 373bf4f
+     - ``nac_top``, 551.4 um
+     - whole sign-off, SIGNOFF PASS
+     - +30.9
+     - 0
+     - +6.4
+     - 500
+     - 0
+     - 5,236.9 (without slices)
+     - 30,276
+
 Cell counts include repair, clock and hold buffers and exclude taps and fill; the top level's counts exclude the slices' cells.
-Rows of records 010 to 012 give the sign-off command's own figures, worst over modes and corners.
-The sign-off runs and the project's own flat checks of record 012 are in the README's targets table.
+Rows of records 010 to 013 give the sign-off command's own figures, worst over modes and corners.
+The sign-off runs and the project's own flat checks of record 013 are in the README's targets table.
 ``signoff.csv`` beside this table holds the main figures of the last whole sign-off run of each level, written by ``signoff run --record``; a later whole run compares its figures with it.

@@ -302,7 +302,31 @@ The top's cell area includes the slices' cells.
      - 5,236.9 (without slices)
      - 30,276
 
+   * - 014
+     - 4c1bcf6
+     - ``nac_slice``, 100.4 um
+     - clean-checkout ``make signoff`` and ``--release``, SIGNOFF PASS
+     - +78.2
+     - 0
+     - +7.3
+     - 1,633
+     - 0
+     - 1,768.5
+     - 12,048
+
+   * - 014
+     - 4c1bcf6
+     - ``nac_top``, 551.4 um
+     - clean-checkout ``make signoff`` and ``--release``, SIGNOFF PASS
+     - +30.9
+     - 0
+     - +6.4
+     - 500
+     - 0
+     - 5,236.9 (without slices)
+     - 30,276
+
 Cell counts include repair, clock and hold buffers and exclude taps and fill; the top level's counts exclude the slices' cells.
-Rows of records 010 to 013 give the sign-off command's own figures, worst over modes and corners.
+Rows of records 010 to 014 give the sign-off command's own figures, worst over modes and corners.
 The sign-off runs and the project's own flat checks of record 013 are in the README's targets table.
 ``signoff.csv`` beside this table holds the main figures of the last whole sign-off run of each level, written by ``signoff run --record``; a later whole run compares its figures with it.

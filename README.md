@@ -35,7 +35,7 @@ The SRAM timing and power views are typical-only, so every slack, power and drop
 | hold buffers | under 10% of cell area | 6.1% (9,261 buffers, both levels) | `make targets`, record 013 | met |
 | SLVT cells | at most 28% | 4.1% | `make targets`, record 013 | met |
 | static IR drop, per rail, levels added | at most 3% (1% slice, 2% top) | slice 0.37% (VDD) and 0.39% (VSS), top 1.87% and 1.47%: 2.24% and 1.86% added | sign-off and `make targets`, record 013 | met |
-| utilization, flat | 53%, fixed at RTL freeze | 53.3% | `make targets`, record 013 | met (band 52% to 54%) |
+| utilization, flat | 53%, fixed at RTL freeze | 53.3% in the frozen outline | `make targets`, record 013 | inside the check's band of 52% to 54%, but 0.3 points over 53% since the window grew to 16 entries (record 013) |
 | outline | about 5:1, fixed at RTL freeze | 551.448 x 110.16 um, 5.0:1 | sign-off goals, record 013 | met |
 | router violations | none | 0 at both levels | record 013 | met |
 | DRC and LVS, sign-off decks | no class of error beyond a stock block's | both levels pass both; the deck reads a sample of windows (36 of the slice's 121, 135 of the top's 672) | sign-off, record 013 | met |

@@ -66,4 +66,4 @@ reason = "the core reset is asynchronous and released through the slice's own sy
 top = "nac_slice_tb"
 files = ["tb/slice/nac_slice_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=install", "+test=slot_write", "+test=sweep"]
+plusargs = ["+test=install", "+test=slot_write", "+test=sweep", "+test=register_write", "+test=first_pass"]

@@ -92,3 +92,10 @@ Open at the release
 - Mutants that survive the top's sign-off: the lookup's per-way index not loading, which only the slice bench catches and which the top's mutant run cannot reach, since it simulates the top's mutated netlist and not the slice's; the queue SRAM's enable held high and the AHB slave's idle term held true, which no port shows (test plan, Surviving mutants).
 - Every slack, power and drop figure rests on the SRAMs' typical-only views and is an estimate.
 - The DRC deck reads a sample of windows: 36 of the slice's 121 and 135 of the top's 672.
+
+After the release
+-----------------
+
+The slice's own run at the release left five mutants alive (15, 18 and 24 over all modules, 101 and 111 in control logic).
+The slice bench then gained checks for four of them (register writes timed against lookups, slot reads across the sweep's write-backs, and the first sweep pass timed to the cycle), and ``signoff run signoff/nac_slice.toml --only design,bench,coverage,mutants`` on commit b549978 read 29 of 30 and 20 of 20, with only mutant 24 left, which changes no port (test plan, Surviving mutants).
+The layouts and the release's figures are unchanged by it.

@@ -12,7 +12,7 @@ The picture is the routed top level of run record 013, with wires and the power 
 ## Release 1.0
 
 Release 1.0 is commit 4c1bcf6.
-`make signoff` from a clean checkout of it rebuilt both levels and ended SIGNOFF PASS on `nac_slice` (29 checks) and `nac_top` (30 checks), the record check included, with every own check passed, and `signoff run --release` passed on both levels of that build (run record 014).
+`make signoff` from a clean checkout of it rebuilt both levels and ended SIGNOFF PASS on `nac_slice` (29 checks) and `nac_top` (30 checks), the record check included, with every own check passed, so the block is signed off, and `signoff run --release` passed on both levels of that build (run record 014).
 The hand-off is what `make handoff` writes to `build/handoff/`: both levels' GDS, netlist, SPEF, SDC and DEF, each level's LEF and its Liberty at SS, TT and FF, and the merged block; the integration notes list each file, with the slice budgets, each slice's clock latency, the scan chain table and the bump plan.
 After the release the slice bench gained tests for four of the five mutants that survived the slice's own run (record 014).
 Open at the release: the slice's global-route overflow (below), three mutants that survive the top's sign-off (one caught by the slice's own bench, which the top's mutant run cannot use, and two that no port shows; test plan, Surviving mutants), figures that rest on the SRAMs' typical-only views and are estimates, and the DRC deck's sampled windows.

@@ -267,6 +267,8 @@ Slice commands
 ~~~~~~~~~~~~~~
 
 The spine sends a command only when the previous one has been answered.
+A command may be sent as early as the cycle in which ``rsp_valid`` answers the previous one, because the slice is idle again in that cycle, and it then sees every effect of the previous command.
+A command sent any earlier is ignored and gets no response.
 ``cmd_addr`` carries ``index`` in bits 7:0, ``way`` in bits 9:8 and ``select`` in bits 11:10; register commands use bits 5:0 as the register address.
 The response comes in the same cycle as the command's last effect, and at most 10 cycles after the command when no install or host write is ahead of it.
 A slot write, or an install that places its session, writes on the edge that loads its response, so ``rsp_valid`` is high in the first cycle that reads the new word, and the lookups taken from three cycles before it on see that word.

@@ -78,6 +78,7 @@ proc leaf_nets {root} {
   return $leaves
 }
 set sram_count 0
+set sram_feeds [dict create]
 foreach {pin root} $sram_pins {
   set leaves [leaf_nets $root]
   if {![llength $leaves]} {
@@ -108,6 +109,16 @@ foreach {pin root} $sram_pins {
   $pin connect $sram_net
   $buffer setLocation $px $py
   $buffer setPlacementStatus PLACED
+  # nets further up the tree, for the schedule below
+  set ancestors {}
+  set net $parent
+  while {[llength $ancestors] < $clock_sram_levels} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUFx} [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend ancestors $net
+  }
+  dict set sram_feeds [[$pin getInst] getName] [list $buffer $ancestors]
   puts [format "clock tree: %s/clk on %s beside %s, %.1f um from it" [[$pin getInst] getName] $name \
     [$leaf_buffer getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
@@ -122,6 +133,52 @@ set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# SRAM clock schedule: the SRAMs' clock wires, whose delay is the same at every corner, put some SRAMs up to
+# 50 ps after their write-data flops at FF, and hold repair padded every write-data bit. Such an SRAM is fed
+# one level further up the tree while its worst hold slack at FF gains, the setup into it at SS stays met and
+# its clock comes no earlier than a few ps before the level's earliest flop at SS, which bounds the skew.
+proc sram_timing {name} {
+  set pins [get_pins $name/*]
+  set hold [get_property [lindex [find_timing_paths -to $pins -path_delay min -corner ff -group_path_count 1] 0] slack]
+  set setup [get_property [lindex [find_timing_paths -to $pins -path_delay max -corner ss -group_path_count 1] 0] slack]
+  list $hold $setup [get_property [get_pins $name/clk] arrival_max_rise]
+}
+set earliest ""
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[regexp {^(ICG|fakeram)} $master] || [[[ord::get_db] findMaster $master] isBlock]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {$earliest eq "" || $arrival < $earliest} {
+    set earliest $arrival
+  }
+}
+dict for {name feed} $sram_feeds {
+  lassign $feed buffer ancestors
+  set input [$buffer findITerm A]
+  lassign [sram_timing $name] hold setup arrival
+  set level 0
+  set stop ""
+  foreach net $ancestors {
+    set current [$input getNet]
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    lassign [sram_timing $name] next_hold next_setup next_arrival
+    if {$next_hold < $hold + $clock_sram_gain || $next_setup < 0 || $next_arrival < $earliest - $clock_sram_below} {
+      set stop [format ", not higher: hold %.1f, setup %.1f, clock %.1f against the earliest flop's %.1f" \
+        $next_hold $next_setup $next_arrival $earliest]
+      $input disconnect
+      $input connect $current
+      estimate_parasitics -placement
+      break
+    }
+    lassign [list $next_hold $next_setup $next_arrival] hold setup arrival
+    incr level
+  }
+  puts [format "clock tree: %s/clk fed %d levels above its leaf, at %.1f ps at SS, hold %.1f ps at FF, setup %.1f ps at SS%s" \
+    $name $level $arrival $hold $setup $stop]
+}
 
 # each hardened block's clock pin is balanced against the block's own mean insertion delay, which its final
 # report gives: delay buffers ahead of the pin bring the block's registers to the mean arrival of this level's
@@ -149,13 +206,21 @@ if {[info exists ::env(BLOCK_DIRS)]} {
       set pin [get_pins [$inst getName]/clk]
       set target [expr {$own_mean - $block_mean}]
       set added 0
+      set previous [get_property $pin arrival_max_rise]
       while {[get_property $pin arrival_max_rise] < $target - $clock_balance_tolerance && $added < 12} {
+        set previous [get_property $pin arrival_max_rise]
         set box [[$inst findITerm clk] getBBox]
         set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 1.0}]]
         insert_buffer -load_pins [list $pin] -buffer_cell $clock_delay_buffer -location $location \
           -buffer_name [$inst getName]_clock_delay -net_name [$inst getName]_clock
         estimate_parasitics -placement
         incr added
+      }
+      # the last buffer stays only if it brings the pin nearer the target than it was without it
+      if {$added && [get_property $pin arrival_max_rise] - $target > $target - $previous} {
+        remove_buffers [list [[[[$inst findITerm clk] getNet] getFirstOutput] getInst] getName]]
+        estimate_parasitics -placement
+        incr added -1
       }
       puts [format "clock tree: %s/clk at %.1f ps for a target of %.1f ps (own mean %.1f, block mean %.1f), %d delay buffers" \
         [$inst getName] [get_property $pin arrival_max_rise] $target $own_mean $block_mean $added]
@@ -167,9 +232,60 @@ if {[info exists ::env(BLOCK_DIRS)]} {
   estimate_parasitics -placement
 }
 
+# registers clocked late on purpose: delay buffers ahead of a clock gate move the clock of all its registers,
+# one at a time up to the count, while they stay no later than the latest other register, so that the skew
+# does not grow
+proc latest_arrival {pins} {
+  set latest ""
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+foreach {gate count} $clock_late_gates {
+  set inst [$block findInst $gate]
+  if {$inst eq "NULL"} {
+    error "clock tree: no clock gate $gate"
+  }
+  set pin [get_pins $gate/CLK]
+  set gated [get_pins -of_objects [get_nets -of_objects [get_pins $gate/GCLK]] -filter "direction == input"]
+  set others {}
+  foreach register [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    if {[lsearch -exact $gated $register] < 0} {
+      lappend others $register
+    }
+  }
+  set ceiling [latest_arrival $others]
+  set before [latest_arrival $gated]
+  lassign [$inst getLocation] x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set name [string map {. _} $gate]
+  set added 0
+  while {$added < $count} {
+    insert_buffer -load_pins [list $pin] -buffer_cell $clock_delay_buffer -location $location \
+      -buffer_name ${name}_late -net_name ${name}_late_clock
+    estimate_parasitics -placement
+    if {[latest_arrival $gated] > $ceiling} {
+      remove_buffers [list [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst] getName]]
+      estimate_parasitics -placement
+      break
+    }
+    incr added
+  }
+  puts [format "clock tree: %s registers from %.1f to %.1f ps through %d delay buffers, the latest other register at %.1f ps" \
+    $gate $before [latest_arrival $gated] $added $ceiling]
+}
+if {[llength $clock_late_gates]} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # timing repair
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

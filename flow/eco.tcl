@@ -1,12 +1,31 @@
 source flow/open.tcl
 source flow/$design/settings.tcl
+source flow/hold_surplus.tcl
 open_stage 10_route 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+lassign [split $signal_layers -] bottom_layer top_layer
+
+# surplus hold buffers out, judged on extracted parasitics of the routed wires at both corners
+global_route -congestion_iterations $congestion_iterations -allow_congestion
+global_route -start_incremental
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+lassign [remove_surplus_hold_buffers $surplus_hold_margin {ss ff}] surplus_count surplus_area
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $build/reports/11_eco_drc.rpt -droute_end_iter $route_iterations -verbose 0
 
 # the last setup and hold misses, repaired on extracted parasitics of the routed wires at both corners,
 # with the changed nets routed again
-repair_routed_timing -extract_args "-ext_model_file $platform/rcx_patterns.rules" -hold_margin $eco_hold_margin
+# hold repair here pads only the ends that miss the margin, or it puts back what the surplus step took out
+repair_routed_timing -extract_args "-ext_model_file $platform/rcx_patterns.rules" -hold_margin $eco_hold_margin \
+  -hold_args {-hold_missed_only}
 
 save_stage 11_eco
 source flow/report.tcl
 report_stage 11_eco
+set handle [open $build/reports/11_eco.txt a]
+puts $handle [format "surplus_hold_buffers_removed %d" $surplus_count]
+puts $handle [format "surplus_hold_area_um2 %.2f" $surplus_area]
+close $handle

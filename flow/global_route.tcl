@@ -22,10 +22,12 @@ proc repair_with_test_trees {} {
 global_route -start_incremental
 repair_with_test_trees
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 # timing repair resizes buffers of the scan enable tree, which it cannot see (a BUFx8 there came out a BUFx2),
-# so the trees are repaired once more, last
+# so the trees are repaired once more; that resizes port buffers too, which can leave a port's short path
+# short again, so hold goes last
 repair_with_test_trees
+repair_hold $hold_margin
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 

@@ -54,6 +54,14 @@ proc open_stage {name {tree_built 0}} {
   }
 }
 
+# the kit's delay cells give about twice the hold delay of a buffer for the area, and are slow enough to cost
+# setup wherever they land: only hold repair may use them, and it keeps the setup margin of the level
+proc repair_hold {margin} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin
+  set_dont_use $::hold_cells
+}
+
 proc save_stage {name} {
   write_db $::build/$name.odb
   write_def $::build/$name.def

@@ -78,6 +78,7 @@ proc report_stage {stage} {
   puts $handle [format "core_area_um2 %.1f" $core_area]
   puts $handle [format "utilization %.3f" [expr {($cell_area + $macro_area) / $core_area}]]
   puts $handle [format "hold_buffers %d" $hold_buffers]
+  puts $handle [format "hold_buffer_area_um2 %.1f" $hold_area]
   puts $handle [format "hold_buffer_share %.3f" [expr {$hold_area / $cell_area}]]
   puts $handle [format "wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   puts $handle [format "tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]

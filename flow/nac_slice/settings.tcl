@@ -64,11 +64,21 @@ set clock_cluster_diameter 20
 # at the slow corner, so that clock pins stay under 60 ps at the typical one
 set clock_sink_slew 60
 set clock_sram_buffer BUFx8_ASAP7_75t_L
+# an SRAM may be fed up to this many levels above its leaf, one level at a time while its hold at FF gains
+# this much (ps) and its clock comes no more than this much before the earliest flop's at SS (ps)
+set clock_sram_levels 2
+set clock_sram_gain 5
+set clock_sram_below 0
 # farther than this from its branch's first buffer, a clock gate moves next to it
 set clock_gate_reach 5.0
+# clock gates whose registers are clocked late on purpose, with the number of delay buffers: none here
+set clock_late_gates {}
 
 # timing repair: a slew margin in percent, since routed wires come out longer than estimated
 set slew_margin 10
+# delay cells for hold repair, in RVT, and the setup slack at the slow corner that hold repair leaves
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_setup_margin 20
 set hold_margin 6
 
 # routing
@@ -80,6 +90,9 @@ set route_iterations 64
 
 # routed repair: hold at the fast corner with extracted wires
 set eco_hold_margin 3
+# a surplus hold buffer goes only where its paths keep this much hold slack on the routed wires, since the
+# merged net is routed again
+set surplus_hold_margin 5
 
 # finishing: plain fillers, since decaps placed after routing can meet the wires
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

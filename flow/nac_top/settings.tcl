@@ -74,15 +74,27 @@ set clock_cluster_diameter 20
 # at the slow corner, so that clock pins stay under 60 ps at the typical one
 set clock_sink_slew 60
 set clock_sram_buffer BUFx8_ASAP7_75t_L
+# SRAMs stay on the level of their leaf here: the census found no SRAM chain of the top held by its clock
+set clock_sram_levels 0
+set clock_sram_gain 5
+set clock_sram_below 0
 # farther than this from its branch's first buffer, a clock gate moves next to it
 set clock_gate_reach 5.0
 # ahead of each slice's clock pin, in steps of about 15 ps at the slow corner
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_balance_tolerance 8
+# the arbiter's winner register is clocked late on purpose: its worst path, from the event FIFOs' counts through
+# the round-robin select and the FIFOs' read multiplexers, lost 59 ps to the clock at release 1.0 (launch 513 ps,
+# capture 454 ps at SS); one delay buffer, about 20 ps at SS, goes in if it stays no later than the level's
+# latest register
+set clock_late_gates {u_spine.u_event_path.u_arbiter.u_winner_gate.u_icg 1}
 
 # timing repair: a slew margin in percent, since routed wires come out longer than estimated; the scan
 # enable tree, repaired only here because case analysis hides it later, came out 16% over its estimate
 set slew_margin 20
+# delay cells for hold repair, in RVT, and the setup slack at the slow corner that hold repair leaves
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_setup_margin 20
 set hold_margin 4
 
 # routing
@@ -94,6 +106,9 @@ set route_iterations 64
 
 # routed repair: hold at the fast corner with extracted wires
 set eco_hold_margin 3
+# a surplus hold buffer goes only where its paths keep this much hold slack on the routed wires, since the
+# merged net is routed again
+set surplus_hold_margin 5
 
 # finishing: plain fillers, since decaps placed after routing can meet the wires
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -14,6 +14,7 @@ BUILD := build
 
 include scripts/targets.mk
 include scripts/budgets.mk
+include scripts/census.mk
 
 .PHONY: FORCE all ci ci-flow synth place groute final pictures handoff signoff doc-tables check-floorplan check-floorplan-bad window-path views-nac_slice $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) scan-$(level) place-$(level) cts-$(level) groute-$(level) route-$(level) final-$(level) pictures-$(level) check-floorplan-$(level))
 .DELETE_ON_ERROR:
@@ -111,8 +112,10 @@ final-$(1): $(BUILD)/$(1)/final/final.gds
 	@grep -h "^wns_ps\|^tns_ps\|^worst slack min\|^cells\|^utilization\|^slvt_share" $(BUILD)/$(1)/reports/12_final.txt
 
 # pictures of the final layout, and of the congestion of a global route after the clock tree, drawn by openroad
-$(BUILD)/$(1)/layout.png $(BUILD)/$(1)/layout_small.png &: $(BUILD)/$(1)/final/final.def flow/picture.tcl
+$(BUILD)/$(1)/layout.png $(BUILD)/$(1)/layout_small.png &: $(BUILD)/$(1)/final/final.def flow/picture.tcl flow/shrink_picture.py
 	QT_QPA_PLATFORM=offscreen PICTURE=layout STAGE=final/final $(call pnr_env,$(1)) $(OPENROAD) flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 || (tail -20 $(BUILD)/$(1)/picture.log; exit 1)
+	$(PYTHON) flow/shrink_picture.py $(BUILD)/$(1)/layout_large.png $(BUILD)/$(1)/layout.png 4
+	$(PYTHON) flow/shrink_picture.py $(BUILD)/$(1)/layout_small_large.png $(BUILD)/$(1)/layout_small.png 4
 $(BUILD)/$(1)/congestion.png $(BUILD)/$(1)/congestion_small.png &: $(BUILD)/$(1)/8_cts.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=congestion STAGE=8_cts $(call pnr_env,$(1)) $(OPENROAD) flow/picture.tcl > $(BUILD)/$(1)/congestion.log 2>&1 || (tail -20 $(BUILD)/$(1)/congestion.log; exit 1)
 pictures-$(1): $(BUILD)/$(1)/layout.png $(BUILD)/$(1)/congestion.png

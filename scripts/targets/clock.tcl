@@ -1,4 +1,6 @@
 source scripts/targets/flat.tcl
+source scripts/targets/release.tcl
+set release [release_figures]
 
 # core flop and SRAM clock pins of both levels; clock gates are no sinks
 proc core_sinks {} {
@@ -41,6 +43,10 @@ lappend lines [format "insertion_derated_ps %.1f" $insertion]
 if {$corner eq "ss" && $insertion > 595} {
   fail [format "insertion %.1f ps, above 595" $insertion]
 }
+lassign [dict get $release insertion_derated_ss_ps] before allowance
+if {$corner eq "ss" && $insertion > $before + $allowance} {
+  fail [format "insertion %.1f ps, above release 1.0's %.1f ps and %.1f ps" $insertion $before $allowance]
+}
 foreach part [list top {*}$slices] {
   set own {}
   foreach pin $sinks time $late {
@@ -68,5 +74,9 @@ lappend lines [format "insertion_ps %.1f" [tcl::mathfunc::max {*}$late]] [format
 lappend lines [format "skew_late_ps %.1f" $late_skew] [format "skew_early_ps %.1f" $early_skew]
 if {$skew > 100} {
   fail [format "skew %.1f ps, above 100" $skew]
+}
+lassign [dict get $release skew_${corner}_ps] before allowance
+if {$skew > $before + $allowance} {
+  fail [format "skew %.1f ps, above release 1.0's %.1f ps and %.1f ps" $skew $before $allowance]
 }
 finish $lines

@@ -1,4 +1,6 @@
 source scripts/targets/flat.tcl
+source scripts/targets/release.tcl
+set setup_floor [lindex [dict get [release_figures] flat_setup_ss_ps] 0]
 
 # wire fanout of a driver; a dangling output has no parasitics to read
 proc loads {name} {
@@ -44,6 +46,8 @@ foreach {check side} {setup max hold min} {
     fail "$check: no constrained path"
   } elseif {$wns < 0} {
     fail [format "%s: worst slack %.1f ps" $check $wns]
+  } elseif {$check eq "setup" && $corner eq "ss" && $wns < $setup_floor} {
+    fail [format "setup: worst slack %.1f ps, under release 1.0's %.1f ps" $wns $setup_floor]
   }
   lappend lines [format "%s_wns_ps %.1f" $check $wns] [format "%s_tns_ps %.1f" $check $tns]
   report_checks -path_delay $side -group_path_count 5 -format end

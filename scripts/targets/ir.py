@@ -2,8 +2,11 @@ import json
 import re
 import sys
 
+from release import release_figures
+
 RAILS = ("VDD", "VSS")
 LIMIT_PCT = 3.0
+RELEASE = release_figures()
 
 
 def drops(path):
@@ -34,6 +37,9 @@ def main(slice_path, top_path, out_path):
         lines.append(f"drop_pct {rail} slice {slice_[rail]:.3f} top {top[rail]:.3f} total {total:.3f}")
         if total > LIMIT_PCT:
             failed.append(f"{rail} drops {total:.3f}% through both levels, above {LIMIT_PCT}%")
+        release, allowance = RELEASE[f"drop_{rail}_pct"]
+        if total > release + allowance:
+            failed.append(f"{rail} drops {total:.3f}% through both levels, above release 1.0's {release}% and {allowance} points")
     lines += [f"fail {text}" for text in failed]
     lines.append(f"result {'fail' if failed else 'pass'}")
     with open(out_path, "w") as stream:

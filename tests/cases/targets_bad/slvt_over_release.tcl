@@ -1,0 +1,11 @@
+# one cell in ten with an SLVT twin swapped to it: under 28% of the cells, but over release 1.0's share
+set db [ord::get_db]
+set index 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regsub {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] _ASAP7_75t_SL twin] && [incr index] % 10 == 0} {
+    set master [$db findMaster $twin]
+    if {$master ne "NULL"} {
+      $inst swapMaster $master
+    }
+  }
+}

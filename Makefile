@@ -40,7 +40,7 @@ blackboxes_nac_top := nac_slice
 blocks_nac_slice :=
 blocks_nac_top := $(BUILD)/nac_slice
 
-common_flow = flow/open.tcl flow/report.tcl flow/$(1)/settings.tcl constraints/$(1).sdc
+common_flow = flow/open.tcl flow/report.tcl flow/$(1)/settings.tcl constraints/$(1).sdc tools/router.tcl
 
 # layout views for streaming: the kit's technology and cells, the SRAMs, and hardened blocks with their own GDS
 layout_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

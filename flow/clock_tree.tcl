@@ -1,5 +1,6 @@
 source flow/open.tcl
 source flow/$design/settings.tcl
+source tools/router.tcl
 open_stage 7_place
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -21,9 +22,8 @@ foreach inst [$block getInsts] {
 }
 
 # core tree
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_tree_skew \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -max_sink_slew $clock_sink_slew
+build_clock_tree $clock_root_buffer $clock_buffers $clock_tree_skew $clock_cluster_size $clock_cluster_diameter \
+  $clock_sink_slew
 
 # a clock gate stays where its enable logic drew it, while the builder puts its branch's first buffer among
 # the gated registers; a gate far from that buffer drives the whole distance alone and makes its branch late,
@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 estimate_parasitics -placement
-repair_clock_tree
+even_clock_tree
 
 # each SRAM clock pin joins the nearest last-level net of the register tree under its own clock net, reached
 # through tree buffers only, so that no SRAM lands behind a clock gate
@@ -124,7 +124,7 @@ foreach {pin root} $sram_pins {
 }
 global_connect
 detailed_placement
-repair_clock_tree
+even_clock_tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -1,6 +1,7 @@
 source flow/open.tcl
 source flow/$design/settings.tcl
 source flow/hold_surplus.tcl
+source tools/router.tcl
 open_stage 10_route 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
@@ -9,7 +10,7 @@ lassign [split $signal_layers -] bottom_layer top_layer
 # surplus hold buffers out, judged on extracted parasitics of the routed wires at both corners
 global_route -congestion_iterations $congestion_iterations -allow_congestion
 global_route -start_incremental
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 lassign [remove_surplus_hold_buffers $surplus_hold_margin {ss ff}] surplus_count surplus_area
 detailed_placement
 global_route -end_incremental
@@ -19,8 +20,7 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 # the last setup and hold misses, repaired on extracted parasitics of the routed wires at both corners,
 # with the changed nets routed again
 # hold repair here pads only the ends that miss the margin, or it puts back what the surplus step took out
-repair_routed_timing -extract_args "-ext_model_file $platform/rcx_patterns.rules" -hold_margin $eco_hold_margin \
-  -hold_args {-hold_missed_only}
+repair_routed $platform/rcx_patterns.rules $eco_hold_margin
 
 save_stage 11_eco
 source flow/report.tcl

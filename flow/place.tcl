@@ -1,5 +1,6 @@
 source flow/open.tcl
 source flow/$design/settings.tcl
+source tools/router.tcl
 open_stage 6_stitch
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -17,7 +18,7 @@ foreach port $async_inputs {
 }
 
 # scan_en and test_mode are under case analysis and would keep all their loads unbuffered
-repair_design -case_ports
+repair_design_with_case_ports
 detailed_placement
 estimate_parasitics -placement
 

@@ -20,8 +20,9 @@ read_def $build/$::env(STAGE).def
 if {$::env(PICTURE) eq "layout"} {
   # cells and macros; the wires and the power mesh would hide them
   set hide {-display_option {"Instances/Physical/*" false} -display_option {"Nets/Signal" false} -display_option {"Nets/Clock" false} -display_option {"Nets/Power" false} -display_option {"Nets/Ground" false}}
-  save_image -width 1200 {*}$hide $build/layout.png
-  save_image -width 800 {*}$hide $build/layout_small.png
+  # drawn four times as large as wanted and shrunk after, since the viewer leaves out cells under a pixel
+  save_image -width 4800 {*}$hide $build/layout_large.png
+  save_image -width 3200 {*}$hide $build/layout_small_large.png
 } else {
   # the map comes from openroad's own global route of the placement, with the flow's layers and adjustment
   set_routing_layers -signal $signal_layers

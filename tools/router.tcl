@@ -16,6 +16,12 @@ proc repair_design_with_case_ports {} {
   repair_design -case_ports
 }
 
+# a routed tree evened out again where its wires left sinks over the slew limit, with the changed clock nets
+# routed and extracted again
+proc even_routed_clock_tree {max_slew extraction_rules route_args} {
+  repair_clock_tree -max_slew $max_slew -extract_args "-ext_model_file $extraction_rules" -route_args $route_args
+}
+
 # extracted parasitics of the routed wires, handed to the timer at once
 proc extract_for_timing {extraction_rules} {
   extract_parasitics -for_timing -ext_model_file $extraction_rules

@@ -17,9 +17,15 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $build/reports/11_eco_drc.rpt -droute_end_iter $route_iterations -verbose 0
 
-# the last setup and hold misses, repaired on extracted parasitics of the routed wires at both corners,
-# with the changed nets routed again
-# hold repair here pads only the ends that miss the margin, or it puts back what the surplus step took out
+# routed leaf wires can leave clock sinks over the slew that the tree was built to (a gated leaf of 11 flops in
+# the slice's pin channel reached 77 ps at SS), which the tree's own repair mends on the routed design
+extract_for_timing $platform/rcx_patterns.rules
+even_routed_clock_tree $clock_sink_slew $platform/rcx_patterns.rules \
+  [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -droute_end_iter $route_iterations]
+
+# the last setup and hold misses, repaired on extracted parasitics of the routed wires at both corners, with the
+# changed nets routed again; hold repair pads only the ends that miss the margin, or it would put back what the
+# surplus step took out
 repair_routed $platform/rcx_patterns.rules $eco_hold_margin
 
 save_stage 11_eco

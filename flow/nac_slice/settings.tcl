@@ -88,11 +88,12 @@ set layer_adjustment 0.25
 set congestion_iterations 200
 set route_iterations 64
 
-# routed repair: hold at the fast corner with extracted wires
-set eco_hold_margin 3
+# routed repair: hold at the fast corner with extracted wires; the sign-off's own extraction read the slice's
+# worst hold about 2 ps below the flow's, and flat timing reads hold inside a slice a few ps below its own
+set eco_hold_margin 6
 # a surplus hold buffer goes only where its paths keep this much hold slack on the routed wires, since the
 # merged net is routed again
-set surplus_hold_margin 5
+set surplus_hold_margin 8
 
 # finishing: plain fillers, since decaps placed after routing can meet the wires
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -284,7 +284,7 @@ if {[llength $clock_late_gates]} {
 }
 
 # timing repair
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $setup_repair_margin
 repair_hold $hold_margin
 detailed_placement
 check_placement

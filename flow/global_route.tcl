@@ -21,7 +21,7 @@ proc repair_with_test_trees {} {
 # repair against routed wire lengths, legalized and rerouted incrementally
 global_route -start_incremental
 repair_with_test_trees
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $setup_repair_margin
 repair_hold $hold_margin
 # timing repair resizes buffers of the scan enable tree, which it cannot see (a BUFx8 there came out a BUFx2),
 # so the trees are repaired once more; that resizes port buffers too, which can leave a port's short path

@@ -76,6 +76,8 @@ set clock_late_gates {}
 
 # timing repair: a slew margin in percent, since routed wires come out longer than estimated
 set slew_margin 10
+# setup repair before routing aims at met timing
+set setup_repair_margin 0
 # delay cells for hold repair, in RVT, and the setup slack at the slow corner that hold repair leaves
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_setup_margin 20

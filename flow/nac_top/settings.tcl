@@ -92,6 +92,9 @@ set clock_late_gates {u_spine.u_event_path.u_arbiter.u_winner_gate.u_icg 1}
 # timing repair: a slew margin in percent, since routed wires come out longer than estimated; the scan
 # enable tree, repaired only here because case analysis hides it later, came out 16% over its estimate
 set slew_margin 20
+# setup repair before routing aims 20 ps past met timing: the top's worst paths, from the event FIFOs into the
+# arbiter, moved by up to 60 ps between global route and the routed layout from one build to the next
+set setup_repair_margin 20
 # delay cells for hold repair, in RVT, and the setup slack at the slow corner that hold repair leaves
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_setup_margin 20

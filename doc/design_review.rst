@@ -130,3 +130,33 @@ The window's check and insert at 16 entries could not be shown to fail, but its 
      - medium
      - The stitch drives the slice's scan input from the segment's last flop and leaves the slice's scan output on its port; the check walks through a slice by its traced chain length and expects 19 core chains and one fabric chain.
      - the floorplan and scan check in CI with its bad input of a bypassed segment; the scan flush through all 20 chains of the routed netlists
+
+Hold and area recovery
+----------------------
+
+The plan to recover the hold cells' area at the frozen RTL and outline (release 1.1) was reviewed the same way, with release 1.0's routed netlists and reports and a read-only timing session of the slice at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 21
+     - An earlier SRAM clock was bounded by the read path alone. At FF a timer bank's clock (146.0 ps) trails its write-data flop (116.8 ps), so mending its hold by the schedule needs the SRAM clocked about 29 ps earlier at FF and about 50 ps at SS, which takes setup from every path into the SRAM; the install-match path into a session way stood at +23.0 ps at the slice's global route.
+     - high
+     - An SRAM is clocked earlier only while the setup into it at SS stays met, judged after the tree, at global route and at sign-off; the schedule also keeps it no earlier than the level's earliest flop, which bounds the skew.
+     - run record 015: setup into each SRAM at SS on the routed slice (over 100 ps for every SRAM) and the global-route setup of each trial; sign-off setup of release 1.1 (record 016)
+   * - 22
+     - The census could not class the largest group: a timer bank's write-data bit has 8.1 ps of clock difference at FF and 75.0 ps of data path, yet needs delay because the SRAM's typical-only view asks 50 ps of hold at every corner, and chains such as a timer bank's ``wd_in[30]`` (seven buffers, 80.9 ps) keep 47.8 ps of routed slack, so about three of their buffers are surplus.
+     - medium
+     - The census adds the capture pin's hold requirement with its source, and the routed slack at FF against the chain's delay; surplus chains form a class of their own, taken out first by a stage after routing that checks every corner.
+     - the census of release 1.0 (record 015) and of release 1.1 (record 016); flat hold at FF and the sign-off hold of both levels after the removal
+   * - 23
+     - The plan quoted the earlier delay-cell try as a loss of 98.5 ps at the slice's global route; setup went from +23.0 ps to -98.5 ps there, a loss of 121.5 ps.
+     - low
+     - Quoted correctly.
+     - none needed

@@ -446,6 +446,11 @@ The outer slices are twice as far from the root as the inner ones, so the inner 
 The tree builder balances a slice by its latest register, which its timing view gives, and that left the slices' registers about 50 ps ahead of the top's.
 The flow therefore reads the slice's mean insertion delay at the slow corner from the slice's final report and puts delay buffers ahead of each slice's clock pin until the pin's arrival plus that mean matches the mean arrival at the top's own registers.
 The SRAM clock pins hang on the register tree of their level, not on a separate macro tree: each has a buffer of its own beside a register leaf, fed from the net above that leaf, so that its 25 fF pin does not slow the leaf.
+The wire to that buffer has the same delay at every corner while the flops' cells speed up, so at FF an SRAM's clock came up to 50 ps after the clock of its write-data flops, and the SRAM's hold requirement of 50 ps then needed delay on every write-data bit.
+After the tree, each slice SRAM is therefore fed one level further up the tree, and again, while its worst hold slack at FF gains at least 5 ps, the setup into it at SS stays met and its clock comes no earlier than the slice's earliest flop at SS, which bounds the skew.
+The top's SRAMs stay at their leaves, since none of their hold paths needed delay for their clock.
+The arbiter's winner register, behind its own clock gate, is clocked one delay buffer (about 20 ps at SS) later than the tree builder placed it, where that keeps it no later than the level's latest register.
+Its worst path, from the event FIFOs' counts through the round-robin select and the FIFOs' read multiplexers, lost 59 ps to the clock at release 1.0, while the worst path from it, into the coalescing window, kept 102.4 ps on the routed layout (84.6 ps with the later clock).
 After the tree is built, each clock gate farther than 5 um from its branch's first buffer is moved beside it, because a gate left at its enable logic drives that distance alone and makes its branch late.
 The fabric clock reaches only the AHB-Lite slave and the fabric side of the synchronizers.
 
@@ -467,6 +472,20 @@ The fabric clock reaches only the AHB-Lite slave and the fabric side of the sync
    * - hold uncertainty
      - 10 ps
      - a slice keeps 6 ps more hold margin for flat timing
+
+Hold closure
+~~~~~~~~~~~~
+
+Hold is repaired after the tree on placement estimates and after global routing, with a margin of 6 ps in a slice and 4 ps at the top, and a last time on the extracted parasitics of the routed wires, with a margin of 6 ps in a slice and 3 ps at the top.
+Only hold repair may use the kit's delay cells (``HB1xp67`` to ``HB4xp67`` in RVT), which give about twice the delay of a ``BUFx2`` for the same area.
+Every other step keeps them barred, because they are slow wherever they land, and hold repair leaves 20 ps of setup slack at SS on every path that it lengthens.
+The estimates before routing make the hold paths shorter than the routed wires do, so most chains of hold cells come out of routing with more slack than one of their cells gives.
+A stage after detailed routing takes such surplus cells out.
+It walks each tree of hold cells from its root and takes a cell out where every endpoint that the cell reaches keeps its margin of hold slack at SS and FF (8 ps in a slice, 5 ps at the top) after the delay of the cells already taken out on the way, on the extracted parasitics of the routed layout.
+The merged nets are routed again, and the routed repair then mends only the ends that miss its margin, so that it does not pad back what the stage took out.
+The sign-off's own extraction reads a slice's worst hold about 2 ps below the flow's, and flat timing reads hold inside a slice a few ps below the slice's own timing, hence the slice's larger margins.
+Before that repair, the routed clock tree is evened out against the tree's sink slew, because routed leaf wires can leave sinks over it (a gated leaf of 11 flops in a slice's pin channel reached 84.5 ps at TT against the limit of 60 ps).
+At the top, setup repair before routing aims 20 ps past met timing, because the worst paths, from the event FIFOs into the arbiter, moved by up to 60 ps between global route and the routed layout from one build to the next.
 
 Port delays refer to the mean clock arrival at the registers of the port's paths.
 Integration provides a chip clock balanced to that point, and the block's insertion delay at each corner is handed over with its views, so the 400 ps input and 500 ps output budgets are not spent on the block's own tree.
@@ -601,4 +620,4 @@ The top's drop analysis sees a slice as one load fed at the middle of each of it
 A VDD and a VSS M6 strap of the top pass on either side of that line, so each strap's current reaches the top's grid within 0.2 um, and the M7 straps stand at half the M6 pitch (5.4 um) so that every M6 strap meets one within 2.7 um.
 An SRAM's M4 supply rails stop 33 nm from its signal pins, inside the 40 nm M4 spacing, so a slice strap that crosses an SRAM at its pin edge has no vias there.
 Slices use M1 to M5 for signals and supply; the top uses M1 to M7 for signals and M8 and M9 for its power mesh.
-Hold buffers are kept under 10% of the cell area by balanced trees, and SLVT cells under 28% of the cells by using RVT and LVT first and SLVT only in repair.
+Hold buffers are kept under 10% of the cell area by balanced trees, delay cells and the surplus stage, and SLVT cells under 28% of the cells by using RVT and LVT first and SLVT only in repair.

@@ -1,0 +1,120 @@
+Release 1.1
+===========
+
+Release 1.1 is the flow of trial f2 of record 015 at the RTL, outline, pin places, scan ports and bench of release 1.0.
+Both levels were rebuilt from an empty folder on commit c8c4d58 with 8 threads, and each level's final report matched trial f2 line by line.
+The sign-off command then ran whole on each level, slice first, with ``--record``::
+
+    SIGNOFF PASS nac_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS nac_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``runs/signoff.csv`` holds the figures of these two runs.
+``make targets`` and ``targets-bad``, the scan flush through all 20 chains and its bad netlists, the four-state run on the routed netlists, ``make views-compare`` (every port arc within 0.6 ps at each corner, the fabric clock's minimum period 0.86 ps long at SS) and its bad inputs, ``make census`` and its bad inputs, and ``make doc-tables`` all passed on that build.
+The sign-off's equivalence check proved each routed netlist equal to its synthesized netlist, register by register with scan off, and its RTL check the synthesized netlist equal to the RTL; the project's own equivalence runs in CI on the placed slice and the top's netlist, which this release does not change.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (record 014)
+     - release 1.1
+   * - hold cells, both levels
+     - 9,261, 778.1 um2, 6.1% of the cell area
+     - 2,414, 167.3 um2, 1.4%
+   * - hold cells, slice and top
+     - 1,549 (131.1 um2) and 3,065 (253.9 um2)
+     - 492 (34.6 um2) and 446 (29.0 um2)
+   * - cell area of both levels, flat utilization
+     - 12,703.2 um2, 53.28%
+     - 12,142.1 um2, 52.36%
+   * - cells routed, slice and top
+     - 12,048 and 30,276
+     - 11,020 and 28,118
+   * - flat setup at SS and hold at FF, ``func``
+     - +5.2 ps, +6.5 ps
+     - +18.6 ps, +6.0 ps
+   * - flat setup at SS and hold at FF, ``shift``
+     - +4,526 ps, +6.5 ps
+     - +4,518.6 ps, +6.0 ps
+   * - sign-off setup and hold, slice
+     - +78.2 ps, +7.3 ps
+     - +57.5 ps, +4.5 ps
+   * - sign-off setup and hold, top (slices by their views)
+     - +30.9 ps, +6.4 ps
+     - +44.0 ps, +5.7 ps
+   * - insertion at SS, derated (nominal)
+     - 540.3 ps (514.6 ps)
+     - 455.0 ps (433.4 ps)
+   * - skew at SS and FF
+     - 53.8 ps, 37.5 ps
+     - 58.1 ps, 40.2 ps
+   * - SLVT share of cells
+     - 4.07%
+     - 3.00%
+   * - static drop through both levels, VDD and VSS
+     - 2.24%, 1.86%
+     - 2.15%, 1.81%
+   * - power at TT on the workload, block
+     - 214.0 mW
+     - 213.8 mW
+   * - leakage at TT, slice and top's own
+     - 1.039 mW and 0.687 mW, 4.84 mW for the block
+     - 1.038 mW and 0.678 mW, 4.83 mW for the block
+   * - coalescing window's worst path at SS, placement and routed
+     - +178.3 ps, +102.4 ps
+     - +136.9 ps, +84.6 ps
+   * - global-route overflow after the tree, slice and top
+     - 1,633, 500
+     - 2,134, 155
+
+Every target of release 1.1 holds with ``make targets``: the hold cells' area at 21.5% of release 1.0's (the bound is 50%), flat utilization at 52.36% (at most 53.0%), flat setup at SS at +18.6 ps (at least +5.2 ps), and insertion, skew, drop and SLVT inside the specification and within release 1.0's figures and their allowances.
+Skew at SS came out 0.7 ps under its bound of 58.8 ps, so it is the thinnest of these margins.
+Power and leakage hardly moved, because the SRAMs' stated 42.7 mW in each slice and 209.1 mW in the block dominate, and the hold cells that went were RVT cells with little leakage of their own.
+The sign-off's hold at FF fell in both levels (slice +4.5 ps into a session way's write data, top +5.7 ps), since the surplus stage takes cells down to its margin, while flat hold at FF is +6.0 ps.
+
+Census of release 1.1
+---------------------
+
+The generated document *Hold-buffer census* named after this record gives the full tables of this build:
+
+.. list-table:: Release 1.1 by class (block figures add the top and four slice copies)
+   :header-rows: 1
+
+   * - class
+     - block cells (chains)
+     - block area (um2)
+   * - surplus
+     - 1,187 (987)
+     - 80.5
+   * - clock
+     - 1,224 (1,202)
+     - 86.5
+   * - requirement
+     - 3 (1)
+     - 0.3
+
+The largest group left is still the slice's SRAM write data of the clock class (228 cells a slice), held by the skew bound of the SRAM schedule.
+The surplus counted here is read flat at FF; the slice keeps 8 ps and the routed repair 6 ps of its own hold margin, which the census's rule does not allow for, so these cells stay on purpose.
+
+Tables and views
+----------------
+
+``make doc-tables`` regenerated the slice budget, clock latency and chain tables of the integration notes from this build: flat timing through each slice interface group at all four positions in ``func`` and ``shift`` at SS and FF passes, with the smallest setup slack 69 ps and the smallest hold slack 16 ps.
+The chain trace gave the same chains as release 1.0, since the stitch did not change.
+The core clock's mean arrival at the top's port registers moved from 481 ps to 392 ps at SS, because the top's tree came out shallower, and the integration notes give the new arrivals at every corner.
+
+DRC windows
+-----------
+
+The DRC deck reads a sample of the die's windows of about 10 um (36 of the slice's 121, 135 of the top's 672), and ``--seed`` draws another sample.
+``scripts/drc_windows.py`` counts the distinct windows that runs at several seeds read, each window known by what it holds.
+The figures of the further seeds are added below once they are in.
+
+Not checked
+-----------
+
+The sign-off of this build and its own checks ran on the build folder of the working copy, not on a clean checkout; the clean-checkout run is added below.
+All slack, power and drop figures rest on the SRAMs' typical-only views and are estimates.

@@ -444,7 +444,8 @@ The core clock enters at the north edge of the spine.
 The top level's tree is a balanced trunk that runs west and east in the north strip and reaches each slice's clock pin at the middle of its north edge, so the pin lies in the same place in R0 and MY.
 The outer slices are twice as far from the root as the inner ones, so the inner branches carry matching delay, and each slice pin is balanced against that slice's own measured insertion delay.
 The tree builder balances a slice by its latest register, which its timing view gives, and that left the slices' registers about 50 ps ahead of the top's.
-The flow therefore reads the slice's mean insertion delay at the slow corner from the slice's final report and puts delay buffers ahead of each slice's clock pin until the pin's arrival plus that mean matches the mean arrival at the top's own registers.
+The flow therefore reads the slice's mean insertion delay at the slow corner from the slice's final report and puts delay buffers ahead of each slice's clock pin, keeping the count that brings the pin's arrival plus that mean nearest the mean arrival at the top's own registers.
+At FF the slices' register arrivals then lie within the top's as well (232 to 268 ps against 231 to 274 ps in run record 016).
 The SRAM clock pins hang on the register tree of their level, not on a separate macro tree: each has a buffer of its own beside a register leaf, fed from the net above that leaf, so that its 25 fF pin does not slow the leaf.
 The wire to that buffer has the same delay at every corner while the flops' cells speed up, so at FF an SRAM's clock came up to 50 ps after the clock of its write-data flops, and the SRAM's hold requirement of 50 ps then needed delay on every write-data bit.
 After the tree, each slice SRAM is therefore fed one level further up the tree, and again, while its worst hold slack at FF gains at least 5 ps, the setup into it at SS stays met and its clock comes no earlier than the slice's earliest flop at SS, which bounds the skew.

@@ -149,7 +149,7 @@ The plan to recover the hold cells' area at the frozen RTL and outline (release 
      - An earlier SRAM clock was bounded by the read path alone. At FF a timer bank's clock (146.0 ps) trails its write-data flop (116.8 ps), so mending its hold by the schedule needs the SRAM clocked about 29 ps earlier at FF and about 50 ps at SS, which takes setup from every path into the SRAM; the install-match path into a session way stood at +23.0 ps at the slice's global route.
      - high
      - An SRAM is clocked earlier only while the setup into it at SS stays met, judged after the tree, at global route and at sign-off; the schedule also keeps it no earlier than the level's earliest flop, which bounds the skew.
-     - run record 015: setup into each SRAM at SS on the routed slice (over 100 ps for every SRAM) and the global-route setup of each trial; sign-off setup of release 1.1 (record 016)
+     - run record 015: setup into each SRAM at SS on the routed slice (at least 79.1 ps, and 102.6 ps into the two moved SRAMs) and the global-route setup of each trial; sign-off setup of release 1.1 (record 016)
    * - 22
      - The census could not class the largest group: a timer bank's write-data bit has 8.1 ps of clock difference at FF and 75.0 ps of data path, yet needs delay because the SRAM's typical-only view asks 50 ps of hold at every corner, and chains such as a timer bank's ``wd_in[30]`` (seven buffers, 80.9 ps) keep 47.8 ps of routed slack, so about three of their buffers are surplus.
      - medium

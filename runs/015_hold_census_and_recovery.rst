@@ -55,7 +55,7 @@ Changes and the class each answers
 - Clock, SRAM write data: the clock wire of an SRAM's buffer has the same delay at every corner, so at FF an SRAM's clock came 28 to 60 ps after its write-data flops (the census of the first trial).
   After the tree each slice SRAM is fed one level further up while its worst hold slack at FF gains 5 ps, the setup into it stays met and its clock comes no earlier than the slice's earliest flop at SS.
   Feeding every SRAM one level up cut the slice's hold cells from 455 to 288 but put two timer banks 38 ps ahead of the earliest flop and took the skew at SS to 85.1 ps, so the bound was added; with it, the session way and timer bank of way 3 move up and the other six SRAMs stay.
-  The setup into the SRAMs was not the bound: every path into an SRAM kept over 100 ps at SS on the routed slice, against the +23.0 ps that the install-match path showed at release 1.0's global route.
+  The setup into the SRAMs was not the bound: on the routed slice of release 1.1 every path into an SRAM keeps at least 79.1 ps at SS, and those into the two moved SRAMs of way 3 at least 102.6 ps, against the +23.0 ps that the install-match path showed at release 1.0's global route.
 - Scan SI paths: after the surplus stage the top keeps 59 SI cells of the clock class and the slice 8, so the chains were not stitched again in leaf order.
 - Top against the slices: at FF the slices' register arrivals already lay within the top's (278 to 318 ps against 281 to 313 ps at release 1.0), so the balance stays at SS; each slice pin now keeps the count of delay buffers that brings it nearest its target, which left the four pins within 5 ps of it.
 

@@ -121,8 +121,19 @@ The DRC deck reads a sample of the die's windows of about 10 um (36 of the slice
 ``scripts/drc_windows.py`` counts the distinct windows that runs at several seeds read, each window known by what it holds.
 The figures of the further seeds are added below once they are in.
 
+Clean checkout
+--------------
+
+Release 1.1 is commit f25b6e1, which holds these records and the figures of the runs above.
+``make signoff`` from a clean checkout of it, with an empty build folder, rebuilt both levels to GDS, wrote the hand-off views and ran the sign-off command and every check of the project's own in 31 minutes on 15 cores (``THREADS=8``, ``SIGNOFF_JOBS=12``)::
+
+    SIGNOFF PASS nac_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nac_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record check compared both runs with ``runs/signoff.csv`` and passed, and each level's final report matched the build above line by line.
+``make targets`` and its 15 bad inputs, the scan flush through all 20 chains and its bad netlists, the four-state run on the routed netlists, and the view comparison and its bad inputs all passed.
+
 Not checked
 -----------
 
-The sign-off of this build and its own checks ran on the build folder of the working copy, not on a clean checkout; the clean-checkout run is added below.
 All slack, power and drop figures rest on the SRAMs' typical-only views and are estimates.

@@ -14,7 +14,8 @@ The picture is the routed top level of run record 016, with wires and the power 
 Release 1.1 recovers the area of the hold cells at the RTL, outline, pin places, scan ports and bench of release 1.0.
 A census of release 1.0's 9,261 hold buffers found nearly all of them surplus on the routed wires (run record 015; `make census` writes the full tables, named after their run, beside the integration notes' generated tables).
 The flow now lets only hold repair use the kit's delay cells, takes surplus hold cells out after routing, feeds SRAM clocks further up the tree where that mends their hold at FF within the skew, clocks the arbiter's winner register one delay buffer later, and evens out the routed clock tree against its sink slew (specification, sections Clocking and Hold closure).
-Both levels end SIGNOFF PASS in a whole run with `--record` on the build of commit c8c4d58, and every own check passes (run record 016).
+Release 1.1 is commit f25b6e1.
+`make signoff` from a clean checkout of it rebuilt both levels and ended SIGNOFF PASS on `nac_slice` (29 checks) and `nac_top` (30 checks), the record check included, with every own check passed, so the block is signed off (run record 016).
 
 | target | specification, or release 1.1's bound | release 1.1 | release 1.0 | state |
 |---|---|---|---|---|

@@ -118,8 +118,11 @@ DRC windows
 -----------
 
 The DRC deck reads a sample of the die's windows of about 10 um (36 of the slice's 121, 135 of the top's 672), and ``--seed`` draws another sample.
-``scripts/drc_windows.py`` counts the distinct windows that runs at several seeds read, each window known by what it holds.
-The figures of the further seeds are added below once they are in.
+``scripts/drc_windows.py`` counts the distinct windows that runs at several seeds read, each window known by what it holds, layer by layer.
+On the slice's GDS of this release, the whole run and eleven runs of ``--only drc`` at seeds 1 to 9, 41 and 42, each with an output folder of its own, all passed with no marker outside the rules that stock blocks break (8,304 to 9,131 such markers in 9 rules, not judged).
+Together they read 82 distinct windows of the 121: 36, 51, 61, 67, 71, 75, 78 and 81 after each of the first eight runs, and one more in the last five.
+The slice has 81 windows with standard cells in them, counted from the routed DEF by each cell's origin; the other windows lie on the SRAMs, which have no layout of their own (only their pins and the slice's straps and vias over them), and the sample did not reach them, so not every window of the slice was read.
+This stays open in the pending list.
 
 Clean checkout
 --------------
@@ -132,6 +135,17 @@ Release 1.1 is commit f25b6e1, which holds these records and the figures of the 
 
 The record check compared both runs with ``runs/signoff.csv`` and passed, and each level's final report matched the build above line by line.
 ``make targets`` and its 15 bad inputs, the scan flush through all 20 chains and its bad netlists, the four-state run on the routed netlists, and the view comparison and its bad inputs all passed.
+
+Release bars
+------------
+
+``signoff run --release`` was then run on each level of that clean build, slice first, each with its own output folder::
+
+    SIGNOFF PASS nac_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nac_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+At a release only the design's own bench counts for coverage and mutants, as at release 1.0: the slice, tested through the top's bench, reaches 98.7% of lines and 98.5% of branches and catches 27 of 30 mutants over all modules and 16 of 20 in control logic (bars of 85% and 70%), and the top's survivors are those of release 1.0 (the queue SRAM's enable held high, the lookup's read index, which only the slice's own bench catches, and the AHB slave's idle term).
+The landing checks (the test command of the README) passed on a clean clone of commit c0c5669 with an empty home folder in 17 minutes.
 
 Not checked
 -----------

@@ -350,6 +350,30 @@ The top's cell area includes the slices' cells.
      - 5,098.1 (without slices)
      - 28,118
 
+   * - 016
+     - f25b6e1
+     - ``nac_slice``, 100.4 um
+     - clean-checkout ``make signoff`` and ``--release``, SIGNOFF PASS
+     - +57.5
+     - 0
+     - +4.5
+     - 2,134
+     - 0
+     - 1,663.0
+     - 11,020
+
+   * - 016
+     - f25b6e1
+     - ``nac_top``, 551.4 um
+     - clean-checkout ``make signoff`` and ``--release``, SIGNOFF PASS
+     - +44.0
+     - 0
+     - +5.7
+     - 155
+     - 0
+     - 5,098.1 (without slices)
+     - 28,118
+
 Cell counts include repair, clock and hold buffers and exclude taps and fill; the top level's counts exclude the slices' cells.
 Rows of records 010 to 016 give the sign-off command's own figures, worst over modes and corners.
 The sign-off runs and the project's own flat checks of record 016 are in the README's targets table, beside those of release 1.0; record 015 tables the trial builds that led to it.

@@ -15,7 +15,7 @@ Release 1.1 recovers the area of the hold cells at the RTL, outline, pin places,
 A census of release 1.0's 9,261 hold buffers found nearly all of them surplus on the routed wires (run record 015; `make census` writes the full tables, named after their run, beside the integration notes' generated tables).
 The flow now lets only hold repair use the kit's delay cells, takes surplus hold cells out after routing, feeds SRAM clocks further up the tree where that mends their hold at FF within the skew, clocks the arbiter's winner register one delay buffer later, and evens out the routed clock tree against its sink slew (specification, sections Clocking and Hold closure).
 Release 1.1 is commit f25b6e1.
-`make signoff` from a clean checkout of it rebuilt both levels and ended SIGNOFF PASS on `nac_slice` (29 checks) and `nac_top` (30 checks), the record check included, with every own check passed, so the block is signed off (run record 016).
+`make signoff` from a clean checkout of it rebuilt both levels and ended SIGNOFF PASS on `nac_slice` (29 checks) and `nac_top` (30 checks), the record check included, with every own check passed, so the block is signed off, and `signoff run --release` passed on both levels of that build (run record 016).
 
 | target | specification, or release 1.1's bound | release 1.1 | release 1.0 | state |
 |---|---|---|---|---|
@@ -52,7 +52,8 @@ Three mutants survive the top's sign-off (one caught by the slice's own bench, w
 ## Release 1.0
 
 Release 1.0 is commit 4c1bcf6, signed off by a clean-checkout `make signoff` and `signoff run --release` on both levels (run record 014).
-That commit stays buildable: check it out into a folder of its own and run `make signoff THREADS=8`, which rebuilds it to the same layouts and figures with the tools of `tools/`.
+That commit stays buildable: check it out into a folder of its own and run `make signoff THREADS=8`, which rebuilds its layouts with the tools of `tools/`.
+The bench gained tests after it and was locked at commit 13c6af3, so that checkout's lock check would fail against the current lock; its layouts do not depend on the bench.
 
 ## Building and testing
 

@@ -75,6 +75,29 @@ Skew at SS came out 0.7 ps under its bound of 58.8 ps, so it is the thinnest of 
 Power and leakage hardly moved, because the SRAMs' stated 42.7 mW in each slice and 209.1 mW in the block dominate, and the hold cells that went were RVT cells with little leakage of their own.
 The sign-off's hold at FF fell in both levels (slice +4.5 ps into a session way's write data, top +5.7 ps), since the surplus stage takes cells down to its margin, while flat hold at FF is +6.0 ps.
 
+The winner path
+---------------
+
+.. list-table:: ``g_fifo[1]`` count into the arbiter's ``winner_event``, flat at SS
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - endpoint, slack
+     - ``winner_event[29]``, +5.2 ps
+     - ``winner_event[43]``, +23.7 ps
+   * - launch and capture clock
+     - 513.1 ps and 454.2 ps (59 ps lost)
+     - 429.4 ps and 373.6 ps (56 ps lost)
+   * - repair buffers on the path, and their delay
+     - 11, about 490 ps
+     - 9, about 440 ps
+
+The path is no longer the block's worst (an output port of the verdict bus is, at +18.6 ps), but its cause stands: the outer slices' event FIFOs still sit by their slices' ports, and the winner register still comes before its launch flops.
+The delay buffer ahead of the winner's clock gate gave about 24 ps at the tree's estimate, of which little survived the routed tree, and most of the gain came from the top's setup repair aiming 20 ps past met timing before routing.
+The two tries at holding the FIFOs in the spine failed on the tree (record 015), so the placement is left as it was.
+
 Global route
 ------------
 

@@ -146,6 +146,7 @@ On the slice's GDS of this release, the whole run and eleven runs of ``--only dr
 Together they read 82 distinct windows of the 121: 36, 51, 61, 67, 71, 75, 78 and 81 after each of the first eight runs, and one more in the last five.
 The slice has 81 windows with standard cells in them, counted from the routed DEF by each cell's origin; the other windows lie on the SRAMs, which have no layout of their own (only their pins and the slice's straps and vias over them), and the sample did not reach them, so not every window of the slice was read.
 This stays open in the pending list.
+On the top's GDS, the whole run and two runs of ``--only drc`` at seeds 1 and 2 passed with no marker outside the stock rules (192,321 to 195,347 such markers in 16 rules, not judged) and read 207 distinct windows of the 672 (135, 180 and 207 after each run).
 
 Clean checkout
 --------------

@@ -33,7 +33,7 @@ Release 1.1 is commit f25b6e1.
 | power at TT, the sign-off's power corner | reported | 213.8 mW in all, leakage 4.83 mW (slice 1.038 mW each, top 0.678 mW) | 214.0 mW, leakage 4.84 mW | estimates |
 | outline | about 5:1, fixed at RTL freeze | 551.448 x 110.16 um, 5.0:1 | the same | met |
 | router violations | none | 0 at both levels | 0 | met |
-| DRC and LVS, sign-off decks | no class of error beyond a stock block's | both levels pass both (run record 016 gives the windows that the deck read at further seeds) | both pass | met |
+| DRC and LVS, sign-off decks | no class of error beyond a stock block's | both levels pass both; over runs at further seeds the deck read 82 of the slice's 121 windows and 207 of the top's 672, with no marker | both pass, on 36 and 135 windows | met, with the windows open below |
 | global-route overflow, `nac_slice` | none (trial netlist) | 2,134 after the clock tree | 1,633 | open |
 | throughput | 2,000 descriptors per 1,000 cycles | 2,000 | 2,000 | met |
 | latency, handshake to verdict | at most 12 cycles | 10 (9 inner, 10 outer slices) | 10 | met |

@@ -48,6 +48,7 @@ The flat checks run in the router's timer; OpenSTA gives the same register-to-re
 
 Open: the slice's global-route overflow stays in `signoff/pending` under the project's own key (2,134 after the clock tree, 1,963 of them horizontal, most in the band across the second SRAM bank that every net between the first bank and the logic crosses; detailed routing is clean; three tries in records 004, 009 and 012).
 The DRC deck reads a sample of windows: twelve runs at different seeds read 82 of the slice's 121 windows with no marker and stalled there, while the rest lie on the SRAMs, which have no layout, so not every window of the slice was read (pending, with a reason that starts with `tool:`; the project writes no DRC check of its own to stand in).
+Skew at SS meets its release bound by 0.7 ps, and the top was routed although its global route read -57.3 ps on the event path's winner register, which the routed layout closes (record 016); that path still loses 56 ps to the clock, because the outer slices' event FIFOs sit by their slices' ports.
 Three mutants survive the top's sign-off (one caught by the slice's own bench, which the top's mutant run cannot use, and two that no port shows; test plan, Surviving mutants), and one survives the slice's own run (a sweep index bit inverted outside maintenance cycles, which changes no port).
 
 ## Release 1.0

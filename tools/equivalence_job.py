@@ -14,6 +14,7 @@ def fail(message):
 
 # a netlist whose registers do not match the register record is refused with its own exit code
 REFUSED = 3
+SPARE_PREFIX = "spare_"
 
 
 def refuse(message, names):
@@ -23,21 +24,31 @@ def refuse(message, names):
     sys.exit(REFUSED)
 
 
-def register_cells(libraries):
-    cells = set()
+def read_libraries(libraries):
+    registers, pins = set(), {}
     for path in libraries:
         opener = gzip.open if path.endswith(".gz") else open
         with opener(path, "rt") as handle:
-            cell = None
+            cell = pin = None
             for line in handle:
                 match = re.match(r"\s*cell\s*\(\s*\"?([^\s\")]+)", line)
                 if match:
-                    cell = match.group(1)
-                elif cell and re.match(r"\s*(ff|latch)\s*\(", line):
-                    cells.add(cell)
-    if not cells:
+                    cell, pin = match.group(1), None
+                    pins.setdefault(cell, {})
+                    continue
+                if not cell:
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?([^\s\")]+)", line)
+                if match:
+                    pin = match.group(1)
+                elif pin and re.match(r"\s*direction\s*:", line):
+                    pins[cell][pin] = line.split(":", 1)[1].strip(" ;\n\"")
+                    pin = None
+                elif re.match(r"\s*(ff|latch)\s*\(", line):
+                    registers.add(cell)
+    if not registers:
         fail("no flip-flop or latch in the libraries")
-    return cells
+    return registers, pins
 
 
 def read_record(path):
@@ -83,11 +94,79 @@ def remove_outputs(text, top, ports):
     return text
 
 
+STATEMENT = re.compile(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)[ \t]*\((.*?)\)[ \t]*;[ \t]*\n", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)", re.S)
+IDENTIFIER = re.compile(r"\\\S+|[A-Za-z_][\w$]*")
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
+
+
+def instances_of(text):
+    for match in STATEMENT.finditer(text):
+        if match.group(1) not in KEYWORDS:
+            yield match
+
+
+# spare cells have no function until a metal-only change connects them, so they are taken out of the
+# compared copy; a spare output that drives a net, or a spare tie net that another cell reads, refuses the
+# netlist, since the change would be taken out with them
+def take_out_spares(text, pins, registers):
+    spares, ties, driving = [], set(), []
+    for match in instances_of(text):
+        cell, name, body = match.groups()
+        if not name.lstrip("\\").startswith(SPARE_PREFIX):
+            continue
+        if cell not in pins:
+            fail(f"spare {name}: no cell {cell} in the libraries")
+        tie = "input" not in pins[cell].values()
+        for pin, net in CONNECTION.findall(body):
+            if pins[cell].get(pin) != "output" or not net:
+                continue
+            if tie:
+                ties.add(net.lstrip("\\"))
+            else:
+                driving.append(f"{name} {pin} drives {net}")
+        spares.append((match.start(), match.end(), cell))
+    if driving:
+        refuse("spare cells whose outputs drive a net", driving)
+
+    kept = []
+    position = 0
+    for start, end, _ in spares:
+        kept.append(text[position:start])
+        position = end
+    kept.append(text[position:])
+    text = "".join(kept)
+
+    if ties:
+        declared = "|".join(re.escape(net) for net in ties)
+        text = re.sub(r"^[ \t]*wire[ \t]+\\?(" + declared + r")[ \t]*;[ \t]*\n", "", text, flags=re.M)
+        readers = set(name.lstrip("\\") for name in IDENTIFIER.findall(text)) & ties
+        if readers:
+            refuse("spare tie nets that other cells read", readers)
+    return text, len(spares), sum(1 for _, _, cell in spares if cell in registers)
+
+
+# box pins that only the scan chains use are left open in both designs
+def open_box_pins(text, boxes, names, what):
+    count = 0
+    def cut(match):
+        nonlocal count
+        if match.group(1) not in boxes:
+            return match.group(0)
+        body, found = re.subn(r"\.(" + "|".join(map(re.escape, names)) + r")\s*\(\s*(\{[^}]*\}|[^(){}]*?)\s*\)", r".\1()", match.group(3))
+        count += found
+        return match.group(0).replace(match.group(3), body)
+    text = STATEMENT.sub(cut, text)
+    if count == 0:
+        fail(f"no box pin {', '.join(names)} in {what}")
+    return text, count
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True, help="folder the check runs in")
     parser.add_argument("--design", required=True, help="designs/NAME.json")
-    parser.add_argument("--reference", required=True, help="reference from the RTL, under the work folder")
+    parser.add_argument("--reference", required=True, help="reference from the RTL, or a gate netlist, under the work folder")
     parser.add_argument("--netlist", required=True, help="netlist to compare, under the work folder")
     parser.add_argument("--compared", required=True, help="copy of the netlist that the job reads")
     parser.add_argument("--remove-output", action="append", default=[])
@@ -96,6 +175,10 @@ def main():
     parser.add_argument("--hints", default="")
     parser.add_argument("--register-record", required=True, help="ladder.txt of the synthesis stages, under the work folder")
     parser.add_argument("--stitched", action="store_true", help="the netlist holds stitched scan chains")
+    parser.add_argument("--open-box-pin", action="append", default=[],
+                        help="a pin of the boxes that only scan uses, left open in both designs")
+    parser.add_argument("--compared-reference", help="copy of the reference with those pins open")
+    parser.add_argument("--netlist-reference", action="store_true", help="the reference is a gate netlist")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, required=True, help="wall seconds")
     args = parser.parse_args()
@@ -109,7 +192,10 @@ def main():
 
     # eqcheck refuses inputs in its own folder and paths through links
     inputs = [args.reference, args.reference + ".boxes", args.netlist, args.register_record] + ([args.hints] if args.hints else [])
-    for path in inputs + [args.compared]:
+    if bool(args.open_box_pin) != bool(args.compared_reference):
+        fail("--open-box-pin and --compared-reference go together")
+    outputs = [args.compared] + ([args.compared_reference] if args.compared_reference else [])
+    for path in inputs + outputs:
         if os.path.isabs(path) or os.path.dirname(os.path.normpath(path)) in ("", "."):
             fail(f"{path} must lie in a folder below {args.work}")
     for path in inputs:
@@ -134,19 +220,38 @@ def main():
     for name in list(constants) + clocks:
         if not re.search(r"^\s*input\s+(?:\[[^\]]*\]\s*)?" + re.escape(name) + r"\s*;", netlist, re.M):
             fail(f"the netlist has no input {name}")
-    open(os.path.join(work, args.compared), "w").write(remove_outputs(netlist, top, args.remove_output))
+    registers, pins = read_libraries(libraries)
+    compared, spares, spare_flops = take_out_spares(remove_outputs(netlist, top, args.remove_output), pins, registers)
+    # the reference loses the same outputs and box pins, in a copy of its own
+    reference = args.reference
+    if args.open_box_pin:
+        boxes = set(re.findall(r"^\s*module\s+\\?([^\s(;]+)", open(os.path.join(work, args.reference + ".boxes")).read(), re.M))
+        if not boxes:
+            fail(f"no box in {args.reference}.boxes")
+        text = open(os.path.join(work, args.reference)).read()
+        header = re.search(r"^module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.M | re.S)
+        ports = [name.strip() for name in header.group(1).split(",")] if header else []
+        text = remove_outputs(text, top, [port for port in args.remove_output if port in ports])
+        text, count = open_box_pins(text, boxes, args.open_box_pin, args.reference)
+        open(os.path.join(work, args.compared_reference), "w").write(text)
+        compared, count = open_box_pins(compared, boxes, args.open_box_pin, args.netlist)
+        print(f"equivalence job: {count} connections of box pins {', '.join(args.open_box_pin)} left open in both designs")
+        reference = args.compared_reference
+    open(os.path.join(work, args.compared), "w").write(compared)
 
-    # every register of synthesis kept, and found under its own name in the netlist
+    # every register of synthesis kept, and found under its own name in the netlist, spare flops aside
     kept, other = read_record(os.path.join(work, args.register_record))
     if other:
         refuse("registers that synthesis merged, removed or copied, which a paired proof cannot take", other)
     twice = [name for name, count in collections.Counter(kept).items() if count > 1]
     if twice:
         refuse("instances named twice in the register record", twice)
-    sequential = register_cells(libraries)
+    taken = [name for name in kept if name.startswith(SPARE_PREFIX)]
+    if taken:
+        refuse(f"registers of synthesis under the spare prefix {SPARE_PREFIX}", taken)
     instances = {}
     for match in re.finditer(r"^\s*([A-Za-z_]\w*)\s+\\?(\S+)\s*\(", netlist, re.M):
-        if match.group(1) in sequential:
+        if match.group(1) in registers and not match.group(2).startswith(SPARE_PREFIX):
             instances[match.group(2)] = match.group(1)
     missing = set(kept) - set(instances)
     if missing:
@@ -155,10 +260,12 @@ def main():
     if extra:
         refuse("registers of the netlist that the register record does not name", extra)
     print(f"equivalence job: {len(kept)} registers kept by synthesis, all found by name in {args.netlist}")
+    if spares:
+        print(f"equivalence job: {spares} spare cells, {spare_flops} of them flops, taken out of {args.compared}")
 
     lines = [
         "input_paths:",
-        f"  - {quoted([args.reference, args.reference + '.boxes'])}",
+        f"  - {quoted([reference, args.reference + '.boxes'])}",
         f"  - {quoted([args.compared, args.reference + '.boxes'])}",
         f"verilog_design1_top: '{top}'",
         f"verilog_design2_top: '{top}'",
@@ -168,9 +275,10 @@ def main():
         "polarity: either",
         "controls: plain",
         "golden_x: free",
-        "coarse_cells: true",
         f"clock: {quoted(clocks)}",
     ]
+    if not args.netlist_reference:
+        lines.append("coarse_cells: true")
     # the rule takes the scan chain's readers of a register for readers that the golden lacks, and several
     # clocks need it off too; glitches and crossings are left to timing and the crossing review
     if args.stitched or len(clocks) > 1:

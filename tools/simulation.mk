@@ -1,5 +1,5 @@
 # unknowns after reset at the top: make -f tools/simulation.mk xcheck xcheck-bad, and xcheck-netlist on the routed netlists
-# scan shift on the routed netlists: make -f tools/simulation.mk scan-shift scan-shift-bad
+# scan shift on the routed netlists: make -f tools/simulation.mk scan-shift scan-shift-bad scan-shift-spare
 
 ifeq ($(filter Makefile,$(MAKEFILE_LIST)),)
 include Makefile
@@ -49,7 +49,7 @@ netlist_options = -nospecify --seed $(SCAN_SEED) --timescale 1ns/1ps --threads $
 scan_options = --top scan_tb $(netlist_options) -timeout 1000000000
 scan_bad_cases := $(wildcard tests/cases/scan_bad/*.sed)
 
-.PHONY: scan-shift scan-shift-bad scan-netlists xcheck-netlist
+.PHONY: scan-shift scan-shift-bad scan-shift-spare scan-netlists xcheck-netlist
 
 # chain tables traced from the netlists, and copies of the netlists at RVT, whose models the kit has
 scan-netlists:
@@ -67,8 +67,8 @@ scan-netlists:
 	@echo $(SCAN_DIR)/nac_slice.v > $(SCAN_DIR)/nac_slice/files.f
 	@echo $(SCAN_DIR)/nac_slice.v $(SCAN_DIR)/nac_top.v | tr ' ' '\n' > $(SCAN_DIR)/nac_top/files.f
 
-# $(call scan_run,LEVEL,FILES,LOG): one flush with the level's chain table
-scan_run = timeout $(SCAN_WALL_S) $(SIM) -f $(SCAN_DIR)/common.f -f $(2) +incdir+$(SCAN_DIR)/$(1) \
+# $(call scan_run,LEVEL,FILES,LOG[,TABLE_DIR]): one flush with the level's chain table
+scan_run = timeout $(SCAN_WALL_S) $(SIM) -f $(SCAN_DIR)/common.f -f $(2) +incdir+$(if $(4),$(4),$(SCAN_DIR)/$(1)) \
   +define+SCAN_DUT_$(1) $(scan_options) > $(3) 2>&1
 
 scan-shift: scan-netlists
@@ -81,7 +81,8 @@ scan-shift: scan-netlists
 
 # each kept bad case edits a copy of one level's netlist (named at the start of its file name); the flush,
 # with the chain table of the unedited netlist, must fail, and a case that cuts or swaps chains must also
-# fail the trace
+# fail the trace. A case that adds a flop off the chains leaves every chain as it was, so only the trace,
+# which must fail, is run on it
 scan-shift-bad: scan-netlists
 	@test -n "$(scan_bad_cases)" || (echo "scan: no bad cases in tests/cases/scan_bad"; exit 1)
 	@for edit in $(scan_bad_cases); do \
@@ -99,13 +100,39 @@ scan-shift-bad: scan-netlists
 	    traced="failed: $$(grep -m1 FAIL $$work/chains.txt | sed 's/^ *FAIL //')"; \
 	  fi; \
 	  echo "scan: $$name, trace $$traced"; \
-	  case $$name in *_cut|*_swapped) test "$$traced" != passed || { echo "scan: the trace passed a broken chain"; exit 1; };; esac; \
+	  case $$name in *_cut|*_swapped|*_unchained) test "$$traced" != passed || { echo "scan: the trace passed $$edit"; exit 1; };; esac; \
+	  case $$name in *_unchained) echo "scan: trace failed as it must on $$edit"; continue;; esac; \
 	  sed -i -f tests/scan/rvt_cells.sed $$work/$$level.v; \
 	  if [ $$level = nac_top ]; then echo $(SCAN_DIR)/nac_slice.v $$work/nac_top.v; else echo $$work/nac_slice.v; fi \
 	    | tr ' ' '\n' > $$work/files.f; \
 	  $(call scan_run,$$level,$$work/files.f,$$work/flush.log); status=$$?; \
-	  $(PYTHON) tests/scan/check.py --expect-fail $$work/flush.log $$status || exit 1; \
+	  $(PYTHON) tests/scan/check.py --expect-fail --case $$edit $$work/flush.log $$status || exit 1; \
 	done
+
+# both levels with a spare cluster added: the trace counts the spare flops apart, and the flush with the
+# traced tables passes through every chain
+scan_spare_cluster := tests/cases/spare/cluster.sed
+
+scan-shift-spare: scan-netlists
+	@work=$(SCAN_DIR)/spare; rm -rf $$work && mkdir -p $$work/nac_slice $$work/nac_top; \
+	  sed -f $(scan_spare_cluster) $(SLICE_NETLIST) > $$work/nac_slice.v && sed -f $(scan_spare_cluster) $(TOP_NETLIST) > $$work/nac_top.v || exit 1; \
+	  $(PYTHON) tests/scan/trace_chains.py --top nac_slice --svh $$work/nac_slice/chains.svh --report $$work/nac_slice/chains.txt \
+	    $$work/nac_slice.v > $$work/trace.log 2>&1 && \
+	  $(PYTHON) tests/scan/trace_chains.py --top nac_top --svh $$work/nac_top/chains.svh --report $$work/nac_top/chains.txt \
+	    $$work/nac_top.v $$work/nac_slice.v >> $$work/trace.log 2>&1 || { cat $$work/trace.log; exit 1; }; \
+	  for level in nac_slice nac_top; do \
+	    spares=$$(sed -n "s/^$$level: .* chains, \([0-9]*\) spare flops on none$$/\1/p" $$work/$$level/chains.txt); \
+	    test -n "$$spares" && test $$spares -ge 1 || { echo "scan: the trace of $$level counted no spare flop"; exit 1; }; \
+	    cmp -s $$work/$$level/chains.svh $(SCAN_DIR)/$$level/chains.svh || { echo "scan: the spare cluster changed the chains of $$level"; exit 1; }; \
+	    echo "scan: $$level traced with $$spares spare flops on no chain"; \
+	  done; \
+	  sed -i -f tests/scan/rvt_cells.sed $$work/nac_slice.v $$work/nac_top.v; \
+	  echo $$work/nac_slice.v > $$work/nac_slice/files.f; \
+	  echo $$work/nac_slice.v $$work/nac_top.v | tr ' ' '\n' > $$work/nac_top/files.f; \
+	  for level in nac_slice nac_top; do \
+	    $(call scan_run,$$level,$$work/$$level/files.f,$$work/$$level/flush.log,$$work/$$level); status=$$?; \
+	    $(PYTHON) tests/scan/check.py $$work/$$level/flush.log $$status || exit 1; \
+	  done
 
 # the unknown-value run on the top's netlist with the slice netlists, and its bad cases
 xcheck_netlist_options = --top xcheck_tb $(netlist_options) -timeout 20000000

@@ -76,7 +76,7 @@ proc source_flops {iterm} {
 # scan flops by the clock port that drives them
 set flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set port [clock_port [$inst findITerm CLK]]
   if {$port eq ""} {
     error "scan stitch: no clock port found for [$inst getName]"

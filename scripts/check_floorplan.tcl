@@ -6,6 +6,11 @@ set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 set stage $::env(STAGE)
 
+# a stage of the flow, or the final database (STAGE=final/final), which the last stage's report describes
+set stage_name [file tail $stage]
+set stage_report [expr {$stage eq "final/final" ? "12_final" : $stage}]
+set slice_build [expr {[info exists ::env(BLOCK_DIRS)] ? [lindex $::env(BLOCK_DIRS) 0] : "build/nac_slice"}]
+
 # targets
 set target_utilization 0.53
 # the top's outline holds the routed block at the target, so its placed design is short of it by what the
@@ -38,7 +43,7 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeram_256x128} {
   read_lef $platform/lef/$macro.lef
 }
 if {$design eq "nac_top"} {
-  read_lef build/nac_slice/views/nac_slice.lef
+  read_lef $slice_build/views/nac_slice.lef
 }
 read_def $build/$stage.def
 set block [ord::get_db_block]
@@ -111,12 +116,12 @@ foreach inst [$block getInsts] {
 }
 set used [expr {$cell_area + $macro_area}]
 if {[llength $slices]} {
-  set handle [open build/nac_slice/reports/$stage.txt]
+  set handle [open $slice_build/reports/$stage_report.txt]
   set slice_report [read $handle]
   close $handle
   if {![regexp -line {^cell_area_um2 ([0-9.]+)} $slice_report -> slice_cells] ||
       ![regexp -line {^macro_area_um2 ([0-9.]+)} $slice_report -> slice_srams]} {
-    fail "no slice areas in build/nac_slice/reports/$stage.txt"
+    fail "no slice areas in $slice_build/reports/$stage_report.txt"
     set slice_cells 0
     set slice_srams 0
   }
@@ -391,11 +396,21 @@ proc scan_source {net} {
   }
   return ""
 }
+# spare cells stand apart from the full-scan rule, since a spare flop keeps every input on its cluster's tie net
+# until a metal-only change uses it; a plain flop under the spare prefix still fails
 set scan_flops 0
 set plain_flops 0
+set spare_gates 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[string match SDFH* $name]} {
+  if {[string match spare_* [$inst getName]] && ![regexp {^DFF} $name]} {
+    if {[string match SDFH* $name]} {
+      incr spare_flops
+    } else {
+      incr spare_gates
+    }
+  } elseif {[string match SDFH* $name]} {
     incr scan_flops
   } elseif {[regexp {^DFF} $name] && ![regexp {^DFFASR} $name]} {
     incr plain_flops
@@ -408,7 +423,7 @@ foreach inst [$block getInsts] {
 # a slice's chains as its own check traced them
 set slice_chain [dict create]
 if {[llength $scan_slices]} {
-  set traced build/nac_slice/reports/scan_chains_$stage.txt
+  set traced $slice_build/reports/scan_chains_$stage_name.txt
   if {![file exists $traced]} {
     fail "no traced slice chains in $traced"
   } else {
@@ -431,6 +446,7 @@ dict for {name indexes} $scan_slices {
 }
 
 set chained 0
+set spare_chained 0
 set domains {}
 set lengths {}
 set traced_lines {}
@@ -479,6 +495,9 @@ foreach {port indexes} $plan {
       }
       incr length
       incr own
+      if {[string match spare_* [$inst getName]]} {
+        incr spare_chained
+      }
       if {$length > 1000000} break
       set source [scan_source [[$inst findITerm SI] getNet]]
     }
@@ -521,16 +540,17 @@ dict for {port list} $lengths {
     pass [format "%d chains on %s within %.1f flops of their mean of %.1f" [llength $list] $port $spread $mean]
   }
 }
-if {$chained != $scan_flops} {
-  fail "$chained of $scan_flops scan flops are on a chain"
+if {$chained - $spare_chained != $scan_flops} {
+  fail "[expr {$chained - $spare_chained}] of $scan_flops scan flops are on a chain"
 } else {
   pass "$scan_flops scan flops on [dict size $through] + [llength [join [dict values $scan_chains]]] chains"
 }
+puts "spare cells, apart from the full-scan rule: $spare_gates gates and $spare_flops flops, $spare_chained of them on a chain"
 
 # the traced lengths, for the level above, from an unedited design only
 if {![info exists ::env(CASE)]} {
   file mkdir $build/reports
-  set handle [open $build/reports/scan_chains_$stage.txt w]
+  set handle [open $build/reports/scan_chains_$stage_name.txt w]
   puts $handle [join $traced_lines \n]
   close $handle
 }

@@ -1,7 +1,14 @@
 read_db $::env(STAGE_DB)
 set block [ord::get_db_block]
 
-# scan flops on stitched chains only
+# a kept case edits the loaded design before the netlist is written
+if {[info exists ::env(CASE)]} {
+  puts "case: $::env(CASE)"
+  source $::env(CASE)
+}
+
+# scan flops on stitched chains only; spare flops have their scan input on their cluster's tie net and stay
+# off the chains until a metal-only change uses them
 proc driven {net} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "INPUT"} {
@@ -17,8 +24,13 @@ proc driven {net} {
 }
 
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   incr scan_flops
   set net [[$inst findITerm SI] getNet]
   if {$net eq "NULL" || ![driven $net]} {
@@ -28,7 +40,7 @@ foreach inst [$block getInsts] {
 if {$scan_flops == 0} {
   error "stage netlist: no scan flop in $::env(STAGE_DB)"
 }
-puts "stage netlist: $scan_flops scan flops, all on chains"
+puts "stage netlist: $scan_flops scan flops, all on chains, and $spare_flops spare flops off them"
 
 # physical-only cells have no logic to compare
 set physical {}

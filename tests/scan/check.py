@@ -7,6 +7,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("log")
 parser.add_argument("status", type=int, help="exit status of the simulator")
 parser.add_argument("--expect-fail", action="store_true", help="a bad case: the flush must fail")
+parser.add_argument("--case", default="the bad case", help="the bad case's file, named in the verdict")
 args = parser.parse_args()
 
 try:
@@ -28,8 +29,8 @@ for line in lines:
 
 if args.expect_fail:
     if args.status == 0 or done or not failed or not complete:
-        sys.exit(f"scan: the bad case was not caught by the flush (exit {args.status}, {len(failed)} chains failed)")
-    print(f"scan: bad case failed as it must on chains {', '.join(failed)} (exit {args.status})")
+        sys.exit(f"scan: {args.case} was not caught by the flush (exit {args.status}, {len(failed)} chains failed)")
+    print(f"scan: flush failed as it must on {args.case}: chains {', '.join(failed)} (exit {args.status})")
 elif args.status != 0 or not done or failed or not complete:
     tail = "\n".join(text.splitlines()[-10:])
     sys.exit(f"{tail}\nscan: failed (exit {args.status}, {len(failed)} chains failed, finished {done})")

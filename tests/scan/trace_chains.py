@@ -5,6 +5,8 @@ import sys
 from collections import defaultdict
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
+# spare flops stay off the chains until a metal-only change uses one
+SPARE_PREFIX = "spare_"
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+|[(){}\[\]:;,.=#]")
 
 
@@ -322,10 +324,12 @@ def trace(level, chains_of_blocks):
             problems.append(f"chain {index}: clocks {sorted(map(str, clocks))}")
         chains.append({"index": index, "scan_in": start, "scan_out": end, "length": length, "inverts": inverted,
                        "gates": gates, "clock": sorted(map(str, clocks))[0], "through": parts})
-    orphans = [name for name in level.cell if level.scan_flop(name) and name not in visited]
+    unchained = [name for name in level.cell if level.scan_flop(name) and name not in visited]
+    spares = [name for name in unchained if name.startswith(SPARE_PREFIX)]
+    orphans = [name for name in unchained if not name.startswith(SPARE_PREFIX)]
     if orphans:
         problems.append(f"{len(orphans)} scan flops on no chain, such as {orphans[0]}")
-    return chains, problems
+    return chains, problems, len(spares)
 
 
 def level_cells(modules, top):
@@ -386,9 +390,9 @@ def main():
     failed = False
     for name in [*blocks, args.top]:
         level = Level(modules[name], {key: value for key, value in blocks.items() if key != name})
-        chains, problems = trace(level, chains_of_blocks)
+        chains, problems, spares = trace(level, chains_of_blocks)
         chains_of_blocks[name] = {chain["scan_in"]: chain for chain in chains}
-        lines.append(f"{name}: {len(chains)} chains")
+        lines.append(f"{name}: {len(chains)} chains, {spares} spare flops on none")
         for chain in chains:
             blocks_passed = [part for part in chain["through"] if ".scan_in[" in part]
             lines.append(f"  chain {chain['index']:2d}  {chain['clock']:10s}  length {chain['length']:5d}  "

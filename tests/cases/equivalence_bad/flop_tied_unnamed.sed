@@ -1,0 +1,7 @@
+# a cluster built as a spare one but without the spare prefix: its flop is a register that synthesis never made
+/^endmodule/i\
+ TIELOx1_ASAP7_75t_R unused_99_tie (.L(unused_99_tie_lo));\
+ SDFHx1_ASAP7_75t_R unused_99_flop (.CLK(unused_99_tie_lo),\
+    .D(unused_99_tie_lo),\
+    .SE(unused_99_tie_lo),\
+    .SI(unused_99_tie_lo));

@@ -12,7 +12,7 @@ TARGETS_MODES := func shift
 TARGETS_CORNERS := ss ff
 targets_flat := $(foreach mode,$(TARGETS_MODES),$(foreach corner,$(TARGETS_CORNERS),targets-flat-$(mode)-$(corner)))
 targets_checks := $(targets_flat) targets-clock-ss targets-clock-ff targets-hold targets-slvt targets-utilization \
-  targets-ir targets-clock-slew
+  targets-spares targets-reach targets-ir targets-clock-slew
 targets_env = PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(TARGETS_TOP) SLICE_DIR=$(TARGETS_SLICE)
 targets_sdc := constraints/nac_top.sdc constraints/nac_slice.sdc
 
@@ -41,14 +41,15 @@ targets-clock-ss targets-clock-ff: targets-clock-%:
 	$(targets_env) MODE=func CORNER=$* REPORT=$(TARGETS_DIR)/clock_$*.txt \
 	  $(PNR) scripts/targets/clock.tcl > $(TARGETS_DIR)/clock_$*.log 2>&1 || (grep -h "FAIL\|Error" $(TARGETS_DIR)/clock_$*.log; exit 1)
 
-# cell figures of each level from its DEF, then hold buffers, SLVT and utilization of both together
+# cell figures of each level from its DEF, then hold buffers, SLVT and utilization of both together, and
+# the spares' area and reach of each level
 targets-cells:
 	@mkdir -p $(TARGETS_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(TARGETS_SLICE)/final.def REPORT=$(TARGETS_DIR)/cells_nac_slice.txt \
 	  $(OPENROAD) scripts/targets/cells.tcl > $(TARGETS_DIR)/cells_nac_slice.log 2>&1 || (tail -3 $(TARGETS_DIR)/cells_nac_slice.log; exit 1)
 	PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEF=$(TARGETS_SLICE_LEF) DEF=$(TARGETS_TOP)/final.def REPORT=$(TARGETS_DIR)/cells_nac_top.txt \
 	  $(OPENROAD) scripts/targets/cells.tcl > $(TARGETS_DIR)/cells_nac_top.log 2>&1 || (tail -3 $(TARGETS_DIR)/cells_nac_top.log; exit 1)
-targets-hold targets-slvt targets-utilization: targets-%: targets-cells
+targets-hold targets-slvt targets-utilization targets-spares targets-reach: targets-%: targets-cells
 	$(PYTHON) scripts/targets/cells.py $* $(TARGETS_DIR)/cells_nac_slice.txt $(TARGETS_DIR)/cells_nac_top.txt $(TARGETS_DIR)/$*.txt
 
 # static drop per rail, the slice's and the top's added, from each level's sign-off report
@@ -77,10 +78,11 @@ targets-bad:
 	  name=$$(basename $$case .tcl); \
 	  $(call targets_expect_fail,$(targets_env) MODE=func CORNER=ss CASE=$$case REPORT=$(targets_bad_out)/$$name.txt $(PNR) scripts/targets/clock.tcl,$$name,clock); \
 	done
-	@for case in $(wildcard $(targets_bad_dir)/hold_*.tcl $(targets_bad_dir)/slvt_*.tcl $(targets_bad_dir)/utilization_*.tcl); do \
+	@for case in $(foreach check,hold slvt utilization spares reach,$(wildcard $(targets_bad_dir)/$(check)_*.tcl)); do \
 	  name=$$(basename $$case .tcl); check=$${name%%_*}; \
 	  $(call targets_expect_fail,$(call targets_bad_cells,nac_slice,) && $(call targets_bad_cells,nac_top,BLOCK_LEF=$(TARGETS_SLICE_LEF)) && \
 	    $(PYTHON) scripts/targets/cells.py $$check $(targets_bad_out)/$$name.nac_slice.txt $(targets_bad_out)/$$name.nac_top.txt $(targets_bad_out)/$$name.txt,$$name,$$check); \
+	  grep -q "^FAIL: $$check:" $(targets_bad_out)/$$name.log || { echo "targets: $$check stopped on $$name before its own figure"; exit 1; }; \
 	done
 	@for case in $(wildcard $(targets_bad_dir)/ir_*.top.json); do \
 	  name=$$(basename $$case .top.json); \

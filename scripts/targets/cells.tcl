@@ -10,14 +10,15 @@ if {[info exists ::env(CASE)]} {
   source $::env(CASE)
 }
 
-# fill and decap (CORE SPACER) are left out; taps count in the area but not as cells
+# fill and decap (CORE SPACER) are left out; taps and spares count in the area but not as cells
 set dbu [$block getDbUnitsPerMicron]
-foreach key {cells slvt taps spacers srams blocks hold_buffers} {
+foreach key {cells slvt taps spacers srams blocks hold_buffers spares} {
   set count($key) 0
 }
-foreach key {cell_area sram_area hold_area} {
+foreach key {cell_area sram_area hold_area spare_area} {
   set area($key) 0.0
 }
+set measured {}
 set excluded {}
 set blocks {}
 foreach inst [$block getInsts] {
@@ -47,8 +48,15 @@ foreach inst [$block getInsts] {
       continue
     }
   }
-  incr count(cells)
+  lappend measured $inst
   set area(cell_area) [expr {$area(cell_area) + $size}]
+  if {[regexp {^spare_([0-9]+)_} [$inst getName] -> cluster]} {
+    incr count(spares)
+    set area(spare_area) [expr {$area(spare_area) + $size}]
+    lappend cluster_members($cluster) $inst
+    continue
+  }
+  incr count(cells)
   if {[string match *_ASAP7_75t_SL $name]} {
     incr count(slvt)
   }
@@ -61,18 +69,51 @@ foreach inst [$block getInsts] {
     set area(hold_area) [expr {$area(hold_area) + $size}]
   }
 }
+
+# reach: each cell's centre to the centre of the nearest spare cluster's box
+set centres {}
+foreach {cluster members} [array get cluster_members] {
+  set boxes [lmap inst $members {$inst getBBox}]
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  lappend centres [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]
+}
+set reach_worst none
+set reach_cell none
+if {[llength $centres]} {
+  set reach_worst 0.0
+  foreach inst $measured {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set nearest Inf
+    foreach {cx cy} $centres {
+      set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+    }
+    if {$nearest > $reach_worst} {
+      set reach_worst $nearest
+      set reach_cell [$inst getName]
+    }
+  }
+  set reach_worst [format %.2f $reach_worst]
+}
+
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
 file mkdir [file dirname $::env(REPORT)]
 set handle [open $::env(REPORT) w]
 puts $handle "design [$block getName]"
-foreach key {cells slvt taps spacers srams blocks hold_buffers} {
+foreach key {cells slvt taps spacers srams blocks hold_buffers spares} {
   puts $handle "$key $count($key)"
 }
-foreach key {cell_area sram_area hold_area} {
+puts $handle "clusters [array size cluster_members]"
+foreach key {cell_area sram_area hold_area spare_area} {
   puts $handle [format "%s_um2 %.3f" $key $area($key)]
 }
+puts $handle "reach_worst_um $reach_worst $reach_cell"
 puts $handle [format "core_area_um2 %.3f" $core_area]
 puts $handle "block_masters [lsort -unique $blocks]"
 puts $handle "excluded [lsort -unique $excluded]"

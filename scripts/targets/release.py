@@ -1,7 +1,7 @@
 import os
 
 
-def release_figures(path=os.path.join(os.path.dirname(os.path.abspath(__file__)), "release_1_0.txt")):
+def release_figures(path=os.path.join(os.path.dirname(os.path.abspath(__file__)), "release_1_1.txt")):
     """{key: (value, allowance)} of the release that the current one is held against."""
     figures = {}
     with open(path) as stream:

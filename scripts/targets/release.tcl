@@ -1,5 +1,5 @@
 # figures of the release that the current one is held against: key -> {value allowance}
-proc release_figures {{path scripts/targets/release_1_0.txt}} {
+proc release_figures {{path scripts/targets/release_1_1.txt}} {
   set figures [dict create]
   set handle [open $path]
   foreach line [split [read $handle] \n] {

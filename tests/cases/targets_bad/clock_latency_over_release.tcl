@@ -1,4 +1,4 @@
-# source latency that puts the latest sink at 570 ps: under 595 ps, but over release 1.0's insertion and its
+# source latency that puts the latest sink at 570 ps: under 595 ps, but over release 1.1's insertion and its
 # allowance
 set latest 0.0
 foreach pin [all_registers -clock core_clk -clock_pins] {

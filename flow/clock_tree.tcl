@@ -216,11 +216,29 @@ if {[info exists ::env(BLOCK_DIRS)]} {
         estimate_parasitics -placement
         incr added
       }
-      # the last buffer stays only if it brings the pin nearer the target than it was without it
-      if {$added && [get_property $pin arrival_max_rise] - $target > $target - $previous} {
-        remove_buffers [list [[[[$inst findITerm clk] getNet] getFirstOutput] getInst] getName]]
+      # the last buffer takes the size that brings the pin nearest the target, since one buffer with its wire
+      # can be a step of 30 ps, and stays only if it brings the pin nearer than it was without it
+      if {$added} {
+        set last [[[$inst findITerm clk] getNet] getFirstOutput]
+        set last [$last getInst]
+        set best [$last getMaster]
+        set best_error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+        foreach size $clock_balance_sizes {
+          $last swapMaster [[ord::get_db] findMaster $size]
+          estimate_parasitics -placement
+          set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+          if {$error < $best_error} {
+            set best [$last getMaster]
+            set best_error $error
+          }
+        }
+        $last swapMaster $best
         estimate_parasitics -placement
-        incr added -1
+        if {$best_error > $target - $previous} {
+          remove_buffers [list [$last getName]]
+          estimate_parasitics -placement
+          incr added -1
+        }
       }
       puts [format "clock tree: %s/clk at %.1f ps for a target of %.1f ps (own mean %.1f, block mean %.1f), %d delay buffers" \
         [$inst getName] [get_property $pin arrival_max_rise] $target $own_mean $block_mean $added]
@@ -251,9 +269,12 @@ foreach {gate count} $clock_late_gates {
     error "clock tree: no clock gate $gate"
   }
   set pin [get_pins $gate/CLK]
-  set gated [get_pins -of_objects [get_nets -of_objects [get_pins $gate/GCLK]] -filter "direction == input"]
+  set gated [gated_registers $gate]
   set others {}
   foreach register [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    # an SRAM's clock at this stage is no bound: the top's queue read 460 ps here and came out under the
+    # flops once routed
+    if {[string match fakeram* [get_property [get_cells -of_objects $register] ref_name]]} continue
     if {[lsearch -exact $gated $register] < 0} {
       lappend others $register
     }
@@ -265,7 +286,7 @@ foreach {gate count} $clock_late_gates {
   set name [string map {. _} $gate]
   set added 0
   while {$added < $count} {
-    insert_buffer -load_pins [list $pin] -buffer_cell $clock_delay_buffer -location $location \
+    insert_buffer -load_pins [list $pin] -buffer_cell $clock_late_buffer -location $location \
       -buffer_name ${name}_late -net_name ${name}_late_clock
     estimate_parasitics -placement
     if {[latest_arrival $gated] > $ceiling} {
@@ -282,6 +303,10 @@ if {[llength $clock_late_gates]} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# spare flops, kept off the tree since the tree builder stops on an untouchable register
+source flow/spares.tcl
+create_spare_flops
 
 # timing repair
 repair_timing -setup -repair_tns 100 -setup_margin $setup_repair_margin

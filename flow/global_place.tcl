@@ -77,4 +77,9 @@ global_connect
 # a first placement for the scan chains to follow
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -density $place_density
+
+# spare gates, fixed among the placed cells
+source flow/spares.tcl
+create_spare_clusters [$spare_targets]
+
 save_stage 5_gpl

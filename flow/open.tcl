@@ -66,3 +66,23 @@ proc save_stage {name} {
   write_db $::build/$name.odb
   write_def $::build/$name.def
 }
+
+# clock pins of the registers behind a clock gate, through the buffers that the tree put under it
+proc gated_registers {gate} {
+  set pins {}
+  set pending [list [[[[ord::get_db_block] findInst $gate] findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst getFirstOutput] getNet]
+      } else {
+        lappend pins [get_pins [get_full_name [get_cells [$inst getName]]]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}

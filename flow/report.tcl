@@ -26,6 +26,8 @@ proc report_stage {stage} {
   set cell_area 0.0
   set macro_area 0.0
   set hold_buffers 0
+  set spares 0
+  set spare_area 0.0
   set hold_area 0.0
   array set threshold {R 0 L 0 SL 0}
   foreach inst [$block getInsts] {
@@ -47,8 +49,14 @@ proc report_stage {stage} {
       set cell_area [expr {$cell_area + $area}]
       continue
     }
-    incr cells
     set cell_area [expr {$cell_area + $area}]
+    # spare cells count into the area and utilization, and into no cell, hold or threshold figure
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+      set spare_area [expr {$spare_area + $area}]
+      continue
+    }
+    incr cells
     if {[string match hold* [$inst getName]]} {
       incr hold_buffers
       set hold_area [expr {$hold_area + $area}]
@@ -73,6 +81,8 @@ proc report_stage {stage} {
   puts $handle "cells $cells"
   puts $handle [format "slvt_share %.3f" [expr {$cells ? double($threshold(SL)) / $cells : 0}]]
   puts $handle [format "threshold R %d L %d SL %d" $threshold(R) $threshold(L) $threshold(SL)]
+  puts $handle [format "spare_cells %d" $spares]
+  puts $handle [format "spare_area_um2 %.2f" $spare_area]
   puts $handle [format "cell_area_um2 %.1f" $cell_area]
   puts $handle [format "macro_area_um2 %.1f" $macro_area]
   puts $handle [format "core_area_um2 %.1f" $core_area]
@@ -82,6 +92,12 @@ proc report_stage {stage} {
   puts $handle [format "hold_buffer_share %.3f" [expr {$hold_area / $cell_area}]]
   puts $handle [format "wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   puts $handle [format "tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  # the event path's winner register at the top, watched at every stage
+  set winner [get_pins -quiet -hierarchical u_spine.u_event_path.u_arbiter.winner_event*/D]
+  if {[llength $winner]} {
+    set path [lindex [find_timing_paths -to $winner -path_delay max -group_path_count 1] 0]
+    puts $handle [format "winner_event_slack_ps %.1f" [get_property $path slack]]
+  }
   puts $handle $timing
   close $handle
   puts "report: $file"

@@ -54,6 +54,10 @@ set entry_buffer BUFx4_ASAP7_75t_R
 set scan_chains {clk {0 1 2 3}}
 set scan_slices {}
 
+# spare clusters: the logic region's grid pitch (um), about 2% of the slice's cells with the pin channels' six
+set spare_pitch 21
+set spare_targets spare_targets_slice
+
 # clock tree
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
@@ -96,6 +100,9 @@ set eco_hold_margin 6
 # a surplus hold buffer goes only where its paths keep this much hold slack on the routed wires, since the
 # merged net is routed again
 set surplus_hold_margin 8
+
+# SLVT cells go back to LVT wherever the worst path through them keeps this setup slack at SS (ps)
+set threshold_margin 30
 
 # finishing: plain fillers, since decaps placed after routing can meet the wires
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -63,6 +63,13 @@ set scan_chains {clk_core {16 17 18} clk_fabric {19}}
 set scan_segment_clock clk_core
 set scan_slices {u_slice0 {0 1 2 3} u_slice1 {4 5 6 7} u_slice2 {8 9 10 11} u_slice3 {12 13 14 15}}
 
+# spare clusters: the strips' pitch (um), the clusters in each narrow channel and the spine's grid, about 2% of the
+# top's own cells
+set spare_strip_pitch 45
+set spare_channel_clusters 3
+set spare_spine_grid {4 3}
+set spare_targets spare_targets_top
+
 # clock tree: the trunk over the slices runs on M6 and M7, and each slice's clock pin is balanced by the
 # tree delay that its timing view gives
 set clock_wire_layer M6
@@ -83,11 +90,14 @@ set clock_gate_reach 5.0
 # ahead of each slice's clock pin, in steps of about 15 ps at the slow corner
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_balance_tolerance 8
-# the arbiter's winner register is clocked late on purpose: its worst path, from the event FIFOs' counts through
-# the round-robin select and the FIFOs' read multiplexers, lost 59 ps to the clock at release 1.0 (launch 513 ps,
-# capture 454 ps at SS); one delay buffer, about 20 ps at SS, goes in if it stays no later than the level's
-# latest register
+# sizes that the last of those buffers may take, for steps finer than its own
+set clock_balance_sizes {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+# the arbiter's winner register may be clocked late on purpose: its worst path, from the event FIFOs' counts
+# through the round-robin select and the FIFOs' read multiplexers, loses some 60 ps to the clock. One delay buffer
+# goes in if the registers under the gate, reached through the tree's buffers below it, stay no later than the
+# level's latest flop, and the routed repair sizes it again or takes it out by the same rule
 set clock_late_gates {u_spine.u_event_path.u_arbiter.u_winner_gate.u_icg 1}
+set clock_late_buffer BUFx4_ASAP7_75t_L
 
 # timing repair: a slew margin in percent, since routed wires come out longer than estimated; the scan
 # enable tree, repaired only here because case analysis hides it later, came out 16% over its estimate
@@ -112,6 +122,9 @@ set eco_hold_margin 3
 # a surplus hold buffer goes only where its paths keep this much hold slack on the routed wires, since the
 # merged net is routed again
 set surplus_hold_margin 5
+
+# SLVT cells go back to LVT wherever the worst path through them keeps this setup slack at SS (ps)
+set threshold_margin 30
 
 # finishing: plain fillers, since decaps placed after routing can meet the wires
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -15,8 +15,9 @@ BUILD := build
 include scripts/targets.mk
 include scripts/budgets.mk
 include scripts/census.mk
+include scripts/spares.mk
 
-.PHONY: FORCE all ci ci-flow synth place groute final pictures handoff signoff doc-tables check-floorplan check-floorplan-bad window-path views-nac_slice $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) scan-$(level) place-$(level) cts-$(level) groute-$(level) route-$(level) final-$(level) pictures-$(level) check-floorplan-$(level))
+.PHONY: FORCE all ci ci-flow synth place groute final pictures handoff signoff doc-tables check-floorplan check-floorplan-bad check-floorplan-spare stitch-bad window-path views-nac_slice $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) scan-$(level) place-$(level) cts-$(level) groute-$(level) route-$(level) final-$(level) pictures-$(level) check-floorplan-$(level))
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -40,7 +41,7 @@ blackboxes_nac_top := nac_slice
 blocks_nac_slice :=
 blocks_nac_top := $(BUILD)/nac_slice
 
-common_flow = flow/open.tcl flow/report.tcl flow/$(1)/settings.tcl constraints/$(1).sdc tools/router.tcl
+common_flow = flow/open.tcl flow/report.tcl flow/spares.tcl flow/hold_surplus.tcl flow/$(1)/settings.tcl constraints/$(1).sdc tools/router.tcl
 
 # layout views for streaming: the kit's technology and cells, the SRAMs, and hardened blocks with their own GDS
 layout_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -112,8 +113,10 @@ final-$(1): $(BUILD)/$(1)/final/final.gds
 	@grep -h "^wns_ps\|^tns_ps\|^worst slack min\|^cells\|^utilization\|^slvt_share" $(BUILD)/$(1)/reports/12_final.txt
 
 # pictures of the final layout, and of the congestion of a global route after the clock tree, drawn by openroad
-$(BUILD)/$(1)/layout.png $(BUILD)/$(1)/layout_small.png &: $(BUILD)/$(1)/final/final.def flow/picture.tcl flow/shrink_picture.py
+$(BUILD)/$(1)/layout.png $(BUILD)/$(1)/layout_small.png &: $(BUILD)/$(1)/final/final.def flow/picture.tcl flow/shrink_picture.py flow/mark_spares.py
 	QT_QPA_PLATFORM=offscreen PICTURE=layout STAGE=final/final $(call pnr_env,$(1)) $(OPENROAD) flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 || (tail -20 $(BUILD)/$(1)/picture.log; exit 1)
+	$(PYTHON) flow/mark_spares.py $(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/layout_large.png
+	$(PYTHON) flow/mark_spares.py $(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/layout_small_large.png
 	$(PYTHON) flow/shrink_picture.py $(BUILD)/$(1)/layout_large.png $(BUILD)/$(1)/layout.png 4
 	$(PYTHON) flow/shrink_picture.py $(BUILD)/$(1)/layout_small_large.png $(BUILD)/$(1)/layout_small.png 4
 $(BUILD)/$(1)/congestion.png $(BUILD)/$(1)/congestion_small.png &: $(BUILD)/$(1)/8_cts.odb flow/picture.tcl
@@ -152,6 +155,49 @@ check-floorplan-bad: $(BUILD)/nac_slice/7_place.odb $(BUILD)/nac_top/7_place.odb
 	  fi; \
 	done
 
+# a spare cluster added to each level: the check passes and lists the spare cells apart; FLOORPLAN_STAGE=final/final
+# runs it on the final databases, where the flow's own spare flops stand. The unedited slice goes first, since
+# the top's check follows its chains by the lengths that it traced
+FLOORPLAN_STAGE ?= 7_place
+check-floorplan-spare: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(FLOORPLAN_STAGE).odb)
+	@for level in $(LEVELS); do \
+	  run="env DESIGN=$$level BUILD_DIR=$(BUILD)/$$level BLOCK_DIRS=$(BUILD)/nac_slice STAGE=$(FLOORPLAN_STAGE)"; \
+	  log=$(BUILD)/$$level/check_spare.log; \
+	  if [ $$level = nac_slice ]; then \
+	    $$run $(OPENROAD) scripts/check_floorplan.tcl > $$log 2>&1 || { grep FAIL $$log; echo "floorplan check failed on $$level"; exit 1; }; \
+	    echo "floorplan check passed $$level at $(FLOORPLAN_STAGE): $$(grep -m1 '^spare cells' $$log)"; \
+	  fi; \
+	  $$run CASE=tests/cases/spare/cluster.tcl $(OPENROAD) scripts/check_floorplan.tcl > $$log 2>&1 || \
+	    { grep FAIL $$log; echo "floorplan check failed on $$level with a spare cluster added"; exit 1; }; \
+	  echo "floorplan check passed $$level at $(FLOORPLAN_STAGE) with a spare cluster added: $$(grep -m1 '^spare cells' $$log)"; \
+	done
+
+# the stitch must stop on each kept bad input, a flop that it cannot stitch and that is no spare, and pass a
+# spare cluster by, whose flop stays off the chains; each case edits a copy of the slice's stage before the stitch
+stitch_bad_cases := $(wildcard tests/cases/stitch_bad/*.tcl)
+
+stitch-bad: $(BUILD)/nac_slice/5_gpl.odb flow/scan_stitch.tcl
+	@test -n "$(stitch_bad_cases)" || { echo "scan stitch: no bad cases in tests/cases/stitch_bad"; exit 1; }
+	@for case in tests/cases/spare/cluster.tcl $(stitch_bad_cases); do \
+	  work=$(BUILD)/stitch_bad/$$(basename $$case .tcl); rm -rf $$work && mkdir -p $$work; \
+	  STAGE_DB=$< EDITED_DB=$$work/5_gpl.odb CASE=$$case $(PNR) tests/cases/spare/edit_stage.tcl > $$work/edit.log 2>&1 || \
+	    { tail -5 $$work/edit.log; exit 1; }; \
+	  DESIGN=nac_slice BUILD_DIR=$$work $(PNR) flow/scan_stitch.tcl > $$work/stitch.log 2>&1; status=$$?; \
+	  if [ $$case = tests/cases/spare/cluster.tcl ]; then \
+	    test $$status -eq 0 || { tail -5 $$work/stitch.log; echo "scan stitch failed on a spare cluster"; exit 1; }; \
+	    STAGE_DB=$$work/6_stitch.odb NETLIST=$$work/6_stitch.v $(PNR) scripts/write_stage_netlist.tcl > $$work/netlist.log 2>&1 && \
+	      grep -q "all on chains, and [1-9][0-9]* spare flops off them" $$work/netlist.log || \
+	      { tail -5 $$work/netlist.log; echo "scan stitch: the spare flop is not off the chains"; exit 1; }; \
+	    echo "scan stitch passed a spare cluster by: $$(grep -m1 -o '[0-9]* scan flops, all on chains.*' $$work/netlist.log)"; \
+	  elif [ $$status -eq 0 ]; then \
+	    echo "scan stitch passed a bad input: $$case"; exit 1; \
+	  elif grep -q "scan stitch: " $$work/stitch.log; then \
+	    echo "scan stitch failed as it must on $$case: $$(grep -m1 -o 'scan stitch: .*' $$work/stitch.log)"; \
+	  else \
+	    tail -5 $$work/stitch.log; echo "scan stitch: $$case failed elsewhere"; exit 1; \
+	  fi; \
+	done
+
 # the coalescing window's worst path at the slow corner, at placement and on the routed layout
 window-path: $(BUILD)/nac_top/7_place.odb $(BUILD)/nac_top/final/final.odb
 	for stage in 7_place final; do \
@@ -173,7 +219,7 @@ early-nac_top: $(slice_views)
 # landing checks: the flow through placement at both levels with its own checks, equivalence of the
 # placed slice and the top's netlist, the unknown-value simulation, the early sign-off, and the
 # function groups of both levels side by side
-ci-flow: synth place check-floorplan check-floorplan-bad
+ci-flow: synth place check-floorplan check-floorplan-bad check-floorplan-spare stitch-bad
 	$(MAKE) -f tools/equivalence.mk equivalence
 	$(MAKE) -f tools/equivalence.mk equivalence-nac_top
 	$(MAKE) -f tools/simulation.mk xcheck xcheck-bad
@@ -203,8 +249,11 @@ signoff: handoff
 	signoff run signoff/nac_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) targets || status=1; \
 	$(MAKE) targets-bad || status=1; \
-	$(MAKE) -f tools/simulation.mk scan-shift scan-shift-bad xcheck-netlist || status=1; \
+	$(MAKE) -f tools/simulation.mk scan-shift scan-shift-bad scan-shift-spare xcheck-netlist || status=1; \
+	$(MAKE) -f tools/equivalence.mk equivalence-routed equivalence-routed-nac_top || status=1; \
 	$(MAKE) views-compare views-compare-bad || status=1; \
+	$(MAKE) spare-check spare-check-bad || status=1; \
+	$(MAKE) check-floorplan-spare FLOORPLAN_STAGE=final/final || status=1; \
 	exit $$status
 
 # tables of the integration notes, generated from the routed build and named after its run:
@@ -215,3 +264,4 @@ doc-tables:
 	$(MAKE) budgets BUDGETS_RUN="$(RUN)"
 	$(MAKE) -f tools/simulation.mk scan-netlists SCAN_RUN="$(RUN)"
 	cp $(BUILD)/scan/nac_top/chains.rst doc/generated/scan_chains.rst
+	$(MAKE) spare-tables RUN="$(RUN)"

@@ -20,9 +20,14 @@ read_def $build/$::env(STAGE).def
 if {$::env(PICTURE) eq "layout"} {
   # cells and macros; the wires and the power mesh would hide them
   set hide {-display_option {"Instances/Physical/*" false} -display_option {"Nets/Signal" false} -display_option {"Nets/Clock" false} -display_option {"Nets/Power" false} -display_option {"Nets/Ground" false}}
-  # drawn four times as large as wanted and shrunk after, since the viewer leaves out cells under a pixel
-  save_image -width 4800 {*}$hide $build/layout_large.png
-  save_image -width 3200 {*}$hide $build/layout_small_large.png
+  # drawn four times as large as wanted and shrunk after, since the viewer leaves out cells under a pixel; over
+  # exactly the die, so that the spare clusters can be framed by their DEF places
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
+  save_image -area $area -width 4800 {*}$hide $build/layout_large.png
+  save_image -area $area -width 3200 {*}$hide $build/layout_small_large.png
 } else {
   # the map comes from openroad's own global route of the placement, with the flow's layers and adjustment
   set_routing_layers -signal $signal_layers

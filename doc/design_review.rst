@@ -160,3 +160,43 @@ The plan to recover the hold cells' area at the frozen RTL and outline (release 
      - low
      - Quoted correctly.
      - none needed
+
+Spare cells
+-----------
+
+The plan to add spare cells at the frozen RTL and outline (release 1.2) was reviewed the same way, with release 1.1's scripts and records and a clean build of its commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 24
+     - Spares made untouchable before the tree stop it: the tree builder stops on a dont_touch flop, so a dont_touch spare flop placed before the clock tree halts the tree stage of both levels.
+     - high
+     - Spare gates are fixed and dont_touch from global placement; the spare flop's site is held by a placement blockage and the flop is created there after the tree, then fixed and set dont_touch. The spare check shows every spare present, unmoved, tied and unloaded on the final databases.
+     - both levels built through the tree and routing with the spares in place (run record 017); the spare check with its bad inputs of a moved spare and a loaded output
+   * - 25
+     - Spare scan flops break the project's scan and equivalence scripts: the stage netlist writer stops on a scan input that is not on a chain, the equivalence job refuses registers that its record does not name, the chain trace counts scan flops on no chain, and the stitch finds no clock on a tied clock pin.
+     - high
+     - The fixed ``spare_`` prefix is passed over by the stage netlist writer, the register record, the chain trace and the stitch, each of which still fails on a non-spare flop that is off a chain.
+     - the bad inputs of an unstitched non-spare flop for each script; the routed slice's equivalence, the chain trace and the scan flush of the routed netlists with the spare flops in them
+   * - 26
+     - The plan named the routed database as the start of later changes, but the signed-off layout is the final one: the stage after routing removes surplus hold cells and the final stage adds fill, so a later change compared with the base layers against the routed database would fail.
+     - medium
+     - The start is each level's final database of release 1.2, rebuilt exactly from its commit at a pinned thread count.
+     - a second build of the release commit from an empty folder whose final reports and DEF match the first (run record 017)
+   * - 27
+     - The rule to route the top only with its global-route setup met had no way out: release 1.1 read -57.3 ps on the event winner register there and +44.0 ps once routed, two fixes had failed on the tree, and spare clusters on the spine take sites along the path.
+     - medium
+     - A third fix of the cause is tried and recorded; the path is judged on the routed and extracted layout at SS; its global-route figure must be no worse than -57.3 ps, and if the fix fails the top is routed as in release 1.1 and the path stays open.
+     - the winner path at global route and routed, before and after (run record 017)
+   * - 28
+     - Two clusters in each slice pin channel miss the 25 um reach: at the quarter points, with three more over the logic region, 764 of the slice's cells lie beyond 25 um, the worst 31.7 um in the band between the SRAM rows.
+     - low
+     - Three clusters in each pin channel, one at the band's height, and the slice's global-route overflow judged with them in place.
+     - the spare check's reach per level; the slice's global-route overflow with the clusters in place (run record 017)

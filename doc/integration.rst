@@ -97,3 +97,21 @@ SRAM views
 
 The SRAMs (``fakeram_256x64``, ``fakeram7_256x32`` and ``fakeram_256x128``) have typical timing views only and no layout.
 The block's constraints derate them by 10%, so every slack that passes through them is an estimate, and the chip must replace them with the real memories' views and layout.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry spare clusters for later changes of function in the metal layers alone (the specification, section Spare cells).
+A slice holds 16 clusters and the top 44, each of 17 RVT cells and a tie-low cell whose net drives every input of the cluster, and every output unconnected.
+Every spare name starts with ``spare_``, and every spare is fixed and set dont_touch.
+The spare flop of a cluster is on no clock and no scan chain, so a change that uses it must join its clock pin to a leaf of the level's tree and judge the skew and hold that this brings.
+
+A metal-only change may alter the wires and vias of M1 to M5 in a slice and of M1 to M7 at the top, and must leave the top's M8 and M9 mesh, every cell's place and every fill cell as they are.
+It reconnects spares by their pins, since the spares' own places are fixed.
+Its start is each level's final database, ``build/LEVEL/final/final.odb``, written after the stage that takes out surplus hold cells and repairs the routed layout, and after fill.
+That database is rebuilt exactly from the release commit by ``make final`` on a clean checkout with ``THREADS=8``: the router's results repeat only at a fixed thread count, and a build at another count is another layout.
+The sign-off of a later change compares its base layers, fill included, against that rebuilt database.
+
+The table below lists every spare of both levels with its place and tie net, written by the spare check from the final databases of the run that it names.
+
+.. include:: generated/spare_cells.rst

@@ -609,6 +609,46 @@ The slice keeps its state in its SRAMs, and no function of the slice is missing.
 
 The utilization in the frozen outline is 53.3% after layout (run record 013), inside the utilization check's band of 52% to 54%.
 
+Spare cells
+-----------
+
+Both levels carry spare clusters at the frozen RTL and outline, so that a later change of function can be made in the metal layers alone.
+A cluster holds 17 RVT cells in the sizes that the flow allows and a tie-low cell of its own, about 2.11 um2 in all:
+
+.. list-table:: Cluster contents
+   :header-rows: 1
+
+   * - cells
+     - instances (prefix ``spare_NN_``)
+   * - ``TIELOx1``
+     - ``tie``, whose output ``spare_NN_tie_lo`` drives every input of the cluster (41 loads)
+   * - two ``INVx1``, one ``BUFx2``
+     - ``inv_0``, ``inv_1``, ``buf``
+   * - two ``NAND2x1``, two ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``, ``and2``, ``or2``
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - ``aoi21``, ``oai21``, ``aoi22``, ``oai22``
+   * - ``NAND3x1``, ``NOR3x1``, ``XOR2x1``
+     - ``nand3``, ``nor3``, ``xor2``
+   * - ``SDFHx1``
+     - ``flop``, with clock, data, scan input and scan enable on the tie net
+
+Every spare output is left unconnected, and every spare instance name starts with ``spare_``.
+The spare flop is on no scan chain and on no clock; the change that uses it joins its clock pin to a leaf of the tree.
+
+The gates and tie cells are placed after the first global placement, on legal sites next to each cluster's target, fixed and set dont_touch, with the tie net.
+The flop's site beside its cluster is held by a placement blockage until the clock tree is built, and the flop is then placed there, fixed and set dont_touch, because the tree builder stops on an untouchable register.
+Repair, the tree and the surplus stage therefore leave every spare where it was placed, and the surplus stage removes only cells named as hold cells.
+The database records each spare's place when it is created, and the project's spare check compares the final database against that record.
+
+Clusters stand on a grid over each level's rows, so that every standard cell lies within 25 um of a cluster's centre.
+In a slice there are three clusters in each SRAM pin channel, one at the height of the routing band between the SRAM rows and one a third of the way from either end of the core to it, and ten over the logic region in two columns of five.
+At the top there are 13 clusters along each of the north and south strips, three in each narrow channel between slices, and a grid of four by three over the spine and its channels.
+Spare cells take between 1.5% and 2.5% of each level's own standard-cell area, counted apart from the function's cells.
+They count into the utilization, and into no cell count, hold-cell figure or SLVT share of the reports and the targets check.
+
+The scripts that walk scan flops (the stitch, the stage netlist writer, the register record of the equivalence job and the chain trace) pass over the ``spare_`` prefix, and still stop on any other flop that is off a chain.
+
 Power
 -----
 

@@ -1,31 +1,31 @@
 name,figure,value
 nac_slice,bench_desc_per_kcycle,2000
 nac_slice,bench_latency_cycles,10
-nac_slice,cell_area_um2,1662.95
+nac_slice,cell_area_um2,1697.99
 nac_slice,core_area_um2,10652.3
 nac_slice,die_area_um2,10652.3
 nac_slice,excepted_endpoints,8
 nac_slice,exceptions,6
-nac_slice,hold_slack_ns,0.004534
+nac_slice,hold_slack_ns,0.004989
 nac_slice,max_delays_ns,11
 nac_slice,period_ns,1
-nac_slice,power_mw,45.495
-nac_slice,setup_slack_ns,0.057468
+nac_slice,power_mw,45.4174
+nac_slice,setup_slack_ns,0.045005
 nac_slice,synth_cells,8332
 nac_slice,timed_endpoints,9980
-nac_slice,wire_length_um,169151
+nac_slice,wire_length_um,170741
 nac_top,bench_desc_per_kcycle,2000
 nac_top,bench_latency_cycles,10
-nac_top,cell_area_um2,5098.13
+nac_top,cell_area_um2,5165.69
 nac_top,core_area_um2,60747.5
 nac_top,die_area_um2,60747.5
 nac_top,excepted_endpoints,380
 nac_top,exceptions,10
-nac_top,hold_slack_ns,0.005746
+nac_top,hold_slack_ns,0.003036
 nac_top,max_delays_ns,11
 nac_top,period_ns,1
-nac_top,power_mw,213.762
-nac_top,setup_slack_ns,0.044001
+nac_top,power_mw,213.361
+nac_top,setup_slack_ns,0.032304
 nac_top,synth_cells,16963
 nac_top,timed_endpoints,35994
-nac_top,wire_length_um,416668
+nac_top,wire_length_um,420677

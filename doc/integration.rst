@@ -41,7 +41,7 @@ Clocks
 ------
 
 The core clock enters at ``clk_core`` and the fabric clock at ``clk_fabric``, both at the middle of the north edge.
-The port budgets (400 ps in and 500 ps out on the core clock, 1.0 ns in and 1.1 ns out on the fabric clock) count from the mean clock arrival at the port registers, so the chip balances its clock tree to these arrivals, taken from the sign-off of run record 016:
+The port budgets (400 ps in and 500 ps out on the core clock, 1.0 ns in and 1.1 ns out on the fabric clock) count from the mean clock arrival at the port registers, so the chip balances its clock tree to these arrivals, taken from the sign-off of run record 017:
 
 .. list-table::
    :header-rows: 1
@@ -51,15 +51,15 @@ The port budgets (400 ps in and 500 ps out on the core clock, 1.0 ns in and 1.1 
      - TT
      - FF
    * - ``core_clk``, mean arrival at the port registers
-     - 392 ps
-     - 291 ps
-     - 235 ps
+     - 401 ps
+     - 298 ps
+     - 240 ps
    * - ``fabric_clk``, mean arrival at the port registers
-     - 135 ps
-     - 96 ps
-     - 74 ps
+     - 139 ps
+     - 98 ps
+     - 76 ps
 
-The latest core clock pin, at the top level, is reached 433 ps after ``clk_core`` at SS without derates (455 ps with the 5% late derate), and the spread over every core flop and SRAM clock pin of both levels is 58 ps at SS and 40 ps at FF (run record 016).
+The latest core clock pin is reached 435 ps after ``clk_core`` at SS without derates (457 ps with the 5% late derate), and the spread over every core flop and SRAM clock pin of both levels is 60 ps at SS and 39 ps at FF (run record 017).
 The slice budgets below give each slice's clock latency at every corner.
 In mode ``shift`` both clocks run at 10 ns through the same ports.
 
@@ -69,8 +69,8 @@ Power
 The supplies are ``VDD`` and ``VSS``, on M9 straps 2 um wide at a pitch of 6 um: VDD straps centred at x = 4 + 6k um and VSS straps at x = 7 + 6k um.
 The block is fed from the chip's bumps, 50 um apart on each rail, each bump joining the M9 straps of its rail under a 16 um pad.
 Its drop figures assume bump rows on the block's horizontal centre line (y = 55.08 um) and 50 um above and below it, VDD bumps at x = 25 + 50k um and VSS bumps at x = 50 + 50k um.
-With that plan the static drop is 1.87% on VDD and 1.47% on VSS in the top's grid, and 2.15% and 1.81% with a slice's own drop added, against 3% (run record 016).
-These figures take the SRAMs at 3.0, 2.0 and 5.0 mW (session way, timer bank or profile copy, queue) and the logic at the activity of the testbench's sustained workload at TT, 214 mW in all, and are estimates.
+With that plan the static drop is 1.86% on VDD and 1.46% on VSS in the top's grid, and 2.36% and 1.79% with a slice's own drop added, against 3% (run record 017).
+These figures take the SRAMs at 3.0, 2.0 and 5.0 mW (session way, timer bank or profile copy, queue) and the logic at the activity of the testbench's sustained workload at TT, 213 mW in all, and are estimates.
 
 Resets and test
 ---------------

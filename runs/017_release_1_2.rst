@@ -188,7 +188,25 @@ Power and leakage are estimates: the SRAMs' typical-only views carry most of bot
 Rebuilding the final databases
 ------------------------------
 
-REBUILD
+The final databases are the start of later metal-only changes (review row 26), so a second build was made from an empty folder, by ``make signoff THREADS=8`` on a clean checkout of commit 9bc98d0, which changes no file of the flow since 62ac29a, and compared with the first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file, both levels
+     - second build against the first
+   * - ``final/final.odb``
+     - byte for byte the same
+   * - ``final/final.def`` (sha256 ``1f19e8c38cfe`` slice, ``64253812e26f`` top)
+     - byte for byte the same
+   * - ``final/final.v``, ``final/final.spef``
+     - byte for byte the same
+   * - stage reports ``7_place``, ``8_cts``, ``9_groute``, ``11_eco``, ``12_final``
+     - line for line the same
+   * - ``final/final.gds``
+     - the same geometry (KLayout's layout comparison); the files differ in the header's time stamp alone
+
+A build at another thread count is another layout, so the integration notes give the thread count with the rule.
 
 Not run or not judged
 ---------------------

@@ -374,6 +374,78 @@ The top's cell area includes the slices' cells.
      - 5,098.1 (without slices)
      - 28,118
 
+   * - 017
+     - uncommitted
+     - ``nac_top``, spine region (third event-path fix)
+     - global route, stopped
+     - -765.8
+     -
+     - -14.9
+     - 4,156
+     - not run
+     -
+     - 40,994
+
+   * - 017
+     - uncommitted
+     - ``nac_slice``, drop attempt 1 (padding)
+     - final, flat checks
+     - +31.8
+     - 0
+     - +5.7
+     - 3,020
+     - 0
+     -
+     - 10,818
+
+   * - 017
+     - uncommitted
+     - ``nac_slice``, drop attempt 2 (padding on roots and SRAM buffers)
+     - final, flat checks
+     - +25.1
+     - 0
+     - +6.5
+     - 3,033
+     - 0
+     -
+     - 10,990
+
+   * - 017
+     - uncommitted
+     - ``nac_slice``, drop attempt 3 (padding, routed SRAM feed and balance)
+     - final, flat checks
+     - +30.3
+     - 0
+     - +4.3
+     - 3,020
+     - 0
+     -
+     - 10,878
+
+   * - 017
+     - 62ac29a
+     - ``nac_slice``, 100.4 um
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +45.0
+     - 0
+     - +5.0
+     - 3,253
+     - 0
+     - 1,698.0
+     - 10,999
+
+   * - 017
+     - 62ac29a
+     - ``nac_top``, 551.4 um
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +32.3
+     - 0
+     - +3.0
+     - 145
+     - 0
+     - 5,165.7 (without slices)
+     - 28,073
+
 Cell counts include repair, clock and hold buffers and exclude taps and fill; the top level's counts exclude the slices' cells.
 Rows of records 010 to 016 give the sign-off command's own figures, worst over modes and corners.
 The sign-off runs and the project's own flat checks of record 016 are in the README's targets table, beside those of release 1.0; record 015 tables the trial builds that led to it.

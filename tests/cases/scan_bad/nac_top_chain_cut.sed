@@ -1,2 +1,3 @@
-# the top's first scan input on a line of its own is tied high, which cuts its chain in two
-0,/^    \.SI([^)]*)/s//    .SI(1'b1)/
+# the top's first scan input on a line of its own that is not a spare flop's tie is tied high, which cuts its
+# chain in two; spare flops come first in the netlist, with their scan inputs on their tie nets
+0,/^    \.SI([^s][^)]*)/s//    .SI(1'b1)/

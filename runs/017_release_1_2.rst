@@ -208,6 +208,24 @@ The final databases are the start of later metal-only changes (review row 26), s
 
 A build at another thread count is another layout, so the integration notes give the thread count with the rule.
 
+Clean-checkout sign-off
+-----------------------
+
+``make signoff`` on a clean checkout of commit 9bc98d0, with an empty home folder and 8 threads, took 47 minutes and ended::
+
+    SIGNOFF PASS nac_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nac_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every own check of that run passed but two.
+The targets check failed on the static drop bound above, as listed.
+The scan flush's bad inputs stopped on ``nac_top_chain_cut``, whose trace passed: the case tied the first scan input of the top's netlist high, and with spares in place that is a spare flop's, on its tie net, so no chain was cut.
+The case now ties the first scan input that is not on a spare tie net (commit 700ba01), and on the same build the trace and the flush fail on it as they must, while the flush through all 20 chains, the other bad inputs, the flush with a spare cluster added and the four-state run on the routed netlists (no control output unknown) passed; make had not reached those last two in the first run.
+The views' read-back (every corner) and its bad inputs, the targets' bad inputs, the routed equivalence of both levels, the spare check and its bad inputs, and the floorplan and scan check on the final databases (272 gates and 16 flops of spares in the slice, 748 and 44 at the top, none on a chain) passed.
+``signoff run --release`` then ran whole on each level of that build, with commit 700ba01 checked out, and passed::
+
+    SIGNOFF PASS nac_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nac_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Not run or not judged
 ---------------------
 

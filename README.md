@@ -7,49 +7,60 @@ It is built on ASAP7 at 1.0 GHz as `nac_top` with four hardened copies of `nac_s
 
 ![nac_top: slices P0 and P1, the spine with its four profile copies and the queue between its cells, and the mirrored P2 and P3](doc/images/nac_top_layout.png)
 
-The picture is the routed top level of run record 016, with wires and the power mesh hidden; the grey is the top level's own cells, in the spine, the channels between the slices and the strips along the north and south edges.
+The picture is the routed top level of run record 017, with wires and the power mesh hidden; the grey is the top level's own cells, in the spine, the channels between the slices and the strips along the north and south edges, and the magenta frames are its 44 spare clusters.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 recovers the area of the hold cells at the RTL, outline, pin places, scan ports and bench of release 1.0.
-A census of release 1.0's 9,261 hold buffers found nearly all of them surplus on the routed wires (run record 015; `make census` writes the full tables, named after their run, beside the integration notes' generated tables).
-The flow now lets only hold repair use the kit's delay cells, takes surplus hold cells out after routing, feeds SRAM clocks further up the tree where that mends their hold at FF within the skew, clocks the arbiter's winner register one delay buffer later, and evens out the routed clock tree against its sink slew (specification, sections Clocking and Hold closure).
-Release 1.1 is commit f25b6e1.
-`make signoff` from a clean checkout of it rebuilt both levels and ended SIGNOFF PASS on `nac_slice` (29 checks) and `nac_top` (30 checks), the record check included, with every own check passed, so the block is signed off, and `signoff run --release` passed on both levels of that build (run record 016).
+Release 1.2 adds spare cells to both levels at the RTL, outline, pin places, scan ports and bench of release 1.1, so that a later change of function can be made in the metal layers alone (specification, section Spare cells; integration notes, section Spare cells and metal-only changes).
+Each level carries clusters of 17 RVT cells and a tie-low cell, placed after global placement (the flop after the clock tree), fixed and untouchable, within 25 um of every cell: 16 in a slice and 44 at the top, 1.96% and 1.79% of each level's own cell area.
+To hold release 1.1's bounds with them, the routed repair now gives SLVT cells back to LVT where the path keeps 30 ps, and balances the slices' clock pins again on the routed tree (run record 017).
+Release 1.2 is commit 62ac29a.
+`make signoff` from a clean checkout of commit 9bc98d0 (the flow of 62ac29a with records and documents added) rebuilt both levels, byte for byte the same as the first build, and ended SIGNOFF PASS on `nac_slice` (29 checks) and `nac_top` (30 checks), the record check included.
+Of the project's own checks in that run, the targets check failed on the static drop bound listed below, and the scan flush's bad inputs stopped on a top case that had lost its effect with the spares in place; that case was mended in commit 700ba01, and the flush, its bad inputs, the spare run and the four-state run then passed on the same build. Every other own check passed.
+`signoff run --release` then passed on both levels of that build (SIGNOFF PASS, 29 and 30 checks), so release 1.2 is signed off by the sign-off command, with the drop bound below open.
 
-| target | specification, or release 1.1's bound | release 1.1 | release 1.0 | state |
-|---|---|---|---|---|
-| hold cells, both levels | under 10% of cell area; area at most half of release 1.0's (389.05 um2) | 2,414 cells, 167.3 um2, 1.4% | 9,261 buffers, 778.1 um2, 6.1% | met |
-| utilization, flat, in the frozen outline | 53%, at most 53.0% | 52.36% | 53.28% | met |
-| setup, flat through both levels, SS, `func` | no violation, at least +5.2 ps | +18.6 ps | +5.2 ps | met |
-| hold, flat through both levels, FF, `func` | no violation | +6.0 ps | +6.5 ps | met |
-| setup and hold, flat, `shift` | no violation | +4,518.6 ps at SS, +6.0 ps at FF | +4,526 ps, +6.5 ps | met |
-| setup and hold, each level, SS, TT and FF, both modes | no violation | slice +57.5 ps and +4.5 ps; top +44.0 ps and +5.7 ps | slice +78.2 and +7.3 ps; top +30.9 and +6.4 ps | met |
-| slice budgets in R0 and MY | valid in both | the slice's sign-off holds its budgets, and flat timing through every interface group passes at all four positions in both modes at SS and FF (integration notes) | the same | met |
-| core insertion delay, SS, late derate | at most 595 ps, and no more than release 1.0's 540.3 ps and 10 ps | 455.0 ps (433.4 ps nominal) | 540.3 ps | met |
-| skew over all core flops and SRAM clock pins, both levels | at most 100 ps, and no more than release 1.0's and 5 ps | 58.1 ps at SS, 40.2 ps at FF | 53.8 ps, 37.5 ps | met |
-| SLVT cells | at most 28%, and no more than release 1.0's 4.07% and 0.5 points | 3.00% | 4.07% | met |
-| static IR drop, per rail, levels added | at most 3% (1% slice, 2% top), and no more than release 1.0's and 0.05 points | 2.15% (VDD), 1.81% (VSS) | 2.24%, 1.86% | met |
-| power at TT, the sign-off's power corner | reported | 213.8 mW in all, leakage 4.83 mW (slice 1.038 mW each, top 0.678 mW) | 214.0 mW, leakage 4.84 mW | estimates |
-| outline | about 5:1, fixed at RTL freeze | 551.448 x 110.16 um, 5.0:1 | the same | met |
-| router violations | none | 0 at both levels | 0 | met |
-| DRC and LVS, sign-off decks | no class of error beyond a stock block's | both levels pass both; over runs at further seeds the deck read 82 of the slice's 121 windows and 207 of the top's 672, with no marker | both pass, on 36 and 135 windows | met, with the windows open below |
-| global-route overflow, `nac_slice` | none (trial netlist) | 2,134 after the clock tree | 1,633 | open |
-| throughput | 2,000 descriptors per 1,000 cycles | 2,000 | 2,000 | met |
-| latency, handshake to verdict | at most 12 cycles | 10 (9 inner, 10 outer slices) | 10 | met |
-| coalescing window, check and insert in one cycle at 16 entries | no violation at SS | +136.9 ps at placement, +84.6 ps routed | +178.3 ps, +102.4 ps | met |
-| scan chains | balanced, per clock domain | 19 core chains of 891 to 893 flops, one fabric chain of 109 | the same | met |
-| cells, slice | 24,000 planned, 8,300 corrected | 8,332 at synthesis, 11,020 routed | 8,332 and 12,048 | met against the corrected size |
-| cells, top level without slices | 16,000 planned, about 16,900 corrected at 16 entries | 16,963 at synthesis, 28,118 routed | 16,963 and 30,276 | met against the corrected size |
+| target | specification, or release 1.2's bound | release 1.2 | release 1.1 | release 1.0 | state |
+|---|---|---|---|---|---|
+| hold cells, both levels, spares left out | under 10% of cell area; area at most half of release 1.0's (389.05 um2) | 2,336 cells, 164.4 um2, 1.4% | 2,414, 167.3 um2, 1.4% | 9,261 buffers, 778.1 um2, 6.1% | met |
+| utilization, flat, in the frozen outline, spares included | 53%, at most 53.0% | 52.70% | 52.36% | 53.28% | met |
+| spare cells, each level | 1.5% to 2.5% of the level's own cell area, every cell within 25 um of a cluster | slice 1.96%, 21.5 um; top 1.79%, 22.8 um | none | none | met |
+| setup, flat through both levels, SS, `func` | no violation, at least +5.2 ps | +15.5 ps | +18.6 ps | +5.2 ps | met |
+| hold, flat through both levels, FF, `func` | no violation | +5.4 ps | +6.0 ps | +6.5 ps | met |
+| setup and hold, flat, `shift` | no violation | +4,544.3 ps at SS, +5.4 ps at FF | +4,518.6 ps, +6.0 ps | +4,526 ps, +6.5 ps | met |
+| setup and hold, each level, SS, TT and FF, both modes | no violation | slice +45.0 ps and +5.0 ps; top +32.3 ps and +3.0 ps | slice +57.5 and +4.5 ps; top +44.0 and +5.7 ps | slice +78.2 and +7.3 ps; top +30.9 and +6.4 ps | met |
+| slice budgets in R0 and MY | valid in both | the slice's sign-off holds its budgets, and flat timing through every interface group passes at all four positions in both modes at SS and FF (integration notes) | the same | the same | met |
+| core insertion delay, SS, late derate | at most 595 ps, and no more than release 1.1's 455.0 ps and 10 ps | 457.0 ps (435.3 ps nominal) | 455.0 ps | 540.3 ps | met |
+| skew over all core flops and SRAM clock pins, both levels | at most 100 ps, and no more than release 1.1's and 5 ps | 60.1 ps at SS, 39.4 ps at FF | 58.1 ps, 40.2 ps | 53.8 ps, 37.5 ps | met |
+| SLVT cells, spares left out | at most 28%, and no more than release 1.1's 3.00% and 0.5 points | 0.24% | 3.00% | 4.07% | met |
+| static IR drop, per rail, levels added | at most 3% (1% slice, 2% top), and no more than release 1.1's and 0.05 points | 2.355% (VDD), 1.792% (VSS); each level inside its share (slice 0.49% of 1%, top 1.86% of 2%) | 2.15% (VDD), 1.81% (VSS) | 2.24%, 1.86% | open: VDD over release 1.1's bound, inside the specification |
+| power at TT, the sign-off's power corner | reported | 213.4 mW in all, leakage 4.81 mW (slice 1.036 mW each, top 0.662 mW) | 213.8 mW, leakage 4.83 mW | 214.0 mW, leakage 4.84 mW | estimates |
+| outline | about 5:1, fixed at RTL freeze | 551.448 x 110.16 um, 5.0:1 | the same | the same | met |
+| router violations | none | 0 at both levels | 0 | 0 | met |
+| DRC and LVS, sign-off decks | no class of error beyond a stock block's | both levels pass both, on the deck's sample of windows | both pass; over runs at further seeds the deck read 82 of the slice's 121 windows and 207 of the top's 672, with no marker | both pass | met, with the windows open below |
+| global-route overflow, `nac_slice` | none (trial netlist) | 3,253 after the clock tree, with the spare clusters in place | 2,134 | 1,633 | open |
+| throughput | 2,000 descriptors per 1,000 cycles | 2,000 | 2,000 | 2,000 | met |
+| latency, handshake to verdict | at most 12 cycles | 10 (9 inner, 10 outer slices) | 10 | 10 | met |
+| coalescing window, check and insert in one cycle at 16 entries | no violation at SS | +189.5 ps at placement, +30.2 ps routed | +136.9 ps, +84.6 ps | +178.3 ps, +102.4 ps | met |
+| scan chains | balanced, per clock domain | 19 core chains of 891 to 893 flops, one fabric chain of 109; spare flops on none | 19 core chains of 891 to 893 flops, one fabric chain of 109 | the same | met |
+| cells, slice, spares left out | 24,000 planned, 8,300 corrected | 8,332 at synthesis, 10,999 routed | 8,332 and 11,020 | 8,332 and 12,048 | met against the corrected size |
+| cells, top level without slices, spares left out | 16,000 planned, about 16,900 corrected at 16 entries | 16,963 at synthesis, 28,073 routed | 16,963 and 28,118 | 16,963 and 30,276 | met against the corrected size |
 
-Figures are those of `make targets` and the sign-off of run record 016 (commit c8c4d58); the SRAM timing and power views are typical-only, so every slack, power and drop figure is an estimate.
+Figures are those of `make targets`, `make spare-check` and the sign-off of run record 017 (commit 62ac29a); the SRAM timing and power views are typical-only, so every slack, power and drop figure is an estimate.
 The planned sizes were estimates made before any RTL; the first synthesis of the complete design corrected them (specification, section Sizes).
 The flat checks run in the router's timer; OpenSTA gives the same register-to-register slack but counts port budgets from a mean arrival up to 25 ps earlier (record 009).
 
-Open: the slice's global-route overflow stays in `signoff/pending` under the project's own key (2,134 after the clock tree, 1,963 of them horizontal, most in the band across the second SRAM bank that every net between the first bank and the logic crosses; detailed routing is clean; three tries in records 004, 009 and 012).
-The DRC deck reads a sample of windows: twelve runs at different seeds read 82 of the slice's 121 windows with no marker and stalled there, while the rest lie on the SRAMs, which have no layout, so not every window of the slice was read (pending, with a reason that starts with `tool:`; the project writes no DRC check of its own to stand in).
-Skew at SS meets its release bound by 0.7 ps, and the top was routed although its global route read -57.3 ps on the event path's winner register, which the routed layout closes (record 016); that path still loses 56 ps to the clock, because the outer slices' event FIFOs sit by their slices' ports.
+Open: the slice's global-route overflow stays in `signoff/pending` under the project's own key, now read with the spare clusters in place (3,253 after the clock tree against 2,134 at release 1.1, most in the band across the second SRAM bank and the pin channels; detailed routing is clean; three tries in records 004, 009 and 012).
+The DRC deck reads a sample of windows: at release 1.1 twelve runs at different seeds read 82 of the slice's 121 windows with no marker and stalled there, while the rest lie on the SRAMs, which have no layout, so not every window of the slice was read (pending, with a reason that starts with `tool:`; the project writes no DRC check of its own to stand in); no further seeds were run for release 1.2.
+The event path's cause stands: a third fix, holding the outer event FIFOs' input registers in the spine, filled the spine and read -765.8 ps at global route, so it was dropped, and the path, now +28.0 ps at global route and +15.5 ps routed and flat, moves by tens of ps from one build to the next (record 017).
+The static drop on VDD through both levels is 2.355%, inside the specification's 3% and each level's share, but over release 1.1's 2.15% and 0.05 points, because the slice's root clock buffer and an SRAM's clock buffer stand side by side where one strap feeds the rail; three attempts mended the drop only by breaking the skew or insertion bound, so it stays in `signoff/pending` and `make targets` fails on it (record 017).
+Skew at SS meets its release bound by 3.0 ps.
 Three mutants survive the top's sign-off (one caught by the slice's own bench, which the top's mutant run cannot use, and two that no port shows; test plan, Surviving mutants), and one survives the slice's own run (a sweep index bit inverted outside maintenance cycles, which changes no port).
+
+## Release 1.1
+
+Release 1.1 recovered the area of the hold cells at the RTL, outline, pin places, scan ports and bench of release 1.0 (run records 015 and 016).
+It is commit f25b6e1, signed off by a clean-checkout `make signoff` and `signoff run --release` on both levels.
+That commit stays buildable: check it out into a folder of its own and run `make signoff THREADS=8`, which rebuilds its layouts with the tools of `tools/`; its sign-off compares against the figures that its own `runs/signoff.csv` holds.
 
 ## Release 1.0
 
@@ -63,12 +74,12 @@ The test command, which CI runs, is
 
     bash .ci/run
 
-It installs the Debian packages it needs and runs `make ci`: synthesis of both levels, the slice through routing and its views, placement of the top, the project's floorplan and scan check with its bad inputs, equivalence of the placed slice and of the top's netlist with the RTL, register by register, the four-state unknown-value simulation, `signoff run --early` on both placed levels, and `signoff run --only lock,design,bench,coverage,mutants` on both levels.
+It installs the Debian packages it needs and runs `make ci`: synthesis of both levels, the slice through routing and its views, placement of the top, the project's floorplan and scan check with its bad inputs and with a spare cluster added, the scan stitch's bad inputs, equivalence of the placed slice and of the top's netlist with the RTL, register by register, the four-state unknown-value simulation, `signoff run --early` on both placed levels, and `signoff run --only lock,design,bench,coverage,mutants` on both levels.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, writes the hand-off views to `build/handoff/` (each level's GDS, netlist, SPEF, SDC and DEF, each level's LEF and its Liberty at SS, TT and FF, and the merged block), runs the sign-off command on the slice and then on the top, and then the project's own checks: `make targets` and `targets-bad` (flat timing, insertion and skew, hold buffers, SLVT, utilization, summed IR drop, clock-path slew, each also against release 1.0's figures where release 1.1 bounds it), from `tools/simulation.mk` the scan shift flush through every chain of the routed netlists, its bad netlists and the four-state run on the routed netlists, and `make views-compare` and `views-compare-bad` (the block's timing views read back against the routed block at each corner).
+`make signoff` rebuilds both levels from a clean checkout to GDS, writes the hand-off views to `build/handoff/` (each level's GDS, netlist, SPEF, SDC and DEF, each level's LEF and its Liberty at SS, TT and FF, and the merged block), runs the sign-off command on the slice and then on the top, and then the project's own checks: `make targets` and `targets-bad` (flat timing, insertion and skew, hold buffers, SLVT, utilization, spare area and reach, summed IR drop, clock-path slew, each also against release 1.1's figures where release 1.2 bounds it), from `tools/simulation.mk` the scan shift flush through every chain of the routed netlists, its bad netlists, a run with a spare cluster added and the four-state run on the routed netlists, from `tools/equivalence.mk` the routed netlists' equivalence, `make views-compare` and `views-compare-bad` (the block's timing views read back against the routed block at each corner), `make spare-check` and `spare-check-bad` (every spare present, unmoved, tied and unloaded, with each level's spare area and reach), and the floorplan and scan check on the final databases.
 It runs outside CI.
 
-Other targets: `make synth-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `final-LEVEL`, `pictures-LEVEL`, `check-floorplan-LEVEL` and `views-LEVEL`, with LEVEL `nac_slice` or `nac_top`, and `handoff`, `window-path` (the coalescing window's worst path), `budgets` (the slice budget tables) `doc-tables RUN=...` (the integration notes' generated tables, named after their run) and `census CENSUS_RUN=...` (the hold-buffer census of the routed block, with `census-bad`).
+Other targets: `make synth-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `final-LEVEL`, `pictures-LEVEL`, `check-floorplan-LEVEL` and `views-LEVEL`, with LEVEL `nac_slice` or `nac_top`, and `handoff`, `window-path` (the coalescing window's worst path), `budgets` (the slice budget tables) `doc-tables RUN=...` (the integration notes' generated tables, the spare cluster table among them, named after their run) and `census CENSUS_RUN=...` (the hold-buffer census of the routed block, with `census-bad`).
 A stage reruns when the content of its inputs changes.
 Build products go to `build/`, which is not part of the repository.
 
@@ -86,7 +97,7 @@ Synthesis, place and route, simulation and equivalence run on the team's tools; 
 | `tests/` | the unknown-value simulation, the scan shift flush, and the bad inputs of the project's own checks |
 | `constraints/` | SDC by level, with the mode from the sign-off run or the flow |
 | `flow/` | the layout flow, one Tcl script per stage, with each level's floorplan and power grid |
-| `scripts/` | the floorplan and scan check, the project's own checks of both levels together (`targets/`, with release 1.0's figures that release 1.1 is held against), the hold-buffer census (`census/`), the count of DRC windows read over several seeds, the stage netlist writer and the bump-point writer |
+| `scripts/` | the floorplan and scan check, the project's own checks of both levels together (`targets/`, with the figures of release 1.1 that release 1.2 is held against), the spare check and the spare cluster table, the hold-buffer census (`census/`), the count of DRC windows read over several seeds, the stage netlist writer and the bump-point writer |
 | `designs/`, `signoff/` | design files and sign-off configurations of both levels, with the locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | the commands of the team's tools |

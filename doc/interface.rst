@@ -122,7 +122,7 @@ Descriptor and verdict
      - frame tag, returned in the verdict
    * - 79:64
      - ``ethertype``
-     - 0x888E marks EAPOL
+     - 0x888E marks EAPOL and, from release 1.3, 0x88CC marks LLDP; both are punted on ports 0 to 12 (policy row 2)
    * - 63:52
      - ``vid``
      - the frame's VLAN

@@ -201,7 +201,7 @@ The decision uses the descriptor, the compare result (hit, and the hit session's
      - 0
      - no
    * - 2
-     - ``ethertype`` is 0x888E (EAPOL)
+     - ``ethertype`` is 0x888E (EAPOL) or 0x88CC (LLDP, IEEE 802.1AB); 0x888E alone before release 1.3
      - punt
      - assigned
      - 0
@@ -256,6 +256,10 @@ The decision uses the descriptor, the compare result (hit, and the hit session's
      - on a miss
 
 Rows 5 to 10 apply to ports in auto control.
+From release 1.3, row 2 punts LLDP (ethertype 0x88CC) as well as EAPOL, under every control mode, from authorized, unauthorized and unknown sources alike, on ports 0 to 12; row 1 still drops either on a port above 12.
+LLDP is link-local and addressed to the switch itself: a phone announces its voice VLAN by LLDP-MED before it authenticates, so the switch must see the frame on an unauthorized port, and must not forward it on an authorized one.
+Releases 1.2 and earlier punt only 0x888E and treat LLDP as any other frame: dropped on an unauthorized port or in force-unauthorized control, forwarded on an authorized one or in force-authorized control, and raising a new-host event where rows 8 to 10 say so.
+The change is one comparison, the one that loads the lookup's read-stage flag (``read_eapol``, which keeps its name); no port, pipeline stage or latency changes, and release 1.3 makes it in the metal layers of release 1.2's slice (see Metal-only changes).
 In rows 8 to 10 a new-host event is raised only on a miss, and in single-host mode only while the port owner is not authorized, so that a second host on a single-host port is dropped without an event.
 The verdict's VLAN is the profile's VLAN for forward, and the descriptor's VLAN for drop and punt.
 
@@ -648,6 +652,16 @@ Spare cells take between 1.5% and 2.5% of each level's own standard-cell area, c
 They count into the utilization, and into no cell count, hold-cell figure or SLVT share of the reports and the targets check.
 
 The scripts that walk scan flops (the stitch, the stage netlist writer, the register record of the equivalence job and the chain trace) pass over the ``spare_`` prefix, and still stop on any other flop that is off a chain.
+
+Metal-only changes
+------------------
+
+A change of function after tape-out is made on the final slice database of the release before it, in the metal and via layers alone, from the spare cells of that database.
+The frozen RTL, testbench, scripts, outline and pins stay as released, so that make rebuilds the earlier release's databases byte for byte at 8 threads; the change lives in a folder of its own under ``eco/``, as a patch of the RTL, a patch of the testbench and the script that applies it, and make applies the patches to a copy of the sources in the build folder.
+The script builds the base, stops unless both final DEFs have the released digests, synthesizes the patched copy with the release's settings, compares the two synthesized netlists register by register and stops unless the registers whose next state differs are exactly those that the change names.
+The changed next-state cone is mapped onto the spare mix's cell types alone, and built from the unused spares nearest to the register and its leaves; no cell is added, removed, moved or resized, the spare flops stay unused, and the old cone stays in place, cut from the register.
+Only the nets whose pins change are routed again; every other net keeps its wires.
+Release 1.3 (the LLDP punt of policy row 2) is the first such change.
 
 Power
 -----

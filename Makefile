@@ -2,7 +2,8 @@ include tools/tools.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-export THREADS ?= 4
+# release 1.2 and the changes on it are built at 8 threads; another count gives another layout
+export THREADS ?= 8
 OPENROAD := openroad -exit -no_init
 PYTHON := python3
 
@@ -16,6 +17,7 @@ include scripts/targets.mk
 include scripts/budgets.mk
 include scripts/census.mk
 include scripts/spares.mk
+include eco/lldp/eco.mk
 
 .PHONY: FORCE all ci ci-flow synth place groute final pictures handoff signoff doc-tables check-floorplan check-floorplan-bad check-floorplan-spare stitch-bad window-path views-nac_slice $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) scan-$(level) place-$(level) cts-$(level) groute-$(level) route-$(level) final-$(level) pictures-$(level) check-floorplan-$(level))
 .DELETE_ON_ERROR:

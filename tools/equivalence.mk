@@ -169,4 +169,33 @@ $(EQUIVALENCE_DIR)/nac_top_routed/job.yaml: $(EQUIVALENCE_DIR)/nac_top/in/ref.v 
 equivalence-routed-nac_top: equivalence-nac_top $(EQUIVALENCE_DIR)/nac_top_routed/job.yaml
 	@work=$(EQUIVALENCE_DIR)/nac_top_routed; $(equivalence_pass)
 
+# a metal-only change: the registers whose next state differs between the release netlist and the patched
+# copy's, which must be exactly those that the change names; the bad patch alters a second register
+.PHONY: eco-registers eco-registers-bad
+eco_registers = $(PYTHON) tools/eco_registers.py --design designs/$(1).json --level $(1) --expect $(ECO_DIR)/registers.txt \
+  $(addprefix --lib=,$(equivalence_libs_$(1))) $(EQUIVALENCE_SCAN_CONSTANTS) \
+  --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET_S)
+
+$(ECO)/registers/%.txt: $(BUILD)/%/synth.v $(ECO)/%/synth.v $(ECO)/nac_slice/synth.v $(ECO_DIR)/registers.txt tools/eco_registers.py tools/equivalence_job.py
+	$(call eco_registers,$*) --work $(ECO)/registers/$* --base $(BUILD)/$*/synth.v --patched $(ECO)/$*/synth.v \
+	  --stages $(ECO)/$*/stages $(if $(filter nac_top,$*),--box $(ECO)/nac_slice/synth.v) --out $@.new && mv $@.new $@
+
+eco-registers: $(ECO)/registers/nac_slice.txt $(ECO)/registers/nac_top.txt
+
+eco_registers_bad := tests/cases/eco_bad/second_register.patch
+eco-registers-bad: $(BUILD)/nac_slice/synth.v $(ECO_SRC)/designs/nac_slice.json
+	@work=$(ECO)/registers_bad; rm -rf $$work && mkdir -p $$work && cp -r $(ECO_SRC)/rtl $$work/rtl && \
+	  patch -p1 --fuzz=0 --batch -d $$work -i $(CURDIR)/$(eco_registers_bad) > $$work/patch.log || { cat $$work/patch.log; exit 1; }; \
+	  sed 's#$(ECO_SRC)/rtl/#'$$work'/rtl/#' $(ECO)/nac_slice/files.f > $$work/files.f; \
+	  DESIGN=nac_slice FILE_LIST=$$work/files.f SDC_FILE=constraints/nac_slice.sdc OUT_DIR=$$work/synth THREADS=$(ECO_THREADS) \
+	    BLACKBOXES= SYNTH_PARAMETERS= $(SYNTH) $(SYNTH_SCRIPT) > $$work/synth.log 2>&1 || { tail -5 $$work/synth.log; exit 1; }; \
+	  if $(call eco_registers,nac_slice) --work $$work/check --base $(BUILD)/nac_slice/synth.v --patched $$work/synth/synth.v \
+	      --stages $$work/synth/stages --out $$work/found.txt > $$work/check.log 2>&1; then \
+	    echo "eco registers passed a bad patch: $(eco_registers_bad)"; exit 1; \
+	  elif grep -q "^eco registers: nac_slice: the registers that differ are" $$work/check.log; then \
+	    echo "eco registers stopped as they must on $(eco_registers_bad): $$(grep -m1 -o 'the registers that differ are.*' $$work/check.log)"; \
+	  else \
+	    cat $$work/check.log; echo "eco registers: $(eco_registers_bad) stopped elsewhere"; exit 1; \
+	  fi
+
 .DEFAULT_GOAL := $(equivalence_default_goal)

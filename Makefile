@@ -17,7 +17,6 @@ include scripts/targets.mk
 include scripts/budgets.mk
 include scripts/census.mk
 include scripts/spares.mk
-include eco/lldp/eco.mk
 
 .PHONY: FORCE all ci ci-flow synth place groute final pictures handoff signoff doc-tables check-floorplan check-floorplan-bad check-floorplan-spare stitch-bad window-path views-nac_slice $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) scan-$(level) place-$(level) cts-$(level) groute-$(level) route-$(level) final-$(level) pictures-$(level) check-floorplan-$(level))
 .DELETE_ON_ERROR:
@@ -141,6 +140,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 include scripts/views.mk
+include eco/lldp/eco.mk
 
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
 # the top's chains pass through the slices by the lengths that the slice's check traced

@@ -16,7 +16,7 @@ $(ECO)/src.stamp: FORCE
 	$(call stamp,$@,$(ECO_PATCHES) scripts/eco/copy_sources.py $(shell find rtl tb -type f | sort) designs/nac_slice.json designs/nac_top.json)
 $(ECO_SRC)/designs/nac_slice.json $(ECO_SRC)/designs/nac_top.json &: $(ECO)/src.stamp
 	$(PYTHON) scripts/eco/copy_sources.py --out $(ECO_SRC) $(addprefix --patch ,$(ECO_PATCHES)) \
-	  --design designs/nac_slice.json --design designs/nac_top.json
+	  --design designs/nac_slice.json --design designs/nac_top.json --bench-plusarg +test=lldp
 eco-lldp-src: $(ECO_SRC)/designs/nac_slice.json
 
 # the patched copy synthesized by the same script and settings as the release; its RTL files are known once the
@@ -35,3 +35,120 @@ $(ECO)/$(1)/synth.v: $(ECO)/$(1)/synth.stamp
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_synth_rules,$(level))))
 eco-lldp-synth: $(ECO)/nac_slice/synth.v $(ECO)/nac_top/synth.v
+
+# the base: release 1.2's final layouts, stopped unless both DEFs have the digests of run record 017
+$(ECO)/base.txt: $(BUILD)/nac_slice/final/final.def $(BUILD)/nac_top/final/final.def $(ECO_DIR)/base.sha256 scripts/eco/check_base.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco/check_base.py --digests $(ECO_DIR)/base.sha256 --out $@
+eco-lldp-base: $(ECO)/base.txt
+
+# the bad input: the slice's DEF with its first placed cell moved by a site
+eco-lldp-base-bad: $(BUILD)/nac_slice/final/final.def
+	@mkdir -p $(ECO)/base_bad
+	@awk '!done && match($$0, /\+ PLACED \( [0-9]+ /) { x = substr($$0, RSTART + 10, RLENGTH - 11); \
+	  print "moved " $$2 > "$(ECO)/base_bad/moved.txt"; $$0 = substr($$0, 1, RSTART + 9) (x + 54) " " substr($$0, RSTART + RLENGTH); done = 1 } \
+	  { print }' $< > $(ECO)/base_bad/final.def
+	@if cmp -s $< $(ECO)/base_bad/final.def; then echo "eco base: the bad input moves nothing"; exit 1; fi
+	@if $(PYTHON) scripts/eco/check_base.py --digests $(ECO_DIR)/base.sha256 \
+	    --file $(BUILD)/nac_slice/final/final.def=$(ECO)/base_bad/final.def > $(ECO)/base_bad/check.log 2>&1; then \
+	  echo "eco base: a slice DEF with a cell moved passed"; exit 1; \
+	else \
+	  echo "eco base stopped as it must on a slice DEF with $$(cut -d' ' -f2 $(ECO)/base_bad/moved.txt) moved: $$(grep -m1 FAIL $(ECO)/base_bad/check.log)"; \
+	fi
+
+# the cone of the changed register from the patched netlist, mapped onto the spare mix's gate types alone
+ECO_CONE := $(ECO)/cone
+eco_libs_rvt = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_RVT_SS_nldm_2*.lib*)))
+eco_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))) \
+  $(foreach macro,fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+# the gates of one cluster, CELL:COUNT, as the spare stage creates them
+eco_mix = $(shell $(PYTHON) -c 'import re,collections; t=open("flow/spares.tcl").read(); m=re.search(r"set spare_mix \{(.*?)\}", t, re.S).group(1).split(); \
+  f=re.search(r"set spare_flavor (\S+)", t).group(1); c=collections.Counter(m[i+1] for i in range(0,len(m),2) if m[i] not in ("tie","flop")); \
+  print(" ".join(f"{k}{f}:{v}" for k,v in sorted(c.items())))')
+
+# the register comparison's rule stands with the equivalence rules
+ifeq ($(filter tools/equivalence.mk,$(MAKEFILE_LIST)),)
+$(ECO)/registers/nac_slice.txt: $(BUILD)/nac_slice/synth.v $(ECO)/nac_slice/synth.v $(ECO)/nac_top/synth.v $(ECO_DIR)/registers.txt
+	$(MAKE) -f tools/equivalence.mk eco-registers
+endif
+
+$(ECO_CONE)/cone.stamp: FORCE $(ECO)/registers/nac_slice.txt
+	$(call stamp,$@,$(ECO)/nac_slice/synth.v $(ECO)/registers/nac_slice.txt scripts/eco/cone.py scripts/eco/cone_check.py tools/eco_map.py tools/map_cone.tcl flow/spares.tcl)
+$(ECO_CONE)/mapped.v $(ECO_CONE)/leaves.tsv &: $(ECO_CONE)/cone.stamp
+	$(PYTHON) scripts/eco/cone.py --netlist $(ECO)/nac_slice/synth.v $(addprefix --lib ,$(eco_libs)) \
+	  --registers $(ECO)/registers/nac_slice.txt --verilog $(ECO_CONE)/cone.v --leaves $(ECO_CONE)/leaves.tsv
+	$(PYTHON) tools/eco_map.py --cone $(ECO_CONE)/cone.v --mix "$(eco_mix)" --work $(ECO_CONE)/map --out $(ECO_CONE)/mapped.v
+	$(PYTHON) scripts/eco/cone_check.py --cone $(ECO_CONE)/cone.v --mapped $(ECO_CONE)/mapped.v $(addprefix --lib ,$(eco_libs_rvt))
+
+# the mapped cone's cell check must fail on a cone with one gate changed
+eco-lldp-cone-bad: $(ECO_CONE)/mapped.v
+	@sed '0,/NOR3x1_ASAP7_75t_R/s//OR3x1_ASAP7_75t_R/' $(ECO_CONE)/mapped.v > $(ECO_CONE)/mapped_bad.v
+	@if cmp -s $(ECO_CONE)/mapped.v $(ECO_CONE)/mapped_bad.v; then echo "eco cone check: the bad cone changes nothing"; exit 1; fi
+	@if $(PYTHON) scripts/eco/cone_check.py --cone $(ECO_CONE)/cone.v --mapped $(ECO_CONE)/mapped_bad.v \
+	    $(addprefix --lib ,$(eco_libs_rvt)) > $(ECO_CONE)/check_bad.log 2>&1; then \
+	  echo "eco cone check passed a cone with a NOR3 made an OR3"; exit 1; \
+	else echo "eco cone check failed as it must on a NOR3 made an OR3: $$(grep -o 'eco_d_0 differs' $(ECO_CONE)/check_bad.log)"; fi
+
+# spares for the mapped cells, the connections on the release database, and the changed nets routed alone
+ECO_SLICE := $(ECO)/nac_slice
+# the changed nets keep off M4 and M5, which carry the straps and the channels' long routes
+ECO_LAYERS := M2-M3
+eco_pnr_env = DESIGN=nac_slice BUILD_DIR=$(ECO_SLICE)
+
+$(ECO_CONE)/plan.stamp: FORCE $(ECO_CONE)/mapped.v $(ECO)/base.txt
+	$(call stamp,$@,$(ECO_CONE)/mapped.v $(ECO_CONE)/leaves.tsv $(ECO)/base.txt scripts/eco/assign.py flow/eco/survey.tcl)
+$(ECO_CONE)/plan.tsv: $(ECO_CONE)/plan.stamp
+	$(eco_pnr_env) BASE_DB=$(BUILD)/nac_slice/final/final.odb SURVEY=$(ECO_CONE)/survey.tsv LEAVES=$(ECO_CONE)/leaves.tsv \
+	  $(PNR) flow/eco/survey.tcl > $(ECO_CONE)/survey.log 2>&1 || (tail -5 $(ECO_CONE)/survey.log; exit 1)
+	$(PYTHON) scripts/eco/assign.py --mapped $(ECO_CONE)/mapped.v --leaves $(ECO_CONE)/leaves.tsv --survey $(ECO_CONE)/survey.tsv \
+	  --prefix eco_$(ECO_NAME)_ --plan $@
+
+$(ECO_CONE)/route.stamp: FORCE $(ECO_CONE)/plan.tsv
+	$(call stamp,$@,$(ECO_CONE)/plan.tsv flow/eco/apply.tcl flow/eco/route.tcl scripts/eco/splice.py flow/open.tcl flow/nac_slice/settings.tcl $(ECO_DIR)/eco.mk)
+$(ECO_CONE)/eco.def $(ECO_CONE)/marks.tsv $(ECO_CONE)/changed_nets.tsv $(ECO_CONE)/spares_used.tsv &: $(ECO_CONE)/route.stamp
+	$(eco_pnr_env) BASE_DB=$(BUILD)/nac_slice/final/final.odb PLAN=$(ECO_CONE)/plan.tsv CHANGED_NETS=$(ECO_CONE)/changed_nets.tsv \
+	  SPARES_USED=$(ECO_CONE)/spares_used.tsv MARKS=$(ECO_CONE)/marks.tsv OUT_DB=$(ECO_CONE)/patched.odb OUT_DEF=$(ECO_CONE)/patched.def \
+	  $(PNR) flow/eco/apply.tcl > $(ECO_CONE)/apply.log 2>&1 || (tail -5 $(ECO_CONE)/apply.log; exit 1)
+	@grep -h "^eco apply:" $(ECO_CONE)/apply.log
+	$(eco_pnr_env) PATCHED_DEF=$(ECO_CONE)/patched.def CHANGED_NETS=$(ECO_CONE)/changed_nets.tsv ECO_LAYERS=$(ECO_LAYERS) \
+	  GUIDE=$(ECO_CONE)/route.guide DRC_REPORT=$(ECO_CONE)/route_drc.rpt ROUTED_DEF=$(ECO_CONE)/routed.def \
+	  $(PNR) flow/eco/route.tcl > $(ECO_CONE)/route.log 2>&1 || (tail -5 $(ECO_CONE)/route.log; exit 1)
+	@grep -h "^eco route:\|Number of violations" $(ECO_CONE)/route.log | tail -2
+	@test ! -s $(ECO_CONE)/route_drc.rpt || { echo "eco route: violations in $(ECO_CONE)/route_drc.rpt"; exit 1; }
+	$(PYTHON) scripts/eco/splice.py --patched $(ECO_CONE)/patched.def --routed $(ECO_CONE)/routed.def \
+	  --changed $(ECO_CONE)/changed_nets.tsv --out $(ECO_CONE)/eco.def
+
+# the changed slice's final database, netlist, constraints, parasitics, GDS and views, as the release's
+$(ECO_SLICE)/final.stamp: FORCE $(ECO_CONE)/eco.def
+	$(call stamp,$@,$(ECO_CONE)/eco.def $(ECO_CONE)/marks.tsv flow/eco/final.tcl flow/report.tcl flow/open.tcl constraints/nac_slice.sdc)
+$(ECO_SLICE)/final/final.odb $(ECO_SLICE)/final/final.def $(ECO_SLICE)/final/final.v $(ECO_SLICE)/final/final.spef $(ECO_SLICE)/final/final.sdc &: $(ECO_SLICE)/final.stamp
+	$(eco_pnr_env) ECO_DEF=$(ECO_CONE)/eco.def MARKS=$(ECO_CONE)/marks.tsv $(PNR) flow/eco/final.tcl > $(ECO_SLICE)/12_final.log 2>&1 || \
+	  (tail -20 $(ECO_SLICE)/12_final.log; exit 1)
+	cp $(ECO_CONE)/spares_used.tsv $(ECO_SLICE)/spares_used.tsv
+	cp $(ECO_CONE)/changed_nets.tsv $(ECO_SLICE)/changed_nets.tsv
+$(ECO_SLICE)/final/final.gds: $(ECO_SLICE)/final/final.def flow/stream.py
+	klayout -zz -r flow/stream.py -rd def_file=$< -rd top=nac_slice -rd out=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd lefs="$(call layout_lefs,nac_slice)" -rd gds="$(call layout_gds,nac_slice)" -rd empty='fakeram.*' > $(ECO_SLICE)/stream.log 2>&1 || (tail -20 $(ECO_SLICE)/stream.log; exit 1)
+
+$(ECO_SLICE)/views.stamp: FORCE $(ECO_SLICE)/final/final.odb
+	$(call stamp,$@,$(ECO_SLICE)/final/final.odb $(ECO_SLICE)/final/final.spef flow/views.tcl constraints/nac_slice.sdc)
+$(ECO_SLICE)/views/nac_slice.lef $(ECO_SLICE)/views/nac_slice_ss.lib &: $(ECO_SLICE)/views.stamp
+	@mkdir -p $(@D)
+	$(eco_pnr_env) CORNER=ss $(PNR) flow/views.tcl > $(ECO_SLICE)/views/ss.log 2>&1 || (tail -20 $(ECO_SLICE)/views/ss.log; exit 1)
+$(ECO_SLICE)/views/nac_slice_%.lib: $(ECO_SLICE)/views.stamp
+	@mkdir -p $(@D)
+	$(eco_pnr_env) CORNER=$* $(PNR) flow/views.tcl > $(ECO_SLICE)/views/$*.log 2>&1 || (tail -20 $(ECO_SLICE)/views/$*.log; exit 1)
+eco_slice_views := $(ECO_SLICE)/views/nac_slice.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_SLICE)/views/nac_slice_$(corner).lib)
+
+# the top's own layout as released, streamed with the changed slices' layout in it
+ECO_TOP := $(ECO)/nac_top
+$(ECO_TOP)/final/final.gds: $(BUILD)/nac_top/final/final.def $(ECO_SLICE)/final/final.gds $(ECO_SLICE)/views/nac_slice.lef flow/stream.py
+	@mkdir -p $(@D)
+	klayout -zz -r flow/stream.py -rd def_file=$< -rd top=nac_top -rd out=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd lefs="$(filter-out %/nac_slice.lef,$(call layout_lefs,nac_top)) $(ECO_SLICE)/views/nac_slice.lef" \
+	  -rd gds="$(filter-out %/nac_slice/final/final.gds,$(call layout_gds,nac_top)) $(ECO_SLICE)/final/final.gds" \
+	  -rd empty='fakeram.*' > $(ECO_TOP)/stream.log 2>&1 || (tail -20 $(ECO_TOP)/stream.log; exit 1)
+
+eco-lldp: $(ECO)/base.txt $(ECO_SLICE)/final/final.gds $(eco_slice_views) $(ECO_TOP)/final/final.gds
+	@grep -h "^wns_ps\|^tns_ps\|^worst slack min\|^cells\|^utilization\|^slvt_share" $(ECO_SLICE)/reports/12_final.txt

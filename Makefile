@@ -229,7 +229,7 @@ ci-flow: synth place check-floorplan check-floorplan-bad check-floorplan-spare s
 	$(MAKE) early-nac_top
 
 ci: ci-flow
-	$(MAKE) -j 2 function-nac_slice function-nac_top
+	$(MAKE) -j 4 function-nac_slice function-nac_top function-nac_slice_lldp function-nac_top_lldp SIGNOFF_JOBS=4
 
 # hand-off views: each level's GDS, netlist, SPEF and constraints, and its LEF and Liberty by corner,
 # and the merged block with the slices' layouts in it
@@ -243,12 +243,17 @@ handoff: final views-nac_slice
 	cp $(HANDOFF)/nac_top.gds $(HANDOFF)/nac_top_merged.gds
 	@ls -l $(HANDOFF)
 
-# every level from a clean checkout to GDS, the sign-off command on each level, slice first, and the
-# project's own checks of both levels together; every step runs, and any failure fails the target
+# every level from a clean checkout to GDS, the sign-off command on each level, slice first, the change of
+# release 1.3 on release 1.2's layout with its two configurations, and the project's own checks of both
+# designs; every step runs, and any failure fails the target
 signoff: handoff
 	@status=0; \
 	signoff run signoff/nac_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/nac_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) eco-lldp-handoff || status=1; \
+	signoff run signoff/nac_slice_lldp.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/nac_top_lldp.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) eco-lldp-checks || status=1; \
 	$(MAKE) targets || status=1; \
 	$(MAKE) targets-bad || status=1; \
 	$(MAKE) -f tools/simulation.mk scan-shift scan-shift-bad scan-shift-spare xcheck-netlist || status=1; \

@@ -200,3 +200,43 @@ The plan to add spare cells at the frozen RTL and outline (release 1.2) was revi
      - low
      - Three clusters in each pin channel, one at the band's height, and the slice's global-route overflow judged with them in place.
      - the spare check's reach per level; the slice's global-route overflow with the clusters in place (run record 017)
+
+Metal-only change
+-----------------
+
+The plan for the first metal-only change (release 1.3, the LLDP punt of policy row 2) was reviewed by reading the plan, release 1.2's scripts, records and Makefile, and the slice's synthesized and final netlists of a clean build of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 29
+     - The change's sign-off configurations were not bound to the level's limits: a configuration named ``nac_slice_lldp`` that includes the slice's own limits, or none, passes the lock, since no locked limits file carries its name.
+     - high
+     - Locked limits of the change's names, equal to the levels' own; each configuration of the change includes the file of its own name, which the lock then requires.
+     - the lock check of both configurations of the change in CI
+   * - 30
+     - The top's levels check would read the base slice's run, which ``make signoff`` also leaves under the sign-off folder, and judge the base slice's GDS; the targets check would take its drop from the base runs.
+     - medium
+     - The top's macro entry for the slice in the change's configuration names the changed slice's LEF, GDS and Liberty and the report of the changed slice's run; the targets check of the change reads the drop of the change's runs.
+     - the top's sign-off run of the change, with the levels check on the changed slice's GDS; the targets check on the changed design (run record 018)
+   * - 31
+     - The equivalence job refuses the changed netlist: it takes every spare out of the compared copy and stops where a spare's output drives a net, and after the change the used spares drive ``read_eapol``'s input; dropping the refusal alone would leave that input undriven.
+     - medium
+     - The job reads the change's list of used spares, keeps them as logic, and takes out only spares that are still tied and unloaded.
+     - the routed changed slice proved against the patched RTL; a bad case whose list leaves a used spare out, which must fail
+   * - 32
+     - ``make signoff`` could rebuild the wrong base unnoticed: the Makefile's default was 4 threads, release 1.2 was built at 8, and a build at another count is another layout, on which every frozen comparison of the change would still pass.
+     - high
+     - The default is 8 threads, and the change stops unless both final DEFs have the digests of run record 017.
+     - the change's target on a clean checkout; a bad input of a slice DEF with one cell moved, which must stop it
+   * - 33
+     - Mutants and coverage of the changed RTL were left to ``make signoff``, which runs outside CI, so a landing whose bench no longer caught a mutant of the new comparison would pass CI.
+     - medium
+     - CI applies the patches to a copy and runs both configurations of the change with the function groups (lock, design, bench, coverage, mutants), side by side with the base configurations.
+     - CI on every landing; the bench's own mutant run of the two ethertype constants and the comparison

@@ -152,3 +152,38 @@ $(ECO_TOP)/final/final.gds: $(BUILD)/nac_top/final/final.def $(ECO_SLICE)/final/
 
 eco-lldp: $(ECO)/base.txt $(ECO_SLICE)/final/final.gds $(eco_slice_views) $(ECO_TOP)/final/final.gds
 	@grep -h "^wns_ps\|^tns_ps\|^worst slack min\|^cells\|^utilization\|^slvt_share" $(ECO_SLICE)/reports/12_final.txt
+
+# the changed register's input path before and after, at SS and FF on extracted parasitics
+$(ECO_SLICE)/reports/path_%.txt: $(ECO_CONE)/leaves.tsv flow/eco/path.tcl $(ECO_SLICE)/final/final.odb
+	@mkdir -p $(@D)
+	$(eco_pnr_env) DB=$(if $(filter base,$*),$(BUILD)/nac_slice,$(ECO_SLICE))/final/final.odb \
+	  SPEF=$(if $(filter base,$*),$(BUILD)/nac_slice,$(ECO_SLICE))/final/final.spef LEAVES=$(ECO_CONE)/leaves.tsv REPORT=$@ \
+	  $(PNR) flow/eco/path.tcl > $(@D)/path_$*.log 2>&1 || (tail -5 $(@D)/path_$*.log; exit 1)
+	@sed 's/^/$*: /' $@
+eco-lldp-path: $(ECO_SLICE)/reports/path_base.txt $(ECO_SLICE)/reports/path_eco.txt
+
+# hand-off of the change beside release 1.2's views: the changed slice's layout, netlist, parasitics,
+# constraints and views, and the top's layout with the four changed slices in it
+eco-lldp-handoff: eco-lldp
+	@mkdir -p $(HANDOFF)
+	for kind in gds v spef sdc def; do cp $(ECO_SLICE)/final/final.$$kind $(HANDOFF)/nac_slice_$(ECO_NAME).$$kind || exit 1; done
+	cp $(ECO_SLICE)/views/nac_slice.lef $(HANDOFF)/nac_slice_$(ECO_NAME).lef
+	for corner in $(VIEW_CORNERS); do cp $(ECO_SLICE)/views/nac_slice_$$corner.lib $(HANDOFF)/nac_slice_$(ECO_NAME)_$$corner.lib || exit 1; done
+	cp $(ECO_TOP)/final/final.gds $(HANDOFF)/nac_top_$(ECO_NAME)_merged.gds
+	cp $(ECO_SLICE)/spares_used.tsv $(HANDOFF)/nac_slice_$(ECO_NAME)_spares_used.tsv
+
+# the sign-off's function groups on the patched copy need the copy first
+function-nac_slice_lldp function-nac_top_lldp: $(ECO_SRC)/designs/nac_slice.json
+
+# the project's own checks of the changed design; every step runs, and any failure fails the target
+ECO_SCAN_DIR := $(ECO)/scan
+eco-lldp-checks: eco-lldp
+	@status=0; \
+	$(MAKE) eco-lldp-base-bad eco-lldp-cone-bad eco-lldp-path || status=1; \
+	$(MAKE) -f tools/equivalence.mk eco-registers eco-registers-bad equivalence-routed-lldp equivalence-lldp-bad || status=1; \
+	$(MAKE) spare-check-lldp spare-check-lldp-bad || status=1; \
+	$(MAKE) -f tools/simulation.mk scan-shift xcheck-netlist SLICE_NETLIST=$(ECO_SLICE)/final/final.v SCAN_DIR=$(ECO_SCAN_DIR) || status=1; \
+	$(MAKE) -f tools/simulation.mk eco-lldp-mutants || status=1; \
+	$(MAKE) check-floorplan-lldp || status=1; \
+	$(MAKE) targets-lldp || status=1; \
+	exit $$status

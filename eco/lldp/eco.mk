@@ -105,7 +105,8 @@ $(ECO_CONE)/plan.tsv: $(ECO_CONE)/plan.stamp
 	  --prefix eco_$(ECO_NAME)_ --plan $@
 
 $(ECO_CONE)/route.stamp: FORCE $(ECO_CONE)/plan.tsv
-	$(call stamp,$@,$(ECO_CONE)/plan.tsv flow/eco/apply.tcl flow/eco/route.tcl scripts/eco/splice.py flow/open.tcl flow/nac_slice/settings.tcl $(ECO_DIR)/eco.mk)
+	@echo "$(ECO_LAYERS)" > $(ECO_CONE)/layers.txt
+	$(call stamp,$@,$(ECO_CONE)/plan.tsv $(ECO_CONE)/layers.txt flow/eco/apply.tcl flow/eco/route.tcl scripts/eco/splice.py flow/open.tcl flow/nac_slice/settings.tcl)
 $(ECO_CONE)/eco.def $(ECO_CONE)/marks.tsv $(ECO_CONE)/changed_nets.tsv $(ECO_CONE)/spares_used.tsv &: $(ECO_CONE)/route.stamp
 	$(eco_pnr_env) BASE_DB=$(BUILD)/nac_slice/final/final.odb PLAN=$(ECO_CONE)/plan.tsv CHANGED_NETS=$(ECO_CONE)/changed_nets.tsv \
 	  SPARES_USED=$(ECO_CONE)/spares_used.tsv MARKS=$(ECO_CONE)/marks.tsv OUT_DB=$(ECO_CONE)/patched.odb OUT_DEF=$(ECO_CONE)/patched.def \
@@ -179,7 +180,7 @@ function-nac_slice_lldp function-nac_top_lldp: $(ECO_SRC)/designs/nac_slice.json
 ECO_SCAN_DIR := $(ECO)/scan
 eco-lldp-checks: eco-lldp
 	@status=0; \
-	$(MAKE) eco-lldp-base-bad eco-lldp-cone-bad eco-lldp-path || status=1; \
+	$(MAKE) eco-lldp-base-bad eco-lldp-cone-bad eco-lldp-path eco-lldp-budgets || status=1; \
 	$(MAKE) -f tools/equivalence.mk eco-registers eco-registers-bad equivalence-routed-lldp equivalence-lldp-bad || status=1; \
 	$(MAKE) spare-check-lldp spare-check-lldp-bad || status=1; \
 	$(MAKE) -f tools/simulation.mk scan-shift xcheck-netlist SLICE_NETLIST=$(ECO_SLICE)/final/final.v SCAN_DIR=$(ECO_SCAN_DIR) || status=1; \
@@ -187,3 +188,34 @@ eco-lldp-checks: eco-lldp
 	$(MAKE) check-floorplan-lldp || status=1; \
 	$(MAKE) targets-lldp || status=1; \
 	exit $$status
+
+# slice budgets in both orientations with the changed slice at the top's four positions, from a folder that
+# holds the top's own build and the changed slice's
+ECO_BUDGETS_BUILD := $(ECO)/budgets_build
+eco-lldp-budgets: eco-lldp
+	@mkdir -p $(ECO_BUDGETS_BUILD)
+	ln -sfn $(CURDIR)/$(BUILD)/nac_top $(ECO_BUDGETS_BUILD)/nac_top
+	ln -sfn $(CURDIR)/$(ECO_SLICE) $(ECO_BUDGETS_BUILD)/nac_slice
+	$(MAKE) budgets BUDGETS_BUILD=$(ECO_BUDGETS_BUILD) BUDGETS_DIR=$(ECO)/budgets BUDGETS_DOC=$(ECO)/budgets/slice_budgets.rst \
+	  BUDGETS_RUN="$(if $(RUN),$(RUN),the LLDP change on release 1.2)"
+
+# the changed slice's picture, clusters framed and the used spares ringed
+$(ECO_SLICE)/layout.png $(ECO_SLICE)/layout_small.png &: $(ECO_SLICE)/final/final.def flow/picture.tcl flow/mark_spares.py flow/eco/mark_used.py flow/shrink_picture.py
+	QT_QPA_PLATFORM=offscreen PICTURE=layout STAGE=final/final $(eco_pnr_env) $(OPENROAD) flow/picture.tcl > $(ECO_SLICE)/picture.log 2>&1 || (tail -20 $(ECO_SLICE)/picture.log; exit 1)
+	for picture in layout_large layout_small_large; do \
+	  $(PYTHON) flow/mark_spares.py $(ECO_SLICE)/final/final.def $(ECO_SLICE)/$$picture.png && \
+	  $(PYTHON) flow/eco/mark_used.py $(ECO_SLICE)/final/final.def $(ECO_SLICE)/spares_used.tsv $(ECO_SLICE)/$$picture.png || exit 1; \
+	done
+	$(PYTHON) flow/shrink_picture.py $(ECO_SLICE)/layout_large.png $(ECO_SLICE)/layout.png 4
+	$(PYTHON) flow/shrink_picture.py $(ECO_SLICE)/layout_small_large.png $(ECO_SLICE)/layout_small.png 4
+eco-lldp-picture: $(ECO_SLICE)/layout.png
+
+# tables of the change for the integration notes: make eco-lldp-tables RUN="run record NNN, commit ABCDEF"
+ECO_DOC := doc/generated/lldp_change.rst
+eco-lldp-tables: eco-lldp
+	@test -n "$(RUN)" || { echo "eco-lldp-tables: name the run with RUN=..."; exit 1; }
+	$(eco_pnr_env) BASE_DB=$(ECO_SLICE)/final/final.odb SURVEY=$(ECO_SLICE)/spares_after.tsv LEAVES=$(ECO_CONE)/leaves.tsv \
+	  $(PNR) flow/eco/survey.tcl > $(ECO_SLICE)/spares_after.log 2>&1 || (tail -5 $(ECO_SLICE)/spares_after.log; exit 1)
+	$(PYTHON) scripts/eco/tables.py --run "$(RUN)" --used $(ECO_SLICE)/spares_used.tsv --leaves $(ECO_CONE)/leaves.tsv \
+	  --survey $(ECO_SLICE)/spares_after.tsv --changed $(ECO_SLICE)/changed_nets.tsv --base-def $(BUILD)/nac_slice/final/final.def \
+	  --changed-def $(ECO_SLICE)/final/final.def --layers "M1 V1 M2 V2 M3 V3 M4 V4 M5" --out $(ECO_DOC)

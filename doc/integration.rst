@@ -115,3 +115,39 @@ The sign-off of a later change compares its base layers, fill included, against 
 The table below lists every spare of both levels with its place and tie net, written by the spare check from the final databases of the run that it names.
 
 .. include:: generated/spare_cells.rst
+
+The LLDP change (release 1.3)
+-----------------------------
+
+Release 1.3 is release 1.2's layout with one change of function made in the slice's metal layers: policy row 2 punts LLDP (ethertype 0x88CC) beside EAPOL (specification, section Port policy).
+The change loads a new next state into ``u_lookup.read_eapol``, whose old cone of 12 cells stays in place, cut from the register and unloaded.
+The new cone is 13 spare gates of clusters ``spare_06`` and ``spare_11``, which stand about 10 um from the descriptor register's ethertype bits and from ``read_eapol``.
+No cell was added, removed, moved or resized, the spare flops stay unused, and the scan chains, the clock tree, the pins and the top's own layout are release 1.2's.
+
+Only the 34 nets whose pins changed were routed again: the 13 new nets, the 18 leaf nets that gained a load, the old cone's output and the two clusters' tie nets.
+Their wiring is on M1 to M3; the old wiring of two leaf nets that they replace held an M3 to M4 via each.
+The masks that a metal-only revision of the slice cuts are therefore M1, V1, M2, V2, M3, V3 and M4, and V4 and M5 are unchanged, which the sign-off's frozen check of the changed slice confirms.
+The top's masks are unchanged; its GDS changes only where the four slices' layout is merged in.
+
+``make eco-lldp`` builds the change (``make signoff`` runs it): it rebuilds release 1.2's databases, stops unless both final DEFs have the digests of run record 017, applies the patches of ``eco/lldp/`` to a copy of the sources under ``build/eco/lldp/src/``, synthesizes the copy with the release's script, and stops unless the registers whose next state differs from the release's netlist are exactly ``u_lookup.read_eapol`` at the slice and none at the top.
+It maps the register's cone onto the spare mix's gates, chooses the free spares with the least wire to the cone's leaves and register, makes the connections on the release database, routes the changed nets in a session that holds every other net as fixed special wiring, and splices their wires into the release's DEF.
+``make eco-lldp-handoff`` adds the changed views to ``build/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``nac_slice_lldp.gds``, ``.v``, ``.def``, ``.spef``, ``.sdc``
+     - the changed slice
+   * - ``nac_slice_lldp.lef``, ``nac_slice_lldp_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - its abstract, the same as release 1.2's but for the order of the supply pins, and its timing views, each corner written in a session of its own
+   * - ``nac_top_lldp_merged.gds``
+     - the block with the four changed slices merged in
+   * - ``nac_slice_lldp_spares_used.tsv``
+     - the spares that the change used, with their connections
+
+The changed slice's final database, ``build/eco/lldp/nac_slice/final/final.odb``, is the start of the next metal-only change, and its list of used spares is read by the spare check and the equivalence job.
+A later change is judged against it as this one is against release 1.2's: its base must carry the digests that the release's run record gives, and the spares that this change used are no longer free.
+
+.. include:: generated/lldp_change.rst

@@ -1,6 +1,7 @@
 # run by the router from the project's root with DESIGN, BUILD_DIR and REPORT set, on BUILD_DIR/STAGE.odb
 # (final/final unless STAGE says otherwise); CASE names a script that is sourced after loading, for the bad
-# inputs kept under tests/cases/spare_bad
+# inputs kept under tests/cases/spare_bad; SPARES_USED names the list of spares that a metal-only change
+# connected, read after the case, which may point it at an edited copy
 set design $::env(DESIGN)
 set build $::env(BUILD_DIR)
 set report_file $::env(REPORT)
@@ -85,6 +86,45 @@ proc measure {} {
   }
   figure design $design
   figure stage $stage
+
+  # spares used by a metal-only change: instance, cell, lower-left corner in um, then PIN=NET for every signal pin
+  set used [dict create]
+  set used_file [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}]
+  if {$used_file ne ""} {
+    if {[catch {open $used_file} handle]} {
+      fail used "cannot read the list of used spares: $handle"
+    } else {
+      set number 0
+      foreach line [split [read $handle] \n] {
+        incr number
+        if {[regexp {^\s*(#|$)} $line]} continue
+        set words [regexp -all -inline {\S+} $line]
+        lassign $words name cell x y
+        set pins [dict create]
+        set readable [expr {[llength $words] > 4 && [string is double -strict $x] && [string is double -strict $y]}]
+        foreach word [lrange $words 4 end] {
+          if {![regexp {^([^=]+)=(\S+)$} $word -> pin net] || [dict exists $pins $pin]} {
+            set readable 0
+          } else {
+            dict set pins $pin $net
+          }
+        }
+        if {!$readable} {
+          fail used "unread line $number of $used_file: $line"
+        } elseif {[dict exists $used $name]} {
+          fail used "$name is listed twice in $used_file"
+        } else {
+          dict set used $name [list $cell $x $y $pins]
+        }
+      }
+      close $handle
+      if {![dict size $used]} {
+        fail used "$used_file names no spare"
+      }
+    }
+  }
+  # unlisted spares that carry connections are named as such once a list is given
+  set unlisted [expr {$used_file eq "" ? "" : ", and the list of used spares does not name it"}]
 
   # the creation record
   set before [llength $::failures]
@@ -181,11 +221,62 @@ proc measure {} {
   faults place "spares outside the record" $unrecorded
   set spare_count [tcl::mathop::+ 0 {*}[lmap cluster [dict keys $spares] {dict size [dict get $spares $cluster]}]]
   figure spares $spare_count
+  figure spares_used [dict size $used]
   if {[llength $::failures] == $before} {
     pass place "[dict size $record] spares as recorded, fixed and dont_touch"
   }
 
-  # tied: every input on the cluster's tie net, driven by its tie cell alone and loading nothing else
+  # used: each listed spare where the record put it, carrying exactly the listed connections and driving a load
+  set used_faults {}
+  dict for {name entry} $used {
+    lassign $entry cell x y pins
+    if {![dict exists $record $name]} {
+      lappend used_faults "$name of the list is not in the record"
+      continue
+    }
+    lassign [dict get $record $name] master record_x record_y
+    if {$cell ne $master} {
+      lappend used_faults "$name is a $cell in the list, the record gives $master"
+    }
+    if {round($x * $dbu) != $record_x || round($y * $dbu) != $record_y} {
+      lappend used_faults [format "%s is at (%s, %s) in the list, the record gives (%.3f, %.3f)" $name $x $y \
+        [um $record_x] [um $record_y]]
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set tie [expr {[regexp {^spare_([0-9]{2,})_} $name -> cluster] ? "spare_${cluster}_tie_lo" : ""}]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      set on [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+      if {![dict exists $pins $pin]} {
+        lappend used_faults "$name/$pin is on $on, and the list gives no net for it"
+      } else {
+        if {$on ne [dict get $pins $pin]} {
+          lappend used_faults "$name/$pin is on $on, the list gives [dict get $pins $pin]"
+        }
+        dict unset pins $pin
+      }
+      if {[$iterm isInputSignal] && $on eq $tie} {
+        lappend used_faults "$name/$pin is still on its tie net $tie"
+      }
+      if {[$iterm isOutputSignal] && $net ne "NULL" &&
+          [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        lappend used_faults "$name/$pin drives $on, which loads nothing"
+      }
+    }
+    foreach pin [dict keys $pins] {
+      lappend used_faults "$name has no signal pin $pin, which the list gives"
+    }
+  }
+  faults used "faults of the used spares" $used_faults
+  if {[dict size $used] && ![llength $used_faults]} {
+    pass used "[dict size $used] listed spares as recorded, with exactly their listed connections"
+  }
+
+  # tied: every input of an unused spare on the cluster's tie net, driven by its tie cell alone and loading
+  # nothing outside its cluster
   set tie_faults {}
   dict for {cluster roles} $spares {
     set prefix spare_${cluster}_
@@ -213,48 +304,49 @@ proc measure {} {
       lappend tie_faults "${prefix}tie_lo is driven by {$drivers}, not by ${prefix}tie alone"
     }
     dict for {role inst} $roles {
-      if {$role eq "tie"} continue
+      if {$role eq "tie" || [dict exists $used [$inst getName]]} continue
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
         set on [$iterm getNet]
         if {$on eq "NULL"} {
-          lappend tie_faults "[$inst getName]/[[$iterm getMTerm] getName] is on no net"
+          lappend tie_faults "[$inst getName]/[[$iterm getMTerm] getName] is on no net$unlisted"
         } elseif {[$on getName] ne "${prefix}tie_lo"} {
-          lappend tie_faults "[$inst getName]/[[$iterm getMTerm] getName] is on [$on getName], not ${prefix}tie_lo"
+          lappend tie_faults "[$inst getName]/[[$iterm getMTerm] getName] is on [$on getName], not ${prefix}tie_lo$unlisted"
         }
       }
     }
   }
   faults tied "tie faults" $tie_faults
   if {![llength $tie_faults]} {
-    pass tied "every spare input on its cluster's tie net, [dict size $spares] tie nets loading their own clusters alone"
+    pass tied "every input of [expr {$spare_count - [dict size $used]}] unused spares on its cluster's tie net,\
+      [dict size $spares] tie nets loading their own clusters alone"
   }
 
   # unloaded outputs
   set loaded {}
   dict for {cluster roles} $spares {
     dict for {role inst} $roles {
-      if {$role eq "tie"} continue
+      if {$role eq "tie" || [dict exists $used [$inst getName]]} continue
       foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
         set loads [lmap other [$net getITerms] {
           if {$other eq $iterm} continue
-          string cat [[$other getInst] getName]/[[$other getMTerm] getName]
+          string cat [[$other getInst] getName]/[[$other getMTerm] getName] [expr {[$other isOutputSignal] ? " (a second driver)" : ""}]
         }]
         foreach bterm [$net getBTerms] {
           lappend loads [$bterm getName]
         }
         if {[llength $loads]} {
-          lappend loaded "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName] into [join [lrange $loads 0 2] {, }]"
+          lappend loaded "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName] into [join [lrange $loads 0 2] {, }]$unlisted"
         }
       }
     }
   }
   faults unloaded "loaded spare outputs" $loaded
   if {![llength $loaded]} {
-    pass unloaded "no spare output drives a load"
+    pass unloaded "no output of an unused spare drives a load"
   }
 
   # area: the spares over the level's own standard cells without them, taps in, fill and macros out
@@ -345,8 +437,8 @@ proc measure {} {
     pass reach [format "%d cells within %.2f um of a cluster (%s, from spare_%s)" $cells $worst $worst_cell $worst_cluster]
   }
 
-  # the spares of an unedited database, for the integration notes' table
-  if {![info exists ::env(CASE)] && ![llength $::failures]} {
+  # the spares of an unedited database, for the integration notes' table, which shows every spare tied
+  if {![info exists ::env(CASE)] && ![dict size $used] && ![llength $::failures]} {
     set handle [open [file rootname $::report_file]_cells.txt w]
     foreach cluster [lsort [dict keys $spares]] {
       foreach role [dict keys $::cluster_mix] {

@@ -7,19 +7,25 @@ TARGETS_SLICE_LEF ?= $(BUILD)/nac_slice/views/nac_slice.lef
 TARGETS_IR_TOP ?= $(BUILD)/signoff/nac_top/report.json
 TARGETS_IR_SLICE ?= $(BUILD)/signoff/nac_slice/report.json
 TARGETS_JOBS ?= 4
+# the release whose figures the current one is held to, a file of scripts/targets
+TARGETS_RELEASE ?= release_1_1.txt
+targets_release := scripts/targets/$(TARGETS_RELEASE)
 
 TARGETS_MODES := func shift
 TARGETS_CORNERS := ss ff
 targets_flat := $(foreach mode,$(TARGETS_MODES),$(foreach corner,$(TARGETS_CORNERS),targets-flat-$(mode)-$(corner)))
 targets_checks := $(targets_flat) targets-clock-ss targets-clock-ff targets-hold targets-slvt targets-utilization \
   targets-spares targets-reach targets-ir targets-clock-slew
-targets_env = PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(TARGETS_TOP) SLICE_DIR=$(TARGETS_SLICE)
+targets_env = PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(TARGETS_TOP) SLICE_DIR=$(TARGETS_SLICE) RELEASE_FIGURES=$(targets_release)
+targets_python = RELEASE_FIGURES=$(targets_release) $(PYTHON)
 targets_sdc := constraints/nac_top.sdc constraints/nac_slice.sdc
 
-.PHONY: targets targets-checks targets-bad targets-standin targets-cells $(targets_checks)
+.PHONY: targets targets-checks targets-bad targets-bad-release targets-standin targets-cells targets-lldp $(targets_checks)
 
 # every check runs, then the results; a miss fails the target
 targets:
+	@test -f $(targets_release) || { echo "FAIL: targets: no release figures $(targets_release)"; exit 1; }
+	@echo "targets: held to the figures of $(targets_release)"
 	@mkdir -p $(TARGETS_DIR)
 	@rm -f $(TARGETS_DIR)/*.txt $(TARGETS_DIR)/*.log
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j $(TARGETS_JOBS) targets-checks; status=$$?; \
@@ -50,12 +56,12 @@ targets-cells:
 	PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEF=$(TARGETS_SLICE_LEF) DEF=$(TARGETS_TOP)/final.def REPORT=$(TARGETS_DIR)/cells_nac_top.txt \
 	  $(OPENROAD) scripts/targets/cells.tcl > $(TARGETS_DIR)/cells_nac_top.log 2>&1 || (tail -3 $(TARGETS_DIR)/cells_nac_top.log; exit 1)
 targets-hold targets-slvt targets-utilization targets-spares targets-reach: targets-%: targets-cells
-	$(PYTHON) scripts/targets/cells.py $* $(TARGETS_DIR)/cells_nac_slice.txt $(TARGETS_DIR)/cells_nac_top.txt $(TARGETS_DIR)/$*.txt
+	$(targets_python) scripts/targets/cells.py $* $(TARGETS_DIR)/cells_nac_slice.txt $(TARGETS_DIR)/cells_nac_top.txt $(TARGETS_DIR)/$*.txt
 
 # static drop per rail, the slice's and the top's added, from each level's sign-off report
 targets-ir:
 	@mkdir -p $(TARGETS_DIR)
-	$(PYTHON) scripts/targets/ir.py $(TARGETS_IR_SLICE) $(TARGETS_IR_TOP) $(TARGETS_DIR)/ir.txt
+	$(targets_python) scripts/targets/ir.py $(TARGETS_IR_SLICE) $(TARGETS_IR_TOP) $(TARGETS_DIR)/ir.txt
 
 targets-clock-slew:
 	@mkdir -p $(TARGETS_DIR)
@@ -81,16 +87,43 @@ targets-bad:
 	@for case in $(foreach check,hold slvt utilization spares reach,$(wildcard $(targets_bad_dir)/$(check)_*.tcl)); do \
 	  name=$$(basename $$case .tcl); check=$${name%%_*}; \
 	  $(call targets_expect_fail,$(call targets_bad_cells,nac_slice,) && $(call targets_bad_cells,nac_top,BLOCK_LEF=$(TARGETS_SLICE_LEF)) && \
-	    $(PYTHON) scripts/targets/cells.py $$check $(targets_bad_out)/$$name.nac_slice.txt $(targets_bad_out)/$$name.nac_top.txt $(targets_bad_out)/$$name.txt,$$name,$$check); \
+	    $(targets_python) scripts/targets/cells.py $$check $(targets_bad_out)/$$name.nac_slice.txt $(targets_bad_out)/$$name.nac_top.txt $(targets_bad_out)/$$name.txt,$$name,$$check); \
 	  grep -q "^FAIL: $$check:" $(targets_bad_out)/$$name.log || { echo "targets: $$check stopped on $$name before its own figure"; exit 1; }; \
 	done
 	@for case in $(wildcard $(targets_bad_dir)/ir_*.top.json); do \
 	  name=$$(basename $$case .top.json); \
-	  $(call targets_expect_fail,$(PYTHON) scripts/targets/ir.py $(targets_bad_dir)/$$name.slice.json $$case $(targets_bad_out)/$$name.txt,$$name,ir); \
+	  $(call targets_expect_fail,$(targets_python) scripts/targets/ir.py $(targets_bad_dir)/$$name.slice.json $$case $(targets_bad_out)/$$name.txt,$$name,ir); \
 	done
 	@for case in $(wildcard $(targets_bad_dir)/clock_slew_*.sdc); do \
 	  name=$$(basename $$case .sdc); \
 	  $(call targets_expect_fail,$(PYTHON) scripts/targets/clock_slew.py $(targets_bad_out)/$$name.txt $(targets_sdc) $$case,$$name,clock slew); \
+	done
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory targets-bad-release
+
+# a cells case under a release's folder passes release 1.1's figures and fails on its own check with that
+# release's, which shows that the release file is read
+targets_bad_releases := $(notdir $(wildcard $(targets_bad_dir)/release_*))
+targets_bad_reference := scripts/targets/release_1_1.txt
+targets-bad-release:
+	@test -n "$(targets_bad_releases)" || { echo "targets: no release folder in $(targets_bad_dir)"; exit 1; }
+	@mkdir -p $(targets_bad_out)
+	@for release in $(targets_bad_releases); do \
+	  for case in $(targets_bad_dir)/$$release/*.tcl; do \
+	    name=$$(basename $$case .tcl); check=$${name%%_*}; log=$(targets_bad_out)/$$release.$$name.log; \
+	    $(call targets_bad_cells,nac_slice,) > $$log 2>&1 && $(call targets_bad_cells,nac_top,BLOCK_LEF=$(TARGETS_SLICE_LEF)) >> $$log 2>&1 || \
+	      { tail -3 $$log; echo "targets: $$name: no cell figures"; exit 1; }; \
+	    RELEASE_FIGURES=$(targets_bad_reference) $(PYTHON) scripts/targets/cells.py $$check $(targets_bad_out)/$$name.nac_slice.txt \
+	      $(targets_bad_out)/$$name.nac_top.txt $(targets_bad_out)/$$release.$$name.reference.txt >> $$log 2>&1 || \
+	      { echo "targets: $$check failed $$name on $(notdir $(targets_bad_reference)) too, so the case does not tell the releases apart"; exit 1; }; \
+	    if RELEASE_FIGURES=scripts/targets/$$release.txt $(PYTHON) scripts/targets/cells.py $$check \
+	        $(targets_bad_out)/$$name.nac_slice.txt $(targets_bad_out)/$$name.nac_top.txt $(targets_bad_out)/$$release.$$name.txt >> $$log 2>&1; then \
+	      echo "targets: $$check passed a bad input on $$release.txt: $$name"; exit 1; \
+	    elif ! grep -q "^FAIL: $$check:" $$log; then \
+	      echo "targets: $$check stopped on $$name before its own figure"; exit 1; \
+	    else \
+	      echo "targets: $$check passed $$name on $(notdir $(targets_bad_reference)) and failed as it must on $$release.txt: $$(grep '^FAIL' $$log | tr '\n' ' ')($$(grep -h '^limit' $(targets_bad_out)/$$release.$$name.txt))"; \
+	    fi; \
+	  done; \
 	done
 
 # stand-ins until the final layouts exist: netlist and placement-estimated parasitics of each level's latest
@@ -101,3 +134,11 @@ targets-standin:
 	  $(OPENROAD) scripts/targets/standin.tcl > $(TARGETS_DIR)/standin/nac_slice.log 2>&1 || (tail -3 $(TARGETS_DIR)/standin/nac_slice.log; exit 1)
 	DESIGN=nac_top THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEF=$(TARGETS_SLICE_LEF) DEF=$(BUILD)/nac_top/7_place.def \
 	  OUT_DIR=$(TARGETS_DIR)/standin/nac_top $(OPENROAD) scripts/targets/standin.tcl > $(TARGETS_DIR)/standin/nac_top.log 2>&1 || (tail -3 $(TARGETS_DIR)/standin/nac_top.log; exit 1)
+
+# release 1.3's LLDP change: the changed slice at the top's four positions in release 1.2's top, held to release
+# 1.2's figures, with the drop from the sign-off of the change's two configurations
+TARGETS_LLDP_DIR ?= $(ECO)/targets
+targets-lldp:
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory targets TARGETS_DIR=$(TARGETS_LLDP_DIR) \
+	  TARGETS_SLICE=$(ECO_SLICE)/final TARGETS_SLICE_LEF=$(ECO_SLICE)/views/nac_slice.lef TARGETS_RELEASE=release_1_2.txt \
+	  TARGETS_IR_SLICE=$(BUILD)/signoff/nac_slice_lldp/report.json TARGETS_IR_TOP=$(BUILD)/signoff/nac_top_lldp/report.json

@@ -1,17 +1,18 @@
 import sys
 
-from release import release_figures
+from release import release_figures, release_name
 
 RELEASE = release_figures()
-# half of release 1.0's hold-buffer area, the bound that release 1.1 set
+NAME = release_name()
+# half of release 1.0's hold-buffer area, the bound that release 1.1 set and later releases carry
 HOLD_AREA_LIMIT = RELEASE["hold_buffer_area_limit_um2"][0]
 SLVT_LIMIT = min(0.28, sum(RELEASE["slvt_share"]))
 SPARE_SHARE = (0.015, 0.025)
 REACH_LIMIT = 25.0
 LEVELS = ("nac_slice", "nac_top")
 LIMITS = {
-    "hold": f"hold_buffer_share below 0.10 of the cell area without the spares, hold_buffer_area_um2 at most {HOLD_AREA_LIMIT:.2f} (half of release 1.0)",
-    "slvt": f"slvt_share at most 0.28 of the cells without the spares, and at most {SLVT_LIMIT:.4f} (release 1.1 and its allowance)",
+    "hold": f"hold_buffer_share below 0.10 of the cell area without the spares, hold_buffer_area_um2 at most {HOLD_AREA_LIMIT:.2f} ({NAME}'s bound)",
+    "slvt": f"slvt_share at most 0.28 of the cells without the spares, and at most {SLVT_LIMIT:.4f} ({NAME} and its allowance)",
     "utilization": "utilization 0.53 fixed at RTL freeze, band 0.52 to 0.530, spares included",
     "spares": f"spare_share {SPARE_SHARE[0]} to {SPARE_SHARE[1]} of each level's own cells without the spares (taps in; fill, SRAMs and slices out)",
     "reach": f"reach_worst_um at most {REACH_LIMIT} in each level, from a cell's centre to the nearest spare cluster's centre",

@@ -45,7 +45,7 @@ if {$corner eq "ss" && $insertion > 595} {
 }
 lassign [dict get $release insertion_derated_ss_ps] before allowance
 if {$corner eq "ss" && $insertion > $before + $allowance} {
-  fail [format "insertion %.1f ps, above release 1.1's %.1f ps and %.1f ps" $insertion $before $allowance]
+  fail [format "insertion %.1f ps, above %s's %.1f ps and %.1f ps" $insertion [release_name] $before $allowance]
 }
 foreach part [list top {*}$slices] {
   set own {}
@@ -77,6 +77,6 @@ if {$skew > 100} {
 }
 lassign [dict get $release skew_${corner}_ps] before allowance
 if {$skew > $before + $allowance} {
-  fail [format "skew %.1f ps, above release 1.1's %.1f ps and %.1f ps" $skew $before $allowance]
+  fail [format "skew %.1f ps, above %s's %.1f ps and %.1f ps" $skew [release_name] $before $allowance]
 }
 finish $lines

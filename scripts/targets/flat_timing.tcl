@@ -47,7 +47,7 @@ foreach {check side} {setup max hold min} {
   } elseif {$wns < 0} {
     fail [format "%s: worst slack %.1f ps" $check $wns]
   } elseif {$check eq "setup" && $corner eq "ss" && $wns < $setup_floor} {
-    fail [format "setup: worst slack %.1f ps, under release 1.0's, the bound that release 1.1 kept, %.1f ps" $wns $setup_floor]
+    fail [format "setup: worst slack %.1f ps, under the floor of %.1f ps in %s's figures" $wns $setup_floor [release_name]]
   }
   lappend lines [format "%s_wns_ps %.1f" $check $wns] [format "%s_tns_ps %.1f" $check $tns]
   report_checks -path_delay $side -group_path_count 5 -format end

@@ -2,11 +2,12 @@ import json
 import re
 import sys
 
-from release import release_figures
+from release import release_figures, release_name
 
 RAILS = ("VDD", "VSS")
 LIMIT_PCT = 3.0
 RELEASE = release_figures()
+NAME = release_name()
 
 
 def drops(path):
@@ -39,7 +40,7 @@ def main(slice_path, top_path, out_path):
             failed.append(f"{rail} drops {total:.3f}% through both levels, above {LIMIT_PCT}%")
         release, allowance = RELEASE[f"drop_{rail}_pct"]
         if total > release + allowance:
-            failed.append(f"{rail} drops {total:.3f}% through both levels, above release 1.1's {release}% and {allowance} points")
+            failed.append(f"{rail} drops {total:.3f}% through both levels, above {NAME}'s {release}% and {allowance} points")
     lines += [f"fail {text}" for text in failed]
     lines.append(f"result {'fail' if failed else 'pass'}")
     with open(out_path, "w") as stream:

@@ -1,5 +1,23 @@
-# figures of the release that the current one is held against: key -> {value allowance}
-proc release_figures {{path scripts/targets/release_1_1.txt}} {
+# figures of the release that the current one is held against: key -> {value allowance}; make passes the file
+# that TARGETS_RELEASE names
+set release_file [expr {[info exists ::env(RELEASE_FIGURES)] && $::env(RELEASE_FIGURES) ne "" ?
+  $::env(RELEASE_FIGURES) : "scripts/targets/release_1_1.txt"}]
+
+# "release X.Y" from a file named release_X_Y.txt, else the file's name
+proc release_name {{path ""}} {
+  if {$path eq ""} {
+    set path $::release_file
+  }
+  if {[regexp {^release_([0-9]+)_([0-9]+)\.txt$} [file tail $path] -> major minor]} {
+    return "release $major.$minor"
+  }
+  return [file tail $path]
+}
+
+proc release_figures {{path ""}} {
+  if {$path eq ""} {
+    set path $::release_file
+  }
   set figures [dict create]
   set handle [open $path]
   foreach line [split [read $handle] \n] {

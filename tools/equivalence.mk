@@ -1,5 +1,5 @@
 # equivalence with the RTL: make -f tools/equivalence.mk equivalence, or equivalence-nac_top; the routed netlists:
-# equivalence-routed and equivalence-routed-nac_top
+# equivalence-routed and equivalence-routed-nac_top; release 1.3's changed slice: equivalence-routed-lldp
 
 ifeq ($(filter Makefile,$(MAKEFILE_LIST)),)
 include Makefile
@@ -168,6 +168,65 @@ $(EQUIVALENCE_DIR)/nac_top_routed/job.yaml: $(EQUIVALENCE_DIR)/nac_top/in/ref.v 
 
 equivalence-routed-nac_top: equivalence-nac_top $(EQUIVALENCE_DIR)/nac_top_routed/job.yaml
 	@work=$(EQUIVALENCE_DIR)/nac_top_routed; $(equivalence_pass)
+
+# release 1.3's changed slice, routed, against a reference from the patched RTL; the spares that the change
+# connects stay in the compared copy as logic, and every other spare is taken out as in release 1.2
+EQUIVALENCE_LLDP = $(EQUIVALENCE_DIR)/lldp
+equivalence_eco_rtl = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/designs/$(1).json 2>/dev/null)
+
+.PHONY: equivalence-routed-lldp equivalence-lldp-bad
+
+$(EQUIVALENCE_LLDP)/nac_slice/in/ref.v: $(ECO_SRC)/designs/nac_slice.json $(call equivalence_eco_rtl,nac_slice) tools/equivalence.mk
+	@mkdir -p $(@D)
+	@test -n "$(call equivalence_eco_rtl,nac_slice)" || (echo "equivalence: no RTL files in $(ECO_SRC)/designs/nac_slice.json"; exit 1)
+	$(SYNTH_REF) --top nac_slice $(addprefix --lib ,$(equivalence_libs_nac_slice)) --remove-port scan_out \
+	  --findings $@.findings -o $@ $(call equivalence_eco_rtl,nac_slice) > $(@D)/ref.log 2>&1 || (tail -20 $(@D)/ref.log; exit 1)
+
+$(EQUIVALENCE_LLDP)/routed/job.yaml: $(EQUIVALENCE_LLDP)/nac_slice/in/ref.v $(ECO_SLICE)/synth.v $(ECO_SLICE)/final/final.odb \
+    $(ECO_SLICE)/spares_used.tsv scripts/write_stage_netlist.tcl tools/equivalence_job.py tools/equivalence.mk
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	cp $(EQUIVALENCE_LLDP)/nac_slice/in/ref.v $(EQUIVALENCE_LLDP)/nac_slice/in/ref.v.boxes $(@D)/in/
+	cp -r $(ECO_SLICE)/stages $(@D)/in/stages
+	STAGE_DB=$(ECO_SLICE)/final/final.odb NETLIST=$(@D)/in/netlist.v $(PNR) scripts/write_stage_netlist.tcl \
+	  > $(@D)/netlist.log 2>&1 || (tail -20 $(@D)/netlist.log; exit 1)
+	@grep -h "^stage netlist:" $(@D)/netlist.log
+	$(equivalence_slice_job) --used-spares $(ECO_SLICE)/spares_used.tsv --work $(@D)
+
+equivalence-routed-lldp: $(EQUIVALENCE_LLDP)/routed/job.yaml
+	@work=$(EQUIVALENCE_LLDP)/routed; $(equivalence_pass)
+
+# each kept bad case edits a copy of the used-spares list, and either the job refuses the netlist or the check
+# finds the difference. Then the changed slice must differ from release 1.2's RTL at u_lookup.read_eapol; the
+# log names the reference's side of a failing point by its cell, so the netlist's names come from the report
+equivalence_eco_bad_cases := $(wildcard tests/cases/equivalence_eco_bad/*.sed)
+
+equivalence-lldp-bad: $(EQUIVALENCE_LLDP)/routed/job.yaml $(EQUIVALENCE_DIR)/nac_slice/in/ref.v
+	@test -n "$(equivalence_eco_bad_cases)" || (echo "equivalence: no bad cases in tests/cases/equivalence_eco_bad"; exit 1)
+	@for case in $(equivalence_eco_bad_cases); do \
+	  work=$(EQUIVALENCE_LLDP)/bad/$$(basename $$case .sed); \
+	  rm -rf $$work && mkdir -p $$work/in && \
+	  cp -r $(addprefix $(EQUIVALENCE_LLDP)/routed/in/,ref.v ref.v.boxes netlist.v stages) $$work/in/ && \
+	  sed -f $$case $(ECO_SLICE)/spares_used.tsv > $$work/spares_used.tsv || exit 1; \
+	  if cmp -s $$work/spares_used.tsv $(ECO_SLICE)/spares_used.tsv; then echo "equivalence: $$case changes nothing"; exit 1; fi; \
+	  $(equivalence_slice_job) --used-spares $$work/spares_used.tsv --work $$work > $$work/job.log 2>&1; job=$$?; \
+	  if [ $$job -eq 3 ]; then \
+	    echo "equivalence failed as it must on $$case: $$(sed -n '/^equivalence job: .*):$$/{N;s/\n */ /;p;q;}' $$work/job.log)"; continue; \
+	  fi; \
+	  [ $$job -eq 0 ] || { cat $$work/job.log; exit 1; }; \
+	  $(equivalence_caught) || exit 1; \
+	  echo "equivalence failed as it must on $$case"; \
+	done
+	@work=$(EQUIVALENCE_LLDP)/bad/release_rtl; \
+	  rm -rf $$work && mkdir -p $$work/in && \
+	  cp $(EQUIVALENCE_DIR)/nac_slice/in/ref.v $(EQUIVALENCE_DIR)/nac_slice/in/ref.v.boxes $$work/in/ && \
+	  cp -r $(addprefix $(EQUIVALENCE_LLDP)/routed/in/,netlist.v stages) $$work/in/ || exit 1; \
+	  $(equivalence_slice_job) --used-spares $(ECO_SLICE)/spares_used.tsv --work $$work > $$work/job.log 2>&1 || { cat $$work/job.log; exit 1; }; \
+	  $(equivalence_caught) || exit 1; \
+	  points=$$($(PYTHON) -c 'import json,sys; print("\n".join(point["candidate"] for point in json.load(open(sys.argv[1]))["diagnosis"]["failing"]))' \
+	    $$work/report.json) || exit 1; \
+	  echo "$$points" | grep -q "^u_lookup\.read_eapol[$$]" || \
+	    { echo "equivalence $$work: u_lookup.read_eapol is not among the points that differ:" $$points; exit 1; }; \
+	  echo "equivalence failed as it must on the changed slice against release 1.2's RTL, at" $$points
 
 # a metal-only change: the registers whose next state differs between the release netlist and the patched
 # copy's, which must be exactly those that the change names; the bad patch alters a second register

@@ -106,44 +106,106 @@ def instances_of(text):
             yield match
 
 
+# the used-spares list of a metal-only change: instance, cell, x and y in um, and PIN=NET for every signal pin
+def read_used_spares(path):
+    used = {}
+    for number, line in enumerate(open(path), 1):
+        line = line.rstrip("\n")
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        try:
+            name, cell, x, y, connections = fields
+            float(x), float(y)
+        except ValueError:
+            fail(f"{path}:{number}: unparsed line: {line}")
+        pins = {}
+        for item in connections.split():
+            pin, _, net = item.partition("=")
+            if not pin or not net or pin in pins:
+                fail(f"{path}:{number}: unparsed connection {item}")
+            pins[pin] = net.lstrip("\\")
+        if not name.startswith(SPARE_PREFIX):
+            fail(f"{path}:{number}: {name} has no spare prefix {SPARE_PREFIX}")
+        if name in used:
+            fail(f"{path}:{number}: {name} listed twice")
+        used[name] = (cell, pins)
+    if not used:
+        fail(f"{path} lists no spare")
+    return used
+
+
 # spare cells have no function until a metal-only change connects them, so they are taken out of the
-# compared copy; a spare output that drives a net, or a spare tie net that another cell reads, refuses the
-# netlist, since the change would be taken out with them
-def take_out_spares(text, pins, registers):
-    spares, ties, driving = [], set(), []
+# compared copy; a spare output that drives a net, a spare input off the tie nets, or a spare tie net that
+# another cell reads refuses the netlist, since the change would be taken out with them. The spares that a
+# change lists as used stay in as logic, and must be connected exactly as listed and to no tie net
+def take_out_spares(text, pins, registers, used):
+    spares, ties = [], set()
     for match in instances_of(text):
         cell, name, body = match.groups()
-        if not name.lstrip("\\").startswith(SPARE_PREFIX):
+        name = name.lstrip("\\")
+        if not name.startswith(SPARE_PREFIX):
             continue
         if cell not in pins:
             fail(f"spare {name}: no cell {cell} in the libraries")
+        connections = {pin: net.lstrip("\\") for pin, net in CONNECTION.findall(body) if net}
         tie = "input" not in pins[cell].values()
-        for pin, net in CONNECTION.findall(body):
-            if pins[cell].get(pin) != "output" or not net:
-                continue
-            if tie:
-                ties.add(net.lstrip("\\"))
-            else:
-                driving.append(f"{name} {pin} drives {net}")
-        spares.append((match.start(), match.end(), cell))
-    if driving:
-        refuse("spare cells whose outputs drive a net", driving)
+        if tie:
+            ties.update(net for pin, net in connections.items() if pins[cell].get(pin) == "output")
+        spares.append((match.start(), match.end(), cell, name, connections, tie))
+
+    found = {name: (cell, connections) for _, _, cell, name, connections, _ in spares if name in used}
+    missing = set(used) - set(found)
+    if missing:
+        refuse("listed spare cells missing from the netlist", missing)
+    tied = [f"{name} {pin} on {net}" for name, (_, connections) in found.items()
+            for pin, net in connections.items() if net in ties]
+    if tied:
+        refuse("listed spare cells still on a spare tie net", tied)
+    differ = []
+    for name, (cell, connections) in found.items():
+        listed_cell, listed = used[name]
+        if cell != listed_cell:
+            differ.append(f"{name} is {cell}, listed as {listed_cell}")
+        for pin in sorted(set(connections) | set(listed)):
+            if connections.get(pin) != listed.get(pin):
+                differ.append(f"{name} {pin} on {connections.get(pin, 'nothing')}, listed on {listed.get(pin, 'nothing')}")
+    if differ:
+        refuse("listed spare cells connected otherwise than listed", differ)
+
+    # every other spare must still be tied and unloaded
+    removed = [spare for spare in spares if spare[3] not in used]
+    connected = []
+    for _, _, cell, name, connections, tie in removed:
+        if tie:
+            continue
+        for pin, direction in pins[cell].items():
+            net = connections.get(pin)
+            if direction == "output" and net:
+                connected.append(f"{name} drives {net} from {pin}")
+            elif direction == "input" and not net:
+                connected.append(f"{name} leaves {pin} open")
+            elif direction == "input" and net not in ties:
+                connected.append(f"{name} reads {net} at {pin}")
+    if connected:
+        refuse(f"spare cells{' off the list' if used else ''} that are not tied and unloaded", connected)
 
     kept = []
     position = 0
-    for start, end, _ in spares:
+    for start, end, *_ in removed:
         kept.append(text[position:start])
         position = end
     kept.append(text[position:])
     text = "".join(kept)
 
+    # a cluster's tie net may still feed its unused spares, and goes only if nothing kept reads it
     if ties:
         declared = "|".join(re.escape(net) for net in ties)
         text = re.sub(r"^[ \t]*wire[ \t]+\\?(" + declared + r")[ \t]*;[ \t]*\n", "", text, flags=re.M)
         readers = set(name.lstrip("\\") for name in IDENTIFIER.findall(text)) & ties
         if readers:
             refuse("spare tie nets that other cells read", readers)
-    return text, len(spares), sum(1 for _, _, cell in spares if cell in registers)
+    return text, len(removed), sum(1 for spare in removed if spare[2] in registers), len(found)
 
 
 # box pins that only the scan chains use are left open in both designs
@@ -179,6 +241,7 @@ def main():
                         help="a pin of the boxes that only scan uses, left open in both designs")
     parser.add_argument("--compared-reference", help="copy of the reference with those pins open")
     parser.add_argument("--netlist-reference", action="store_true", help="the reference is a gate netlist")
+    parser.add_argument("--used-spares", help="list of the spare cells that a metal-only change connects")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, required=True, help="wall seconds")
     args = parser.parse_args()
@@ -220,8 +283,13 @@ def main():
     for name in list(constants) + clocks:
         if not re.search(r"^\s*input\s+(?:\[[^\]]*\]\s*)?" + re.escape(name) + r"\s*;", netlist, re.M):
             fail(f"the netlist has no input {name}")
+    used = {}
+    if args.used_spares:
+        if not os.path.isfile(args.used_spares):
+            fail(f"missing {args.used_spares}")
+        used = read_used_spares(args.used_spares)
     registers, pins = read_libraries(libraries)
-    compared, spares, spare_flops = take_out_spares(remove_outputs(netlist, top, args.remove_output), pins, registers)
+    compared, spares, spare_flops, spares_kept = take_out_spares(remove_outputs(netlist, top, args.remove_output), pins, registers, used)
     # the reference loses the same outputs and box pins, in a copy of its own
     reference = args.reference
     if args.open_box_pin:
@@ -260,6 +328,8 @@ def main():
     if extra:
         refuse("registers of the netlist that the register record does not name", extra)
     print(f"equivalence job: {len(kept)} registers kept by synthesis, all found by name in {args.netlist}")
+    if spares_kept:
+        print(f"equivalence job: {spares_kept} spare cells of {args.used_spares} kept in {args.compared}, each connected as listed")
     if spares:
         print(f"equivalence job: {spares} spare cells, {spare_flops} of them flops, taken out of {args.compared}")
 

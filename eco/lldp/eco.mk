@@ -16,7 +16,7 @@ $(ECO)/src.stamp: FORCE
 	$(call stamp,$@,$(ECO_PATCHES) scripts/eco/copy_sources.py $(shell find rtl tb -type f | sort) designs/nac_slice.json designs/nac_top.json)
 $(ECO_SRC)/designs/nac_slice.json $(ECO_SRC)/designs/nac_top.json &: $(ECO)/src.stamp
 	$(PYTHON) scripts/eco/copy_sources.py --out $(ECO_SRC) $(addprefix --patch ,$(ECO_PATCHES)) \
-	  --design designs/nac_slice.json --design designs/nac_top.json --bench-plusarg +test=lldp
+	  --design designs/nac_slice.json --design designs/nac_top.json
 eco-lldp-src: $(ECO_SRC)/designs/nac_slice.json
 
 # the patched copy synthesized by the same script and settings as the release; its RTL files are known once the

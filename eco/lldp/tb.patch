@@ -56,7 +56,19 @@ diff -ru a/tb/nac_tb.sv b/tb/nac_tb.sv
                hot_read[slice].push_back(cycle - 2);
                hot_vlan[slice].push_back(verdict.vlan);
              end
-@@ -991,6 +993,7 @@
+@@ -984,13 +986,18 @@
+       "storm": test_storm();
+       "expiry": test_expiry();
+       "forward": test_forward();
+-      "policy": test_policy();
++      // the sign-off takes at most twelve runs of this bench, so policy row 2 of release 1.3 follows the policy run
++      "policy": begin
++        test_policy();
++        test_lldp();
++      end
+       "window": test_window();
+       "load": test_load();
+       "reset_core": test_reset_core();
        "reset_fabric": test_reset_fabric();
        "reset_cross": test_reset_cross();
        "registers": test_registers();
@@ -67,7 +79,7 @@ diff -ru a/tb/nac_tb.sv b/tb/nac_tb.sv
 diff -ru a/tb/nac_tests.svh b/tb/nac_tests.svh
 --- a/tb/nac_tests.svh
 +++ b/tb/nac_tests.svh
-@@ -1751,3 +1751,107 @@
+@@ -1751,3 +1751,110 @@
      expect_value(ADDRESS_PRESCALE, 4095);
      settle_events();
    endtask
@@ -117,6 +129,8 @@ diff -ru a/tb/nac_tests.svh b/tb/nac_tests.svh
 +
 +    // an authorized, an unauthorized and an unknown source on each port, and an auth-fail one where it forwards
 +    for (int slice = 0; slice < 4; slice++) begin
++      // the policy run goes on into this one, with its own sessions still known
++      int installed = known[slice].size();
 +      foreach (ports[n]) begin
 +        bit [47:0] authorized;
 +        bit [47:0] unauthorized;
@@ -134,7 +148,8 @@ diff -ru a/tb/nac_tests.svh b/tb/nac_tests.svh
 +        install_known(slice, session_word(1, failed, STATE_AUTHFAIL, 8'd3), 0);
 +        sources[slice].push_back(key(1, failed));
 +      end
-+      if (known[slice].size() != 2 * $size(ports) + 1) fail($sformatf("slice %0d: an install was refused", slice));
++      if (known[slice].size() != installed + 2 * $size(ports) + 1)
++        fail($sformatf("slice %0d: an install was refused", slice));
 +    end
 +
 +    // every source with every ethertype, while the uplink moves through the control modes and the critical flag toggles
@@ -387,7 +402,7 @@ diff -ru a/tb/slice/nac_slice_tb.sv b/tb/slice/nac_slice_tb.sv
 diff -ru a/tb/test_plan.rst b/tb/test_plan.rst
 --- a/tb/test_plan.rst
 +++ b/tb/test_plan.rst
-@@ -89,6 +89,13 @@
+@@ -89,6 +89,14 @@
     * - ``registers``
       - Every spine register, write-only reads, writes to read-only registers, unlisted addresses, sizes and alignment, IDLE and BUSY transfers, all slice registers, profile words, refused operations, ``SLICE_RESULT`` and ``SLICE_RDATA`` of each slice across command outcomes including NOFREE, installs in each way of each slice (the lower ways of the key's indices held) and again by key, with the way and index in ``SLICE_RESULT``, the lookups and the slot read back, ``irq``, counter clearing and ``PRESCALE`` limits.
       - interface manual
@@ -395,13 +410,14 @@ diff -ru a/tb/test_plan.rst b/tb/test_plan.rst
 +     - Policy row 2 from release 1.3. Each slice has ports in auto control in single-host, multi-host and multi-auth mode, in force-authorized and force-unauthorized control and in control 3, and the uplink in another control mode on each slice, which moves on over four rounds while the critical flag is set in every other round. Ports 0 to 6, 12 and 13 to 15 each have an authorized, an unauthorized and an unknown source, and port 1 an auth-fail one. Every source sends LLDP (0x88CC), EAPOL (0x888E), 0x0800, 0x86DD and the 30 ethertypes one bit away from either constant (0x888C and 0x88CE are next to both). LLDP and EAPOL are punted on ports 0 to 12, with class assigned, the descriptor's VLAN and no new-host event, and dropped above 12; the other ethertypes follow rows 3 to 10. Then LLDP and EAPOL frames of new sources on every port leave the queue empty and ``DUPLICATES`` and ``NEWHOST_DROPS`` at 0, and every ``PORT_OWNER`` reads back.
 +     - specification, port policy (release 1.3)
 +
++The sign-off runs at most twelve runs of the design's bench, so the ``policy`` run goes on into the ``lldp`` run, and ``lldp`` also runs alone; the slice port bench lists it as a run of its own.
 +The ``lldp`` run fails on release 1.2's RTL, which forwards or drops LLDP.
-+The same run of both benches is repeated on 34 mutants of the changed RTL: each single-bit change of the two ethertype constants and the comparison's OR turned into AND, and a punt that raises a new-host event on a miss.
++The same run of both benches is repeated on 66 mutants of the changed RTL: each single-bit change of the two ethertype constants, each of the two comparisons blind to one bit (which only the neighbouring ethertypes show), the comparisons' OR turned into AND, and a punt that raises a new-host event on a miss.
 +Each must fail the run in at least one bench, while the unchanged RTL passes it in both and the release 1.2 RTL fails it in both (``make -f tools/simulation.mk eco-lldp-mutants``).
  
  Bounds set by the bench
  -----------------------
-@@ -163,6 +170,8 @@
+@@ -163,6 +171,8 @@
       - Lookups of port 3, three misses and an authorized resident, every two cycles, under 32 register writes started 0 to 3 cycles into the stream, so that about half wait a cycle for their maintenance edge. The writes take the port to force-authorized, change its default profile, return it to auto with critical enabled and toggle ``SLICE_FLAGS``, so that each changes the verdict of a miss. Each verdict must show the registers of its policy stage, and the registers read back.
     * - ``first_pass``
       - One slot write, after the clearing pass and the register set-up, places a session whose deadline is already due at index 128 to 255. No other command takes a maintenance edge, so the sweep reads index N on the edge that ends cycle F + 2 N + 2, where ``desc_ready`` is first high in cycle F, and the expiry must come in cycle F + 2 N + 6 exactly.

@@ -26,8 +26,6 @@ def main():
     parser.add_argument("--out", required=True, help="folder of the copy, under the build folder")
     parser.add_argument("--patch", action="append", default=[], help="a patch of the change, applied with -p1")
     parser.add_argument("--design", action="append", default=[], help="designs/NAME.json to write again")
-    parser.add_argument("--bench-plusarg", action="append", default=[],
-                        help="a run added to the bench of every design file written, such as +test=NAME")
     args = parser.parse_args()
     if not args.patch:
         fail("no patch given")
@@ -56,9 +54,6 @@ def main():
         if bench:
             bench["files"] = [moved(path, args.out) for path in bench.get("files", [])]
             bench["inc"] = [moved(path, args.out) for path in bench.get("inc", [])]
-            bench["plusargs"] = bench.get("plusargs", []) + args.bench_plusarg
-        elif args.bench_plusarg:
-            fail(f"{design} has no bench to take {' '.join(args.bench_plusarg)}")
         for path in data["files"] + data["inc"] + (bench["files"] if bench else []):
             if not os.path.exists(path):
                 fail(f"{design} names {path}, which the copy lacks")

@@ -1,0 +1,1 @@
+s/ETHERTYPE_EAPOL = 16'h888E;/ETHERTYPE_EAPOL = 16'h889E;/

@@ -1,0 +1,1 @@
+s/ETHERTYPE_LLDP = 16'h88CC;/ETHERTYPE_LLDP = 16'hA8CC;/

@@ -1,0 +1,1 @@
+s/descriptor.ethertype == ETHERTYPE_LLDP/(descriptor.ethertype | 16'h0004) == (ETHERTYPE_LLDP | 16'h0004)/

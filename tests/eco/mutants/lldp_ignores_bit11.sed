@@ -1,0 +1,1 @@
+s/descriptor.ethertype == ETHERTYPE_LLDP/(descriptor.ethertype | 16'h0800) == (ETHERTYPE_LLDP | 16'h0800)/

@@ -1,0 +1,1 @@
+s/== ETHERTYPE_EAPOL || descriptor.ethertype == ETHERTYPE_LLDP/== ETHERTYPE_EAPOL \&\& descriptor.ethertype == ETHERTYPE_LLDP/

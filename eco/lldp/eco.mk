@@ -42,10 +42,10 @@ $(ECO)/base.txt: $(BUILD)/nac_slice/final/final.def $(BUILD)/nac_top/final/final
 	$(PYTHON) scripts/eco/check_base.py --digests $(ECO_DIR)/base.sha256 --out $@
 eco-lldp-base: $(ECO)/base.txt
 
-# the bad input: the slice's DEF with its first placed cell moved by a site
+# the bad input: the slice's DEF with its first placed logic cell moved by a site
 eco-lldp-base-bad: $(BUILD)/nac_slice/final/final.def
 	@mkdir -p $(ECO)/base_bad
-	@awk '!done && match($$0, /\+ PLACED \( [0-9]+ /) { x = substr($$0, RSTART + 10, RLENGTH - 11); \
+	@awk '!done && !/FILLER|TAP/ && match($$0, /\+ PLACED \( [0-9]+ /) { x = substr($$0, RSTART + 10, RLENGTH - 11); \
 	  print "moved " $$2 > "$(ECO)/base_bad/moved.txt"; $$0 = substr($$0, 1, RSTART + 9) (x + 54) " " substr($$0, RSTART + RLENGTH); done = 1 } \
 	  { print }' $< > $(ECO)/base_bad/final.def
 	@if cmp -s $< $(ECO)/base_bad/final.def; then echo "eco base: the bad input moves nothing"; exit 1; fi

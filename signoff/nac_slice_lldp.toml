@@ -72,9 +72,9 @@ plusargs = ["+test=install", "+test=slot_write", "+test=sweep", "+test=register_
 # a metal-only change on release 1.2's final database: cells, places, pins, tree and the layers that the
 # changed nets do not reach stay as they were
 [frozen]
-# the release's database is written in a newer schema than the sign-off's OpenROAD reads, so the start is the
-# same layout's DEF, whose digest run record 017 gives and the change checks before it begins
-start = "build/nac_slice/final/final.def"
+# release 1.2's build/nac_slice/final/final.odb is written in a newer schema than the sign-off's OpenROAD reads, so
+# the start is the same layout read from its DEF, whose digest run record 017 gives, and written by OpenROAD
+start = "build/eco/lldp/start/nac_slice.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["V4", "M5"]
 

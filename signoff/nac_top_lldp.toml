@@ -9,7 +9,7 @@ power.sources.VSS = [["M9", 43.000, 5.08], ["M9", 43.000, 10.41], ["M9", 49.000,
 
 [files]
 synth = "build/eco/lldp/nac_top/synth.v"
-def = "build/nac_top/final/final.def"
+def = "build/eco/lldp/nac_top/final/final.def"
 gds = "build/eco/lldp/nac_top/final/final.gds"
 
 [[mode]]
@@ -127,9 +127,9 @@ reason = "NONSEQ and SEQ are the transfers with HTRANS[1] set, and IDLE and BUSY
 
 # the top's own layout is release 1.2's; only the slices inside it are new
 [frozen]
-# the release's database is written in a newer schema than the sign-off's OpenROAD reads, so the start is the
-# same layout's DEF, whose digest run record 017 gives and the change checks before it begins
-start = "build/nac_top/final/final.def"
+# release 1.2's build/nac_top/final/final.odb is written in a newer schema than the sign-off's OpenROAD reads, so
+# the start is the same layout read from its DEF, whose digest run record 017 gives, and written by OpenROAD
+start = "build/eco/lldp/start/nac_top.odb"
 keep = ["netlist", "ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 

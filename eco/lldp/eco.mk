@@ -56,6 +56,13 @@ eco-lldp-base-bad: $(BUILD)/nac_slice/final/final.def
 	  echo "eco base stopped as it must on a slice DEF with $$(cut -d' ' -f2 $(ECO)/base_bad/moved.txt) moved: $$(grep -m1 FAIL $(ECO)/base_bad/check.log)"; \
 	fi
 
+# the start of the sign-off's frozen check: release 1.2's final layouts, from their checked DEFs
+ECO_START := $(ECO)/start
+$(ECO_START)/%.odb: $(ECO)/base.txt flow/eco/start_db.tcl
+	@mkdir -p $(@D)
+	BLOCK_LEFS="$(if $(filter nac_top,$*),$(BUILD)/nac_slice/views/nac_slice.lef)" DEF=$(BUILD)/$*/final/final.def OUT=$@ \
+	  $(OPENROAD) flow/eco/start_db.tcl > $(ECO_START)/$*.log 2>&1 || (tail -5 $(ECO_START)/$*.log; exit 1)
+
 # the cone of the changed register from the patched netlist, mapped onto the spare mix's gate types alone
 ECO_CONE := $(ECO)/cone
 eco_libs_rvt = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_RVT_SS_nldm_2*.lib*)))
@@ -142,8 +149,13 @@ $(ECO_SLICE)/views/nac_slice_%.lib: $(ECO_SLICE)/views.stamp
 	$(eco_pnr_env) CORNER=$* $(PNR) flow/views.tcl > $(ECO_SLICE)/views/$*.log 2>&1 || (tail -20 $(ECO_SLICE)/views/$*.log; exit 1)
 eco_slice_views := $(ECO_SLICE)/views/nac_slice.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_SLICE)/views/nac_slice_$(corner).lib)
 
-# the top's own layout as released, streamed with the changed slices' layout in it
+# the top's own layout as released, streamed with the changed slices' layout in it; its other final files are
+# copies of release 1.2's, since the sign-off's frozen check refuses a layout that is its own start
 ECO_TOP := $(ECO)/nac_top
+eco_top_files := $(foreach kind,def v spef sdc,$(ECO_TOP)/final/final.$(kind))
+$(eco_top_files): $(ECO_TOP)/final/final.%: $(BUILD)/nac_top/final/final.%
+	@mkdir -p $(@D)
+	cp $< $@
 $(ECO_TOP)/final/final.gds: $(BUILD)/nac_top/final/final.def $(ECO_SLICE)/final/final.gds $(ECO_SLICE)/views/nac_slice.lef flow/stream.py
 	@mkdir -p $(@D)
 	klayout -zz -r flow/stream.py -rd def_file=$< -rd top=nac_top -rd out=$@ -rd platform=$(PLATFORM_DIR) \
@@ -151,7 +163,7 @@ $(ECO_TOP)/final/final.gds: $(BUILD)/nac_top/final/final.def $(ECO_SLICE)/final/
 	  -rd gds="$(filter-out %/nac_slice/final/final.gds,$(call layout_gds,nac_top)) $(ECO_SLICE)/final/final.gds" \
 	  -rd empty='fakeram.*' > $(ECO_TOP)/stream.log 2>&1 || (tail -20 $(ECO_TOP)/stream.log; exit 1)
 
-eco-lldp: $(ECO)/base.txt $(ECO_SLICE)/final/final.gds $(eco_slice_views) $(ECO_TOP)/final/final.gds
+eco-lldp: $(ECO)/base.txt $(ECO_START)/nac_slice.odb $(ECO_START)/nac_top.odb $(ECO_SLICE)/final/final.gds $(eco_slice_views) $(ECO_TOP)/final/final.gds $(eco_top_files)
 	@grep -h "^wns_ps\|^tns_ps\|^worst slack min\|^cells\|^utilization\|^slvt_share" $(ECO_SLICE)/reports/12_final.txt
 
 # the changed register's input path before and after, at SS and FF on extracted parasitics

@@ -44,3 +44,18 @@ nac_top,setup_slack_ns,0.032304
 nac_top,synth_cells,16963
 nac_top,timed_endpoints,35994
 nac_top,wire_length_um,420677
+nac_top_lldp,bench_desc_per_kcycle,2000
+nac_top_lldp,bench_latency_cycles,10
+nac_top_lldp,cell_area_um2,5165.69
+nac_top_lldp,core_area_um2,60747.5
+nac_top_lldp,die_area_um2,60747.5
+nac_top_lldp,excepted_endpoints,380
+nac_top_lldp,exceptions,10
+nac_top_lldp,hold_slack_ns,0.003036
+nac_top_lldp,max_delays_ns,11
+nac_top_lldp,period_ns,1
+nac_top_lldp,power_mw,213.366
+nac_top_lldp,setup_slack_ns,0.032304
+nac_top_lldp,synth_cells,16963
+nac_top_lldp,timed_endpoints,35994
+nac_top_lldp,wire_length_um,420677

@@ -40,7 +40,7 @@ def main(slice_path, top_path, out_path):
             failed.append(f"{rail} drops {total:.3f}% through both levels, above {LIMIT_PCT}%")
         release, allowance = RELEASE[f"drop_{rail}_pct"]
         if total > release + allowance:
-            failed.append(f"{rail} drops {total:.3f}% through both levels, above {NAME}'s {release}% and {allowance} points")
+            failed.append(f"{rail} drops {total:.3f}% through both levels, above the bound of {release}% and {allowance} points that {NAME}'s figures hold")
     lines += [f"fail {text}" for text in failed]
     lines.append(f"result {'fail' if failed else 'pass'}")
     with open(out_path, "w") as stream:

@@ -446,6 +446,54 @@ The top's cell area includes the slices' cells.
      - 5,165.7 (without slices)
      - 28,073
 
+   * - 018
+     - a4bed03
+     - ``nac_slice``, 100.4 um
+     - whole sign-off with ``--record``, SIGNOFF PASS, release 1.2's layout
+     - +45.0
+     - 0
+     - +5.0
+     - 3,253
+     - 0
+     - 1,698.0
+     - 10,999
+
+   * - 018
+     - a4bed03
+     - ``nac_top``, 551.4 um
+     - whole sign-off with ``--record``, SIGNOFF PASS, release 1.2's layout
+     - +32.3
+     - 0
+     - +3.0
+     - 145
+     - 0
+     - 5,165.7 (without slices)
+     - 28,073
+
+   * - 018
+     - a4bed03
+     - ``nac_slice_lldp``, 100.4 um
+     - metal-only change on release 1.2's slice, 34 nets routed again; whole sign-off with ``--record``, SIGNOFF PASS
+     - +45.0
+     - 0
+     - +5.2
+     - not routed globally
+     - 0
+     - 1,698.0
+     - 10,999 (13 spares used)
+
+   * - 018
+     - a4bed03
+     - ``nac_top_lldp``, 551.4 um
+     - release 1.2's top with the changed slices; whole sign-off with ``--record``, SIGNOFF PASS
+     - +32.3
+     - 0
+     - +3.0
+     - 145
+     - 0
+     - 5,165.7 (without slices)
+     - 28,073
+
 Cell counts include repair, clock and hold buffers and exclude taps and fill; the top level's counts exclude the slices' cells.
 Rows of records 010 to 016 give the sign-off command's own figures, worst over modes and corners.
 The sign-off runs and the project's own flat checks of record 016 are in the README's targets table, beside those of release 1.0; record 015 tables the trial builds that led to it.

@@ -74,8 +74,6 @@ Its own sign-off is rebuilt by checking out 62ac29a into a folder of its own and
 
 
 Release 1.2's figures in the targets table above are those of `make targets`, `make spare-check` and the sign-off of run record 017 (commit 62ac29a).
-The planned sizes were estimates made before any RTL; the first synthesis of the complete design corrected them (specification, section Sizes).
-The flat checks run in the router's timer; OpenSTA gives the same register-to-register slack but counts port budgets from a mean arrival up to 25 ps earlier (record 009).
 
 Open: the slice's global-route overflow stays in `signoff/pending` under the project's own key, now read with the spare clusters in place (3,253 after the clock tree against 2,134 at release 1.1, most in the band across the second SRAM bank and the pin channels; detailed routing is clean; three tries in records 004, 009 and 012).
 The DRC deck reads a sample of windows: at release 1.1 twelve runs at different seeds read 82 of the slice's 121 windows with no marker and stalled there, while the rest lie on the SRAMs, which have no layout, so not every window of the slice was read (pending, with a reason that starts with `tool:`; the project writes no DRC check of its own to stand in); no further seeds were run for release 1.2.

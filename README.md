@@ -72,7 +72,6 @@ Of the project's own checks in that run, the targets check failed on the static 
 Release 1.2's final databases are rebuilt byte for byte by `make final` (8 threads, the default) on any later commit, since the flow has not changed; `make eco-lldp` checks their DEFs against run record 017's digests before it builds release 1.3 on them.
 Its own sign-off is rebuilt by checking out 62ac29a into a folder of its own and running `make signoff THREADS=8`.
 
-
 Release 1.2's figures in the targets table above are those of `make targets`, `make spare-check` and the sign-off of run record 017 (commit 62ac29a).
 
 Open: the slice's global-route overflow stays in `signoff/pending` under the project's own key, now read with the spare clusters in place (3,253 after the clock tree against 2,134 at release 1.1, most in the band across the second SRAM bank and the pin channels; detailed routing is clean; three tries in records 004, 009 and 012).

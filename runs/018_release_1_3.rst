@@ -159,7 +159,26 @@ Project checks on the changed design
 - the bench's own mutant run: the ``lldp`` run of both benches passes on the patched RTL, fails on release 1.2's, and catches 66 of 66 mutants (each bit of both constants, each comparison blind to one bit, the OR made an AND, and a punt that raises a new-host event);
 - the targets check against release 1.2's figures: every check passes but the drop, below.
 
-@CLEAN@
+Clean-checkout sign-off
+-----------------------
+
+``make signoff`` on a clean checkout of commit 39d9829, with an empty home folder and 8 threads, took 125 minutes, beside the ``--release`` runs below, and ended::
+
+    SIGNOFF PASS nac_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nac_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS nac_slice_lldp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS nac_top_lldp: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its release 1.2 layouts had record 017's DEF digests and were byte for byte those of the working build, and so were the changed slice's final database, DEF (sha256 ``336b969e8c27``), netlist, SPEF, constraints, LEF and Liberty at all three corners.
+Every own check of the change and of release 1.2 passed but the two targets checks, which failed on the static drop alone, as listed; the make target exits non-zero for that reason only.
+``signoff run --release`` then ran whole, one configuration at a time, on each of the four configurations of the working build of the same commit, whose layouts are those of the clean checkout::
+
+    SIGNOFF PASS nac_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nac_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS nac_slice_lldp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS nac_top_lldp: 31 passed; not applicable: antenna, rebuilt, faults
+
+Release 1.3 is signed off by the sign-off command on all four configurations, with the drop bound of the project's own targets check open.
 
 Not run or not judged
 ---------------------

@@ -21,7 +21,8 @@ The picture is the changed slice of run record 018 (commit 39d9829), drawn as th
 
 Release 1.3 is commit 39d9829.
 The sign-off command ran whole with `--record` on all four configurations, SIGNOFF PASS on each: `nac_slice` and `nac_top` on release 1.2's layouts (28 and 29 checks), and `nac_slice_lldp` and `nac_top_lldp` on the changed design (29 and 30 checks, the frozen check among them).
-@CLEAN@
+`make signoff` from a clean checkout of commit 39d9829 rebuilt release 1.2's layouts with record 017's digests, built the change on them byte for byte as in the working build, and ended SIGNOFF PASS on all four configurations (29, 30, 30 and 31 checks, the record check included); every own check passed but the targets check's static drop, which fails as at release 1.2 and is listed below.
+`signoff run --release` then passed on all four configurations (SIGNOFF PASS, 29, 30, 30 and 31 checks), so release 1.3 is signed off by the sign-off command, with the drop bound open as at release 1.2.
 
 | target | specification, or the release's bound | release 1.3 | release 1.2 | release 1.1 | release 1.0 | state |
 |---|---|---|---|---|---|---|

@@ -6,7 +6,8 @@ The ingress parser hands each frame's descriptor to one of four port-group slice
 Each slice serves 12 mGig ports and one uplink, holds 1,024 sessions, checks the source MAC and port of each descriptor against them, applies the port's policy and returns forward, drop or punt with a VLAN profile.
 A top level, the spine, turns each slice's result into a verdict through a VLAN profile table, collects the slices' events into a punt-event queue, and holds the register block behind a 32-bit AHB-Lite slave.
 
-The block is built on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as the top level ``nac_top`` with four copies of one hardened slice partition ``nac_slice``.
+The block is built on ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C, a core period of 0.909 ns) as the top level ``nac_top`` with four copies of one hardened slice partition ``nac_slice``.
+Releases 1.0 to 1.3 ran the core clock at 1.0 GHz; release 2.0 is a new layout of every layer for 1.1 GHz, in the same outline and with the same pins.
 Ports and registers are listed in the interface manual.
 
 Units
@@ -145,6 +146,9 @@ A free-running slot bit toggles every cycle from the end of the slice's reset.
 A descriptor is accepted only in a cycle with the slot bit at 0 (``desc_ready`` is low in the other cycles), so one descriptor is taken every two cycles at most.
 The handshake cycle is cycle 0.
 
+``desc_ready`` is driven from a register placed by the slice's south pins, loaded a cycle ahead from the slot bit and the clearing pass, and gated only by a second synchronizer of the core reset placed beside it (see Resets).
+The slice's main reset synchronizer feeds every register of the slice and so reaches the pin late through its buffer tree, and at 0.909 ns the output budget of 379 ps after uncertainty no longer covers that tree and the top's port buffer (design review row 36).
+
 .. list-table::
    :header-rows: 1
 
@@ -164,7 +168,7 @@ Edges
 
 The clock edges of the slice's memories are shared.
 Lookups own the edges that end odd cycles (the edge at the end of cycle 1 of a lookup), and maintenance owns the edges that end even cycles.
-Throughput is therefore one descriptor every two cycles, with or without maintenance, which at 1.0 GHz is 500 M descriptors per second per slice and 2 G per second for the block.
+Throughput is therefore one descriptor every two cycles, with or without maintenance, which at 1.1 GHz is 550 M descriptors per second per slice and 2.2 G per second for the block.
 
 On each maintenance edge the scheduler grants one request, in this order: host command (the read or write of an install, a slot write, a slot read), sweep write-back, sweep read, clearing pass.
 An install that answers NOFREE leaves its reserved write edge idle.
@@ -256,10 +260,11 @@ The decision uses the descriptor, the compare result (hit, and the hit session's
      - on a miss
 
 Rows 5 to 10 apply to ports in auto control.
-From release 1.3, row 2 punts LLDP (ethertype 0x88CC) as well as EAPOL, under every control mode, from authorized, unauthorized and unknown sources alike, on ports 0 to 12; row 1 still drops either on a port above 12.
+Row 2 punts LLDP (ethertype 0x88CC) as well as EAPOL, under every control mode, from authorized, unauthorized and unknown sources alike, on ports 0 to 12; row 1 still drops either on a port above 12.
 LLDP is link-local and addressed to the switch itself: a phone announces its voice VLAN by LLDP-MED before it authenticates, so the switch must see the frame on an unauthorized port, and must not forward it on an authorized one.
 Releases 1.2 and earlier punt only 0x888E and treat LLDP as any other frame: dropped on an unauthorized port or in force-unauthorized control, forwarded on an authorized one or in force-authorized control, and raising a new-host event where rows 8 to 10 say so.
-The change is one comparison, the one that loads the lookup's read-stage flag (``read_eapol``, which keeps its name); no port, pipeline stage or latency changes, and release 1.3 makes it in the metal layers of release 1.2's slice (see Metal-only changes).
+The change is one comparison, the one that loads the lookup's read-stage flag (``read_eapol``, which keeps its name); no port, pipeline stage or latency changes.
+Release 1.3 made it in the metal layers of release 1.2's slice (see Metal-only changes), and from release 2.0 it is part of the RTL.
 In rows 8 to 10 a new-host event is raised only on a miss, and in single-host mode only while the port owner is not authorized, so that a second host on a single-host port is dropped without an event.
 The verdict's VLAN is the profile's VLAN for forward, and the descriptor's VLAN for drop and punt.
 
@@ -373,7 +378,18 @@ A reauthentication or expiry event is always accepted; a new-host event is accep
 A round-robin arbiter takes one event per cycle from the FIFOs into a registered winner, so that while all four FIFOs hold events, any four successive winners come from four different slices.
 In the next cycle the coalescing window checks the winner's key (type, slice, port, MAC) against its entries, and the event is either dropped as a duplicate or written to the queue.
 
+From release 2.0 the arbiter registers its decision a cycle before the winner is loaded.
+In the cycle after a decision, the chosen FIFO is popped and its head event is loaded into the winner, while the next decision is taken.
+A FIFO whose event is in flight in this way requests again only if it holds at least two events, because otherwise its only event would be granted twice, its count would wrap, and a stale entry would reach the window and the queue.
+While the queue stalls the winner, the decision in flight is held and no new one is taken.
+The order of decisions is that of release 1.3, and each winner follows one cycle later.
+The reason is timing: with the decision taken in the winner's own cycle, the select that the FIFOs' counts drive had to reach the read multiplexers of the outer FIFOs and come back to the winner register within one period (run record 017), and at 0.909 ns it does not.
+
 The window has ``COALESCE_ENTRIES`` entries, each holding a key and the queue address of its event.
+The entries are kept in a ring of ``COALESCE_ENTRIES`` + 1 slots, and the slot that the insertion pointer names is always free.
+Every winner's key and the queue's write address are written into that free slot on the edge that ends the check, whatever the check finds, so the slots' clock gates are enabled by registered signals only.
+An insert then marks the slot valid, removes the slot after it, which holds the entry inserted ``COALESCE_ENTRIES`` inserts earlier, and moves the pointer there; a duplicate or a drop for lack of room leaves the valid flags and the pointer as they are.
+The keys held are therefore those of the plain ring of ``COALESCE_ENTRIES`` entries, while the match result reaches only data inputs in the check's cycle (design review row 36).
 ``COALESCE_ENTRIES`` is 16, the planned size, within the accepted 8 to 16.
 The size is chosen against the planned size of the whole block (about 112,000 cells placed, 40,000 unique), which the complete design falls well short of at every accepted setting, so the largest window comes nearest; throughput does not depend on it.
 The check against 16 keys and the insert must finish in the cycle after the arbiter's registered winner, and the timing of that path at the slow corner is recorded in run record 013.
@@ -403,6 +419,8 @@ Resets
 ------
 
 Each reset has a synchronizer for each level and domain that uses it: asynchronous assertion, release on the second clock edge.
+From release 2.0 each slice has a second synchronizer of its core reset beside its south pins, whose output only gates ``desc_ready``, so that the port is low from the moment the reset is asserted without a path through the main synchronizer's buffer tree.
+The slice's ready register is cleared by the main synchronized reset and set again only after the clearing pass, so the two synchronizers need not release on the same edge.
 Those synchronizer flops are the only flops with an asynchronous reset; every other flop resets synchronously from the synchronized reset, because the kit has no scan flop with an asynchronous reset.
 
 .. list-table::
@@ -494,6 +512,7 @@ At the top, setup repair before routing aims 20 ps past met timing, because the 
 
 Port delays refer to the mean clock arrival at the registers of the port's paths.
 Integration provides a chip clock balanced to that point, and the block's insertion delay at each corner is handed over with its views, so the 400 ps input and 500 ps output budgets are not spent on the block's own tree.
+These delays are the neighbours' own and stay the same in time at 1.1 GHz, so after the 30 ps of setup uncertainty the block has 479 ps from a descriptor pin to its first register and 379 ps from the verdict register's clock to its pin (570 ps and 470 ps at 1.0 GHz).
 Slice-to-spine paths are register to register, so the slice's port budgets are shares of the period, taken from the worst of the four slice positions; one set holds in R0 and MY.
 
 Slice port budgets
@@ -503,7 +522,9 @@ Slice port delays are shares of the core period, counted from the mean clock arr
 Each spine-facing bus of a slice ends at a register in the neighbouring channel or in the spine: a station for P0 and P3, a spine input register for P1 and P2.
 In MY the east pins become west pins facing the same neighbour, so the worst outside path is the same in both orientations.
 That path is the channel of at most 12 um plus the reach into the spine, some 40 um of buffered wire (under 60 ps), the receiving register's setup and the 60 ps of skew that the top may leave, well inside the 60% left outside the slice.
-The descriptor ports add the top's own budget to the port buffer and the short wire of the south strip, about 50 ps.
+The descriptor ports add the top's own budget to the port buffer and the short wire of the south strip, about 50 ps: 450 ps in and 550 ps out at 0.909 ns, written as 50% and 60% of the period (45% and 55% at 1.0 GHz).
+That leaves the slice 424 ps from ``desc_valid`` and ``desc_data`` to the descriptor register and 334 ps from the ready register's clock to ``desc_ready``.
+The spine-facing shares stay at 40%, 364 ps outside the slice at 0.909 ns, which still covers the channel, the reach into the spine, the receiving register's setup and the top's skew.
 
 .. list-table::
    :header-rows: 1
@@ -513,10 +534,10 @@ The descriptor ports add the top's own budget to the port buffer and the short w
      - delay outside the slice, share of the period
    * - ``desc_valid``, ``desc_data``
      - in
-     - 45%
+     - 50%
    * - ``desc_ready``
      - out
-     - 55%
+     - 60%
    * - ``evt_credit``, ``tick``, ``cmd_valid``, ``cmd_op``, ``cmd_addr``, ``cmd_wdata``
      - in
      - 40%
@@ -588,6 +609,18 @@ From then on an RTL change needs a reason from a report, a review or a failing t
    * - the slice's outline a fixed figure
      - The outline is frozen, and deriving it from the netlist would move it with any change of the slice's cells.
      - 013
+   * - LLDP in policy row 2, from release 2.0
+     - Release 1.3 made the change in the metal layers of release 1.2; release 2.0 is a new tape-out of every layer, so the comparison is carried into the RTL.
+     - 019
+   * - ``desc_ready`` from a register by the south pins, with a synchronizer of its own, from release 2.0
+     - At 0.909 ns the path from the slice's main reset synchronizer through its buffer tree and the top's port buffer no longer fits the 379 ps that the output delay leaves (design review row 36).
+     - 019
+   * - the arbiter's decision registered a cycle ahead of the winner, from release 2.0
+     - The select that the FIFOs' counts drive went out to the outer FIFOs' read multiplexers and back to the winner register within one period (run record 017); a FIFO with its only event in flight does not request again (design review row 37).
+     - 019
+   * - the coalescing window in a ring of ``COALESCE_ENTRIES`` + 1 slots, from release 2.0
+     - The match result enabled the entries' clock gates in the check's cycle, and the gates' early clock took about 114 ps of that path at the tree at 1.0 GHz (design review row 36); each key is now written into a free slot on every check, and the match reaches only data inputs.
+     - 019
 
 Sizes
 ~~~~~
@@ -661,13 +694,15 @@ The frozen RTL, testbench, scripts, outline and pins stay as released, so that m
 The script builds the base, stops unless both final DEFs have the released digests, synthesizes the patched copy with the release's settings, compares the two synthesized netlists register by register and stops unless the registers whose next state differs are exactly those that the change names.
 The changed next-state cone is mapped onto the spare mix's cell types alone, and built from the unused spares nearest to the register and its leaves; no cell is added, removed, moved or resized, the spare flops stay unused, and the old cone stays in place, cut from the register.
 Only the nets whose pins change are routed again; every other net keeps its wires.
-Release 1.3 (the LLDP punt of policy row 2) is the first such change.
+Release 1.3 (the LLDP punt of policy row 2) was the first such change, on release 1.2's base.
+Release 2.0 carries that change in its RTL, and the next change starts from release 2.0's final databases, whose DEF digests its run record gives.
 
 Power
 -----
 
-The static drop limit of 3% per rail is shared between the levels, because their drops add: 1% inside a slice and 2% in the top's grid above it.
-The SRAMs are counted at 3.0 mW per session way, 2.0 mW per timer bank or profile copy and 5.0 mW for the queue.
+The static drop limit of 3% per rail is shared between the levels, because their drops add: 0.8% inside a slice and 2.2% in the top's grid above it.
+Each macro is accessed in a fixed share of cycles, so its power follows the clock, and at 1.1 GHz the SRAMs are counted at 3.3 mW per session way, 2.2 mW per timer bank or profile copy and 5.5 mW for the queue.
+Releases up to 1.3 shared the limit as 1% and 2%, with 3.0, 2.0 and 5.0 mW; at 1.1 GHz the top's drop of release 1.3 (1.864% of 2%) rises with the current by about the clock ratio to about 2.05%, while its straps are already the widest that route, and the slice's 0.49% rises to about 0.54%, inside 0.8% (design review row 34).
 The top is fed at the chip's bumps, 50 um apart on each rail, each with a 16 um pad that joins the M9 straps of its rail beneath it.
 The block expects one row of bumps along its horizontal centre line, with the rows 50 um above and below it, because the slices draw their current there in the drop analysis.
 M9 is thin (about 0.4 ohm a square) and no M8 or M9 strap may be wider than 2 um, so the top's M8 and M9 mesh has 2 um straps at a pitch of 6 um.

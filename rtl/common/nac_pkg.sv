@@ -88,6 +88,8 @@ package nac_pkg;
   localparam logic [1:0] STATUS_ERROR = 2'd2;
 
   localparam logic [15:0] ETHERTYPE_EAPOL = 16'h888E;
+  // LLDP (IEEE 802.1AB), punted beside EAPOL from release 1.3
+  localparam logic [15:0] ETHERTYPE_LLDP = 16'h88CC;
   localparam int unsigned PORTS = 13;
   localparam int unsigned SLICE_CREDITS = 8;
 

@@ -94,7 +94,8 @@ module nac_slice_lookup
   always_ff @(posedge clk) begin
     if (lookup_valid) begin
       read_tag <= descriptor.tag;
-      read_eapol <= descriptor.ethertype == ETHERTYPE_EAPOL;
+      // policy row 2 punts EAPOL and LLDP; the flag keeps its name
+      read_eapol <= descriptor.ethertype == ETHERTYPE_EAPOL || descriptor.ethertype == ETHERTYPE_LLDP;
       read_vid <= descriptor.vid;
       read_port <= descriptor.port;
       read_mac <= descriptor.smac;

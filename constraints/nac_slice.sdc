@@ -11,7 +11,7 @@ if {$mode ni {func shift}} {
 }
 
 # core clock
-set core_period [expr {$mode eq "func" ? 1000 : 10000}]
+set core_period [expr {$mode eq "func" ? 909 : 10000}]
 create_clock -name core_clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
@@ -46,11 +46,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
-# descriptor, from the top's south port through its port buffer
+# descriptor, from the top's south port through its port buffer: the top's 400 ps in and 500 ps out
+# with about 50 ps for the buffer and the strip's wire, as shares of the 909 ps period
 set_input_delay {*}$core -min 0 [get_ports {desc_valid desc_data*}]
-set_input_delay {*}$core -max [expr {0.45 * $core_period}] [get_ports {desc_valid desc_data*}]
+set_input_delay {*}$core -max [expr {0.50 * $core_period}] [get_ports {desc_valid desc_data*}]
 set_output_delay {*}$core -min 0 [get_ports desc_ready]
-set_output_delay {*}$core -max [expr {0.55 * $core_period}] [get_ports desc_ready]
+set_output_delay {*}$core -max [expr {0.60 * $core_period}] [get_ports desc_ready]
 
 # spine side: result, event, response out, credit, tick and command in
 set spine_inputs [get_ports {evt_credit tick* cmd_*}]

@@ -11,7 +11,7 @@ if {$mode ni {func shift}} {
 }
 
 # core clock
-set core_period [expr {$mode eq "func" ? 1000 : 10000}]
+set core_period [expr {$mode eq "func" ? 909 : 10000}]
 create_clock -name core_clk -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
@@ -52,15 +52,20 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set fabric [at_mean_arrival fabric_clk]
 
+# core port delays: the neighbours' own times in func, which do not follow the core period, and 40% and 50%
+# of the period in shift
+set core_in [expr {$mode eq "func" ? 400 : 0.40 * $core_period}]
+set core_out [expr {$mode eq "func" ? 500 : 0.50 * $core_period}]
+
 # descriptor ports from the ingress parser
 set_input_delay {*}$core -min 0 [get_ports {desc*_valid desc*_data*}]
-set_input_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports {desc*_valid desc*_data*}]
+set_input_delay {*}$core -max $core_in [get_ports {desc*_valid desc*_data*}]
 set_output_delay {*}$core -min 0 [get_ports desc*_ready]
-set_output_delay {*}$core -max [expr {0.50 * $core_period}] [get_ports desc*_ready]
+set_output_delay {*}$core -max $core_out [get_ports desc*_ready]
 
 # verdict ports to the forwarding lookup
 set_output_delay {*}$core -min 0 [get_ports verdict*]
-set_output_delay {*}$core -max [expr {0.50 * $core_period}] [get_ports verdict*]
+set_output_delay {*}$core -max $core_out [get_ports verdict*]
 
 # AHB-Lite slave and interrupt
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
@@ -74,9 +79,9 @@ set_output_delay {*}$fabric -max [expr {0.44 * $fabric_period}] $ahb_outputs
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
 set_input_delay {*}$core -min 0 $core_scan_in
-set_input_delay {*}$core -max [expr {0.40 * $core_period}] $core_scan_in
+set_input_delay {*}$core -max $core_in $core_scan_in
 set_output_delay {*}$core -min 0 $core_scan_out
-set_output_delay {*}$core -max [expr {0.40 * $core_period}] $core_scan_out
+set_output_delay {*}$core -max $core_in $core_scan_out
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[19]}]
 set_input_delay {*}$fabric -max [expr {0.40 * $fabric_period}] [get_ports {scan_in[19]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[19]}]

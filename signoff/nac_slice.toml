@@ -18,11 +18,11 @@ sdc = ["constraints/nac_slice.sdc"]
 # slice port budgets: shares of the core period from the mean clock arrival, the same in every position and orientation
 [[timing.port]]
 name = ["desc_valid", "desc_data"]
-input_pct = [0, 45]
+input_pct = [0, 50]
 
 [[timing.port]]
 name = "desc_ready"
-output_pct = [0, 55]
+output_pct = [0, 60]
 
 [[timing.port]]
 name = ["evt_credit", "tick", "cmd_valid", "cmd_op", "cmd_addr", "cmd_wdata", "scan_in"]

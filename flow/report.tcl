@@ -101,4 +101,93 @@ proc report_stage {stage} {
   puts $handle $timing
   close $handle
   puts "report: $file"
+  report_units $stage $::build/reports/${stage}_units.txt 45
+}
+
+# the unit of a pin: the instance path without the leaf cell, down to three levels
+proc unit_of {pin} {
+  if {[get_property $pin is_port]} {
+    return "(ports)"
+  }
+  set name [get_full_name [get_property $pin instance]]
+  set parts [split [regsub -all {\[[0-9]+\]} $name {}] .]
+  if {[llength $parts] == 1} {
+    return "($::design)"
+  }
+  return [join [lrange $parts 0 [expr {min(2, [llength $parts] - 2)}]] .]
+}
+
+# what the path spends its time on
+proc cause_of {path} {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  if {[get_property $end is_port] || [get_property $start is_port]} {
+    return "port budget"
+  }
+  set end_cell [get_property [get_property [get_property $end instance] liberty_cell] name]
+  set start_cell [get_property [get_property [get_property $start instance] liberty_cell] name]
+  if {[string match ICG* $end_cell]} {
+    return "clock-gate enable"
+  }
+  if {[string match fakeram* $start_cell] || [string match fakeram* $end_cell]} {
+    return "SRAM access"
+  }
+  set cells 0.0
+  set wires 0.0
+  set depth 0
+  set previous_arrival 0.0
+  set previous_pin ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous_pin ne ""} {
+      set step [expr {$arrival - $previous_arrival}]
+      if {[get_property $pin direction] eq "output"} {
+        set cells [expr {$cells + $step}]
+        incr depth
+      } else {
+        set wires [expr {$wires + $step}]
+      }
+    }
+    set previous_arrival $arrival
+    set previous_pin $pin
+  }
+  if {$wires > 0.35 * ($cells + $wires)} {
+    return [format "wire (%.0f of %.0f ps on wires, %d cells)" $wires [expr {$cells + $wires}] $depth]
+  }
+  return [format "logic depth (%d cells, %.0f ps)" $depth $cells]
+}
+
+# worst setup path of each unit at the slow corner, with its cause, for the run records
+proc report_units {stage file margin} {
+  set paths [find_timing_paths -path_delay max -corner ss -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin]
+  set worst [dict create]
+  set count [dict create]
+  foreach path $paths {
+    if {[get_property [get_property $path endpoint_clock] name] ne "core_clk"} continue
+    set slack [get_property $path slack]
+    set unit [unit_of [get_property $path endpoint]]
+    dict incr count $unit
+    if {![dict exists $worst $unit] || $slack < [lindex [dict get $worst $unit] 0]} {
+      set from [get_full_name [get_property $path startpoint]]
+      set to [get_full_name [get_property $path endpoint]]
+      dict set worst $unit [list $slack $from $to [cause_of $path]]
+    }
+  }
+
+  set order {}
+  dict for {unit figures} $worst {
+    lappend order [list [lindex $figures 0] $unit]
+  }
+  set handle [open $file w]
+  puts $handle "stage $stage, core clock setup at SS, endpoints within $margin ps of met"
+  foreach entry [lsort -real -index 0 $order] {
+    set unit [lindex $entry 1]
+    lassign [dict get $worst $unit] slack from to cause
+    puts $handle [format "unit %s | worst %.1f ps | endpoints %d | %s | from %s | to %s" $unit $slack [dict get $count $unit] $cause $from $to]
+  }
+  if {[dict size $worst] == 0} {
+    puts $handle "no endpoint within $margin ps"
+  }
+  close $handle
 }

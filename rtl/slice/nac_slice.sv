@@ -26,6 +26,7 @@ module nac_slice
 );
 
   logic                   reset_n;
+  logic                   port_reset_n;
   logic                   slot;
   logic                   ready;
   logic                   maintenance_cycle;
@@ -129,6 +130,13 @@ module nac_slice
     .reset_out_n(reset_n)
   );
 
+  // the descriptor port's own synchronizer, placed with the ready register by the south pins
+  nac_reset_sync u_port_reset_sync (
+    .clk        (clk),
+    .reset_in_n (rst_n),
+    .reset_out_n(port_reset_n)
+  );
+
   // slot bit, descriptors on even cycles only
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -140,8 +148,8 @@ module nac_slice
     end
   end
 
-  // the synchronizer asserts at once, so no descriptor is taken in the cycle a reset begins
-  assign desc_ready = ready && reset_n;
+  // the port synchronizer asserts at once, so no descriptor is taken in the cycle a reset begins
+  assign desc_ready = ready && port_reset_n;
 
   assign maintenance_cycle = !slot;
 

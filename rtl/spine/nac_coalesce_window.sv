@@ -16,12 +16,19 @@ module nac_coalesce_window #(
   input  logic [7:0]  head_address_next
 );
 
-  logic [ENTRIES-1:0] valid;
-  logic [ENTRIES-1:0] insert_select;
-  logic [ENTRIES-1:0] popped;
-  logic [ENTRIES-1:0] match;
+  // one slot more than entries: the slot at the insertion pointer is always free
+  localparam int unsigned SLOTS = ENTRIES + 1;
 
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+  logic [SLOTS-1:0] valid;
+  logic [SLOTS-1:0] insert_select;
+  logic [SLOTS-1:0] retire_select;
+  logic [SLOTS-1:0] popped;
+  logic [SLOTS-1:0] match;
+
+  // the slot after the free one holds the entry inserted ENTRIES inserts ago
+  assign retire_select = {insert_select[SLOTS-2:0], insert_select[SLOTS-1]};
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_entry
     logic        entry_enable;
     logic        entry_clk;
     logic [55:0] key;
@@ -43,8 +50,8 @@ module nac_coalesce_window #(
     assign popped[i] = pop && at_head;
     assign match[i] = valid[i] && key == check_key && !popped[i];
 
-    // key and queue address
-    assign entry_enable = !reset_n || (insert && insert_select[i]);
+    // every checked key goes into the free slot, so the match reaches no clock-gate enable
+    assign entry_enable = !reset_n || (check_valid && insert_select[i]);
 
     nac_clock_gate u_gate (
       .clk        (clk),
@@ -70,16 +77,18 @@ module nac_coalesce_window #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       valid <= '0;
-      insert_select <= ENTRIES'(1);
+      insert_select <= SLOTS'(1);
     end else begin
-      valid <= (valid & ~popped) | (insert ? insert_select : '0);
+      valid <= (valid & ~popped & ~(insert ? retire_select : '0)) | (insert ? insert_select : '0);
       if (insert) begin
-        insert_select <= {insert_select[ENTRIES-2:0], insert_select[ENTRIES-1]};
+        insert_select <= retire_select;
       end
     end
   end
 
   entries_in_range: assert property (@(posedge clk) ENTRIES >= 8 && ENTRIES <= 16);
   no_insert_of_duplicate: assert property (@(posedge clk) disable iff (!reset_n) !(insert && duplicate));
+  free_slot_invalid: assert property (@(posedge clk) disable iff (!reset_n) (valid & insert_select) == '0);
+  insert_is_checked: assert property (@(posedge clk) disable iff (!reset_n) !insert || check_valid);
 
 endmodule

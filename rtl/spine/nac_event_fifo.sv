@@ -11,6 +11,7 @@ module nac_event_fifo
 
   input  logic   pop,
   output logic   head_valid,
+  output logic   head_more,
   output event_t head_event
 );
 
@@ -82,6 +83,7 @@ module nac_event_fifo
   end
 
   assign head_valid = count != 5'd0;
+  assign head_more = count > 5'd1;
   assign head_event = entries[read_pointer];
 
   // credits reserve room for every credited event

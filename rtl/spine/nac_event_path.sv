@@ -25,6 +25,7 @@ module nac_event_path
   localparam logic [8:0] NEW_HOST_ROOM = 9'd224;
 
   logic [3:0]       fifo_valid;
+  logic [3:0]       fifo_more;
   event_t [3:0]     fifo_event;
   logic [3:0]       grant;
   logic             stall;
@@ -55,6 +56,7 @@ module nac_event_path
       .drop       (newhost_drop[slice]),
       .pop        (grant[slice]),
       .head_valid (fifo_valid[slice]),
+      .head_more  (fifo_more[slice]),
       .head_event (fifo_event[slice])
     );
   end
@@ -64,6 +66,7 @@ module nac_event_path
     .reset_n      (reset_n),
     .test_mode    (test_mode),
     .request      (fifo_valid),
+    .request_more (fifo_more),
     .request_event(fifo_event),
     .take         (!stall),
     .grant        (grant),

@@ -240,3 +240,38 @@ The plan for the first metal-only change (release 1.3, the LLDP punt of policy r
      - medium
      - CI applies the patches to a copy and runs both configurations of the change with the function groups (lock, design, bench, coverage, mutants), side by side with the base configurations.
      - CI on every landing; the bench's own mutant run of the two ethertype constants and the comparison
+
+1.1 GHz speed grade
+-------------------
+
+The plan for release 2.0 (the same block at a core period of 0.909 ns, in the same outline and with the same pins, and with the LLDP punt in the RTL) was reviewed by reading the requirements, the plan, release 1.3's documents, records, limits, constraints and bench, and the clock-tree report of a clean build of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 34
+     - The top's share of the static drop fails at 1.1 GHz. Release 1.3's top drops 1.864% on VDD against its 2% share; with the SRAMs at 1.1 times their power and the cells' power from the workload at the new period, leakage being 4.8 of 213.4 mW, the drop rises by about 1.098 to about 2.05%, and the top's straps are already the widest that route (run record 010).
+     - high
+     - The 3% per rail is shared as 0.8% in the slice (about 0.54% at 1.1 GHz) and 2.2% at the top, in the locked limits; the sum stays at 3%.
+     - the sign-off's drop check at both levels, and the targets check's drop summed through both levels at 3% with each level's share
+   * - 35
+     - The locked bench fixes the latency: it fails any verdict that is not exactly 9 cycles from the inner slices or 10 from the outer ones, and its model fixes the slice's read and forwarding cycles, so the earlier allowance of up to two more stations on an outer bus fails every run with traffic on that slice, and the two spare cycles had been counted twice.
+     - high
+     - Release 2.0 keeps every stage of the verdict path and of the slice; long paths are fixed inside their stages, and a path that would need a new stage stops the work and is reported with its figures.
+     - the locked bench's latency check on the RTL and on both netlists (the sign-off's bench and gate-level runs)
+   * - 36
+     - Placed timing is the wrong gate for the RTL fixes. The coalescing window's endpoints are the entries' clock-gate enables, which lost about 114 ps at the tree at 1.0 GHz (+189.5 ps placed, +75.7 ps after the tree, +30.2 ps routed), and ``desc<N>_ready`` left the slice through the top's port buffer with no register (+44 ps flat at 1.0 GHz); at 0.909 ns both pass a placed gate of 45 ps and fail routed (about -60 ps and -47 ps).
+     - high
+     - The gate is timing at SS after the tree with propagated clocks, and at global route; the window's match is kept off the clock-gate enables in the check's cycle, and ``desc<N>_ready`` comes from a register by the south pins.
+     - the window's and the ready path's slack after the tree, at global route and routed, before and after the change (run record 019)
+   * - 37
+     - A registered arbiter decision pops a lone event twice: if the decision is registered and the FIFO is popped a cycle later while its request is still a non-zero count, a FIFO holding one event is granted again in the next cycle, popped at zero, and its count wraps; stale entries then reach the window and the queue, and credits come back twice.
+     - medium
+     - A registered decision discounts the grant in flight: a FIFO whose only event is in flight does not request.
+     - the event bench's runs of a single event from one slice and none from the others, and of pairs from two slices; the FIFO's underflow and the arbiter's assertions in every run

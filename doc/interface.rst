@@ -24,7 +24,7 @@ Top-level ports
      - 1
      -
      - north, centre
-     - core clock, 1.0 GHz
+     - core clock, 1.1 GHz (0.909 ns; 1.0 GHz through release 1.3)
    * - ``clk_fabric``
      - in
      - 1
@@ -122,7 +122,7 @@ Descriptor and verdict
      - frame tag, returned in the verdict
    * - 79:64
      - ``ethertype``
-     - 0x888E marks EAPOL and, from release 1.3, 0x88CC marks LLDP; both are punted on ports 0 to 12 (policy row 2)
+     - 0x888E marks EAPOL and 0x88CC marks LLDP; both are punted on ports 0 to 12 (policy row 2; LLDP from release 1.3)
    * - 63:52
      - ``vid``
      - the frame's VLAN

@@ -117,6 +117,13 @@ scheme = "qualified"
 from = ["u_spine.u_request_port.response_error", "u_spine.u_request_port.response_data"]
 reason = "held by the core from before the acknowledge rises until the request falls; the AHB slave takes them on the synchronized acknowledge"
 
+# the event path at the ports: lone events, events of one slice close together and pairs of slices
+[[extra_bench]]
+top = "nac_event_tb"
+files = ["tb/event/nac_event_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=lone", "+test=pair"]
+
 [[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]

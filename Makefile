@@ -70,7 +70,7 @@ synth-$(1): $(BUILD)/$(1)/synth.v
 
 # layout stages, each from the checkpoint of the one before
 $(BUILD)/$(1)/2_floorplan.stamp: FORCE $(BUILD)/$(1)/synth.v $(call block_views,$(1))
-	$$(call stamp,$$@,$(BUILD)/$(1)/synth.v flow/$(1)/floorplan.tcl $(call common_flow,$(1)) $(call block_views,$(1)))
+	$$(call stamp,$$@,$(BUILD)/$(1)/synth.v flow/$(1)/floorplan.tcl flow/$(1)/pin_places.txt $(call common_flow,$(1)) $(call block_views,$(1)))
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.stamp $(BUILD)/$(1)/synth.v $(call block_views,$(1))
 	$(call pnr_env,$(1)) $(PNR) flow/$(1)/floorplan.tcl > $(BUILD)/$(1)/2_floorplan.log 2>&1 || (tail -20 $(BUILD)/$(1)/2_floorplan.log; exit 1)
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
@@ -140,7 +140,6 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 include scripts/views.mk
-include eco/lldp/eco.mk
 
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
 # the top's chains pass through the slices by the lengths that the slice's check traced
@@ -229,7 +228,7 @@ ci-flow: synth place check-floorplan check-floorplan-bad check-floorplan-spare s
 	$(MAKE) early-nac_top
 
 ci: ci-flow
-	$(MAKE) -j 4 function-nac_slice function-nac_top function-nac_slice_lldp function-nac_top_lldp SIGNOFF_JOBS=4
+	$(MAKE) -j 2 function-nac_slice function-nac_top
 
 # hand-off views: each level's GDS, netlist, SPEF and constraints, and its LEF and Liberty by corner,
 # and the merged block with the slices' layouts in it
@@ -243,17 +242,12 @@ handoff: final views-nac_slice
 	cp $(HANDOFF)/nac_top.gds $(HANDOFF)/nac_top_merged.gds
 	@ls -l $(HANDOFF)
 
-# every level from a clean checkout to GDS, the sign-off command on each level, slice first, the change of
-# release 1.3 on release 1.2's layout with its two configurations, and the project's own checks of both
-# designs; every step runs, and any failure fails the target
+# every level from a clean checkout to GDS, the sign-off command on each level, slice first, and the
+# project's own checks of both levels together; every step runs, and any failure fails the target
 signoff: handoff
 	@status=0; \
 	signoff run signoff/nac_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/nac_top.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) eco-lldp-handoff || status=1; \
-	signoff run signoff/nac_slice_lldp.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/nac_top_lldp.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) eco-lldp-checks || status=1; \
 	$(MAKE) targets || status=1; \
 	$(MAKE) targets-bad || status=1; \
 	$(MAKE) -f tools/simulation.mk scan-shift scan-shift-bad scan-shift-spare xcheck-netlist || status=1; \

@@ -86,3 +86,27 @@ proc gated_registers {gate} {
   }
   return $pins
 }
+
+# every pin at its place in a table of a release's layout, so that the chip's floorplan around the block
+# does not change; a port missing from the table, or a table entry with no port, stops the stage
+proc place_pins_from_table {file} {
+  set block [ord::get_db_block]
+  set handle [open $file]
+  set placed {}
+  foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line name layer x y width height
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "pin places: $file names $name, which is no port of [$block getName]"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    dict set placed $name 1
+  }
+  close $handle
+  foreach bterm [$block getBTerms] {
+    if {![dict exists $placed [$bterm getName]]} {
+      error "pin places: port [$bterm getName] has no place in $file"
+    }
+  }
+  puts "pin places: [dict size $placed] pins from $file"
+}

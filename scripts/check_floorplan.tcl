@@ -232,6 +232,50 @@ proc pins_on {pattern want {from ""} {to ""}} {
   return $count
 }
 
+# pin places: every signal pin where the table of the released layout has it, on its layer and at its size
+set pin_table flow/$design/pin_places.txt
+set table_pins 0
+set moved_pins 0
+if {![file exists $pin_table]} {
+  fail "no pin table $pin_table"
+} else {
+  set handle [open $pin_table]
+  foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 6} {
+      fail "unread line in $pin_table: $line"
+      continue
+    }
+    lassign $line name layer x y pin_width pin_height
+    incr table_pins
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      fail "pin $name of $pin_table is no port"
+      continue
+    }
+    set box [$bterm getBBox]
+    set shape_layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    set place [list [format %.3f [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]] [format %.3f [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]] \
+      [format %.3f [um [$box dx]]] [format %.3f [um [$box dy]]]]
+    if {$shape_layer ne $layer || $place ne [list [format %.3f $x] [format %.3f $y] [format %.3f $pin_width] [format %.3f $pin_height]]} {
+      fail "pin $name is on $shape_layer at $place, the table gives $layer at $x $y $pin_width $pin_height"
+      incr moved_pins
+    }
+  }
+  close $handle
+  set signal_pins 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signal_pins
+    }
+  }
+  if {$signal_pins != $table_pins} {
+    fail "$signal_pins signal pins, the table gives $table_pins"
+  } elseif {$moved_pins == 0} {
+    pass "$table_pins pins at the places of $pin_table"
+  }
+}
+
 # the pin channels of a slice and the channels between slices at the top
 if {$design eq "nac_slice"} {
   foreach pattern {desc_*} {

@@ -105,32 +105,10 @@ foreach inst [$block getInsts] {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# pins: clocks and resets at the north centre, verdicts and AHB in the north central third,
-# scan outside it, each descriptor port under its slice
-set centre [expr {$core_width / 2}]
-set third [expr {$core_width / 3}]
-foreach port {clk_core clk_fabric rst_core_n rst_fabric_n} offset {-0.48 0.48 -1.44 1.44} {
-  place_pin -pin_name $port -layer $pin_layer_vertical -location "[expr {$centre + $offset}] $core_height" -force_to_die_boundary
-}
-# verdict and AHB pins only over the spine: pins above P1 drew their registers into the north strip
-# there, and the spine's nets to them overflowed the strip's M2 and M4
-set_io_pin_constraint -pin_names [get_ports {verdict* ahb_* irq}] -region top:[expr {max($spine_west, $third) + $macro_halo}]-[expr {min($spine_east, 2 * $third) - $macro_halo}]
-set west_scan [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set east_scan [get_ports {scan_in[8] scan_in[9] scan_in[1?] scan_out[8] scan_out[9] scan_out[1?]}]
-set_io_pin_constraint -pin_names $west_scan -region top:0-[expr {$third - 3}]
-set_io_pin_constraint -pin_names $east_scan -region top:[expr {2 * $third + 3}]-$core_width
-foreach slice {0 1 2 3} x $slice_x {
-  set_io_pin_constraint -pin_names [get_ports "desc${slice}_*"] -region bottom:$x-[expr {$x + $slice_width}]
-}
-# pins on the north and south edges stay clear of the M5 strap pairs
-set pair_width [expr {2 * $strap_m5_width + $strap_m5_spacing}]
-set strap_keepouts {}
-for {set x [strap_offset $core_width]} {$x < $core_width} {set x [expr {$x + $strap_m5_pitch}]} {
-  set low [expr {$x - $pin_strap_clearance}]
-  set high [expr {$x + $pair_width + $pin_strap_clearance}]
-  lappend strap_keepouts -exclude bottom:$low-$high -exclude top:$low-$high
-}
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$strap_keepouts
+# pins: clocks and resets at the north centre, verdicts and AHB in the north central third over the spine,
+# scan outside it, each descriptor port under its slice; release 2.0 keeps the places of release 1.3 exactly,
+# from the table of that layout
+place_pins_from_table flow/nac_top/pin_places.txt
 
 report_design_area
 save_stage 2_floorplan

@@ -11,9 +11,6 @@ set spine_pin_channel 6.0
 set macro_halo 2.0
 set macro_y_step 2.16
 set width_step 0.432
-set pin_layer_horizontal M4
-set pin_layer_vertical M5
-set pin_strap_clearance 0.2
 
 # taps
 set tap_distance 25

@@ -36,6 +36,7 @@ proc clock_or_constant {net} {
 }
 
 foreach region [$block getRegions] {
+  if {![string match channel* [$region getName]]} continue
   set entry_master [[ord::get_db] findMaster $entry_buffer]
   set group [$block findGroup [$region getName]]
   set box [lindex [$region getBoundaries] 0]

@@ -180,6 +180,7 @@ proc spare_targets_slice {} {
     }
   }
   foreach region [$block getRegions] {
+    if {![string match channel* [$region getName]]} continue
     set box [lindex [$region getBoundaries] 0]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set middle [expr {([$box yMin] + [$box yMax]) / 2}]

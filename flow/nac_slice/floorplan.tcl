@@ -146,24 +146,47 @@ for {set bank 0} {$bank < 2} {incr bank} {
   puts "channel $bank: $members cells"
 }
 
-# pins: descriptor south under the logic, spine side east, clock at the middle of the north edge
-place_pin -pin_name clk -layer $pin_layer_vertical -location "[expr {$core_width / 2}] $core_height" -force_to_die_boundary
-set_io_pin_constraint -pin_names [get_ports {desc_valid desc_ready desc_data*}] -region bottom:$bank_step-$core_width
-set_io_pin_constraint -pin_names [get_ports {res_* evt_* tick* cmd_* rsp_*}] -region right:*
-set north_west [expr {$core_width / 2 - 12}]
-set north_east [expr {$core_width / 2 + 12}]
-set_io_pin_constraint -pin_names [get_ports {rst_n scan_en test_mode scan_in* scan_out*}] -region top:$north_west-$north_east
-# pins on the north and south edges stay clear of the M5 strap pairs, and every pin leaves room for the
-# top's vias onto it, since the top reaches them from M6 over the blocked layers
-set pair_width [expr {2 * $strap_width + $strap_spacing}]
-set strap_keepouts {}
-for {set x [strap_offset $core_width]} {$x < $core_width} {set x [expr {$x + $strap_pitch}]} {
-  set low [expr {$x - $pin_strap_clearance}]
-  set high [expr {$x + $pair_width + $pin_strap_clearance}]
-  lappend strap_keepouts -exclude bottom:$low-$high -exclude top:$low-$high
+# pins: descriptor south under the logic, spine side east, clock at the middle of the north edge, reset and
+# scan beside it; release 2.0 keeps the places of release 1.3 exactly, from the table of that layout
+place_pins_from_table flow/nac_slice/pin_places.txt
+
+# the ready register and the port's reset synchronizer stand by the ready pin, because the output budget
+# leaves 334 ps from that register's clock to the pin and the main synchronizer's tree took most of it
+# the pin lies under a bank's halo, so the box starts at the nearest end of the bottom row
+set ready_box [[$block findBTerm desc_ready] getBBox]
+set ready_x [expr {([$ready_box xMin] + [$ready_box xMax]) / 2}]
+set reach [expr {round($ready_reach * $dbu)}]
+set core [$block getCoreArea]
+set nearest ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] != [$core yMin]} continue
+  set x [expr {max([$box xMin], min($ready_x - $reach, [$box xMax] - 2 * $reach))}]
+  if {$x + 2 * $reach > [$box xMax]} continue
+  set distance [expr {abs($x + $reach - $ready_x)}]
+  if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+    set nearest [list $distance $x]
+  }
 }
-set_pin_length -hor_length $pin_length -ver_length $pin_length
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_spacing {*}$strap_keepouts
+if {$nearest eq ""} {
+  error "floorplan: no bottom row of [expr {2 * $ready_reach}] um for the ready register"
+}
+set ready_west [lindex $nearest 1]
+set ready_region [odb::dbRegion_create $block ready_port]
+$ready_region setRegionType INCLUSIVE
+odb::dbBox_create $ready_region $ready_west [$core yMin] [expr {$ready_west + 2 * $reach}] [expr {[$core yMin] + $reach}]
+set ready_group [odb::dbGroup_create $ready_region ready_port]
+set ready_cells {}
+foreach inst [$block getInsts] {
+  if {[string match {ready$*} [$inst getName]] || [string match u_port_reset_sync.* [$inst getName]]} {
+    $ready_group addInst $inst
+    lappend ready_cells [$inst getName]
+  }
+}
+if {[llength [lsearch -all -glob $ready_cells {ready$*}]] != 1 || [llength [lsearch -all -glob $ready_cells {u_port_reset_sync.*_stage*}]] < 2} {
+  error "floorplan: the ready register and both stages of the port synchronizer not found ($ready_cells)"
+}
+puts "ready port: [llength $ready_cells] cells by the ready pin"
 
 report_design_area
 save_stage 2_floorplan

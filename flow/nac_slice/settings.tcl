@@ -18,15 +18,10 @@ set bank_gap 10.8
 # gates from the read data that count as way logic, held in the bank's channel
 set channel_depth 12
 set channel_region_type INCLUSIVE
+# the ready register's reach from the ready pin, along and above the south edge (um)
+set ready_reach 3.0
 # bank bottoms on a multiple of 2.16 um keep the SRAM pins on rows and M4 tracks
 set macro_y_step 2.16
-set pin_layer_horizontal M4
-set pin_layer_vertical M5
-set pin_strap_clearance 0.2
-# six M6 tracks
-set pin_spacing 0.384
-# long enough for the top's vias onto a pin to stand apart from its neighbours'
-set pin_length 0.4
 
 # taps
 set tap_distance 25

@@ -7,8 +7,10 @@ TARGETS_SLICE_LEF ?= $(BUILD)/nac_slice/views/nac_slice.lef
 TARGETS_IR_TOP ?= $(BUILD)/signoff/nac_top/report.json
 TARGETS_IR_SLICE ?= $(BUILD)/signoff/nac_slice/report.json
 TARGETS_JOBS ?= 4
-# the release whose figures the current one is held to, a file of scripts/targets
-TARGETS_RELEASE ?= release_1_1.txt
+# the release whose figures the current one is held to, a file of scripts/targets: release 2.0, a new layout at
+# 1.1 GHz, is held to absolute bounds of its own rather than to an earlier release's figures
+targets_default_release := release_2_0.txt
+TARGETS_RELEASE ?= $(targets_default_release)
 targets_release := scripts/targets/$(TARGETS_RELEASE)
 
 TARGETS_MODES := func shift
@@ -20,7 +22,7 @@ targets_env = PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(TARGETS_TOP) SLICE_DIR=$(TA
 targets_python = RELEASE_FIGURES=$(targets_release) $(PYTHON)
 targets_sdc := constraints/nac_top.sdc constraints/nac_slice.sdc
 
-.PHONY: targets targets-checks targets-bad targets-bad-release targets-standin targets-cells targets-lldp $(targets_checks)
+.PHONY: targets targets-checks targets-bad targets-bad-release targets-standin targets-cells $(targets_checks)
 
 # every check runs, then the results; a miss fails the target
 targets:
@@ -100,30 +102,47 @@ targets-bad:
 	done
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory targets-bad-release
 
-# a cells case under a release's folder passes release 1.1's figures and fails on its own check with that
-# release's, which shows that the release file is read
+# a case under a release's folder (release_X_Y) passes the figures of the default release and fails on its own
+# check with release X.Y's, which shows that the release file is read: cells cases (hold_, slvt_, utilization_,
+# spares_, reach_) and flat_ and clock_ cases edit the final databases as the kept bad inputs do, and ir_ cases
+# are a pair of sign-off reports NAME.slice.json and NAME.top.json. A failure on the folder's figures must be the
+# check's own: a cells check's FAIL line, or a FAIL line of the other checks that names release X.Y's figures
 targets_bad_releases := $(notdir $(wildcard $(targets_bad_dir)/release_*))
-targets_bad_reference := scripts/targets/release_1_1.txt
+targets_bad_reference := scripts/targets/$(targets_default_release)
+TARGETS_BAD_RELEASE_CASES ?= $(foreach release,$(targets_bad_releases),$(wildcard $(targets_bad_dir)/$(release)/*.tcl $(targets_bad_dir)/$(release)/*.top.json))
+# $(call targets_bad_release_check,FIGURES,REPORT): case $$case of kind $$check, held to the release figures FIGURES
+targets_bad_release_check = case $$check in \
+  flat) env $(targets_env) RELEASE_FIGURES=$(1) MODE=func CORNER=ss CASE=$$case REPORT=$(2) $(PNR) scripts/targets/flat_timing.tcl;; \
+  clock) env $(targets_env) RELEASE_FIGURES=$(1) MODE=func CORNER=ss CASE=$$case REPORT=$(2) $(PNR) scripts/targets/clock.tcl;; \
+  ir) RELEASE_FIGURES=$(1) $(PYTHON) scripts/targets/ir.py $$(dirname $$case)/$$name.slice.json $$case $(2);; \
+  *) RELEASE_FIGURES=$(1) $(PYTHON) scripts/targets/cells.py $$check $(targets_bad_out)/$$name.nac_slice.txt $(targets_bad_out)/$$name.nac_top.txt $(2);; \
+  esac
 targets-bad-release:
 	@test -n "$(targets_bad_releases)" || { echo "targets: no release folder in $(targets_bad_dir)"; exit 1; }
+	@test -n "$(strip $(TARGETS_BAD_RELEASE_CASES))" || { echo "targets: no case in the release folders of $(targets_bad_dir)"; exit 1; }
 	@mkdir -p $(targets_bad_out)
-	@for release in $(targets_bad_releases); do \
-	  for case in $(targets_bad_dir)/$$release/*.tcl; do \
-	    name=$$(basename $$case .tcl); check=$${name%%_*}; log=$(targets_bad_out)/$$release.$$name.log; \
-	    $(call targets_bad_cells,nac_slice,) > $$log 2>&1 && $(call targets_bad_cells,nac_top,BLOCK_LEF=$(TARGETS_SLICE_LEF)) >> $$log 2>&1 || \
-	      { tail -3 $$log; echo "targets: $$name: no cell figures"; exit 1; }; \
-	    RELEASE_FIGURES=$(targets_bad_reference) $(PYTHON) scripts/targets/cells.py $$check $(targets_bad_out)/$$name.nac_slice.txt \
-	      $(targets_bad_out)/$$name.nac_top.txt $(targets_bad_out)/$$release.$$name.reference.txt >> $$log 2>&1 || \
-	      { echo "targets: $$check failed $$name on $(notdir $(targets_bad_reference)) too, so the case does not tell the releases apart"; exit 1; }; \
-	    if RELEASE_FIGURES=scripts/targets/$$release.txt $(PYTHON) scripts/targets/cells.py $$check \
-	        $(targets_bad_out)/$$name.nac_slice.txt $(targets_bad_out)/$$name.nac_top.txt $(targets_bad_out)/$$release.$$name.txt >> $$log 2>&1; then \
-	      echo "targets: $$check passed a bad input on $$release.txt: $$name"; exit 1; \
-	    elif ! grep -q "^FAIL: $$check:" $$log; then \
-	      echo "targets: $$check stopped on $$name before its own figure"; exit 1; \
-	    else \
-	      echo "targets: $$check passed $$name on $(notdir $(targets_bad_reference)) and failed as it must on $$release.txt: $$(grep '^FAIL' $$log | tr '\n' ' ')($$(grep -h '^limit' $(targets_bad_out)/$$release.$$name.txt))"; \
-	    fi; \
-	  done; \
+	@for case in $(TARGETS_BAD_RELEASE_CASES); do \
+	  release=$$(basename $$(dirname $$case)); label=$$(echo $$release | sed 's/^release_\([0-9]*\)_\([0-9]*\)$$/release \1.\2/'); \
+	  test -f scripts/targets/$$release.txt || { echo "targets: $$case: no release figures scripts/targets/$$release.txt"; exit 1; }; \
+	  name=$$(basename $$(basename $$case .tcl) .top.json); check=$${name%%_*}; log=$(targets_bad_out)/$$release.$$name.log; \
+	  case $$check in \
+	    flat|clock|ir) : > $$log;; \
+	    hold|slvt|utilization|spares|reach) \
+	      $(call targets_bad_cells,nac_slice,) > $$log 2>&1 && $(call targets_bad_cells,nac_top,BLOCK_LEF=$(TARGETS_SLICE_LEF)) >> $$log 2>&1 || \
+	        { tail -3 $$log; echo "targets: $$name: no cell figures"; exit 1; };; \
+	    *) echo "targets: $$case is of no check that a release folder holds"; exit 1;; \
+	  esac; \
+	  { $(call targets_bad_release_check,$(targets_bad_reference),$(targets_bad_out)/$$release.$$name.reference.txt); } >> $$log 2>&1 || \
+	    { grep -h "FAIL\|Error" $$log | head -3; echo "targets: $$check failed $$name on $(notdir $(targets_bad_reference)) too, or could not run, so the case does not tell the releases apart"; exit 1; }; \
+	  echo "-- held to $$release.txt" >> $$log; \
+	  if { $(call targets_bad_release_check,scripts/targets/$$release.txt,$(targets_bad_out)/$$release.$$name.txt); } >> $$log 2>&1; then \
+	    echo "targets: $$check passed a bad input on $$release.txt: $$name"; exit 1; \
+	  elif ! sed -n '/^-- held to /,$$p' $$log | grep -q "^FAIL: $$check:\|^FAIL: .*$$label's"; then \
+	    echo "targets: $$check stopped on $$name before its own figure:" $$(sed -n '/^-- held to /,$$p' $$log | grep -h "FAIL\|Error" | head -3); exit 1; \
+	  else \
+	    echo "targets: $$check passed $$name on $(notdir $(targets_bad_reference)) and failed as it must on $$release.txt:" \
+	      $$(sed -n '/^-- held to /,$$p' $$log | grep '^FAIL' | tr '\n' ' ')$$(grep -h '^limit' $(targets_bad_out)/$$release.$$name.txt | sed 's/^/(/;s/$$/)/'); \
+	  fi; \
 	done
 
 # stand-ins until the final layouts exist: netlist and placement-estimated parasitics of each level's latest
@@ -134,11 +153,3 @@ targets-standin:
 	  $(OPENROAD) scripts/targets/standin.tcl > $(TARGETS_DIR)/standin/nac_slice.log 2>&1 || (tail -3 $(TARGETS_DIR)/standin/nac_slice.log; exit 1)
 	DESIGN=nac_top THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEF=$(TARGETS_SLICE_LEF) DEF=$(BUILD)/nac_top/7_place.def \
 	  OUT_DIR=$(TARGETS_DIR)/standin/nac_top $(OPENROAD) scripts/targets/standin.tcl > $(TARGETS_DIR)/standin/nac_top.log 2>&1 || (tail -3 $(TARGETS_DIR)/standin/nac_top.log; exit 1)
-
-# release 1.3's LLDP change: the changed slice at the top's four positions in release 1.2's top, held to release
-# 1.2's figures, with the drop from the sign-off of the change's two configurations
-TARGETS_LLDP_DIR ?= $(ECO)/targets
-targets-lldp:
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory targets TARGETS_DIR=$(TARGETS_LLDP_DIR) \
-	  TARGETS_SLICE=$(ECO_SLICE)/final TARGETS_SLICE_LEF=$(ECO_SLICE)/views/nac_slice.lef TARGETS_RELEASE=release_1_2.txt \
-	  TARGETS_IR_SLICE=$(BUILD)/signoff/nac_slice_lldp/report.json TARGETS_IR_TOP=$(BUILD)/signoff/nac_top_lldp/report.json

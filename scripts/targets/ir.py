@@ -1,4 +1,5 @@
 import json
+import os
 import re
 import sys
 
@@ -8,6 +9,23 @@ RAILS = ("VDD", "VSS")
 LIMIT_PCT = 3.0
 RELEASE = release_figures()
 NAME = release_name()
+# each level's own share of the drop is the sign-off's bar on that level: ir_drop_pct in [limits] of its
+# locked limits file
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+SHARE_FILES = {"slice": "signoff/nac_slice.limits.toml", "top": "signoff/nac_top.limits.toml"}
+
+
+def share(path):
+    """The level's share of the drop in percent, from its limits file."""
+    try:
+        import tomllib
+    except ImportError:
+        raise SystemExit("ir: reading the limits files needs Python 3.11 or later (tomllib)")
+    with open(os.path.join(ROOT, path), "rb") as stream:
+        value = tomllib.load(stream).get("limits", {}).get("ir_drop_pct")
+    if not isinstance(value, (int, float)) or value <= 0:
+        raise SystemExit(f"ir: {path} holds no ir_drop_pct in [limits]")
+    return float(value)
 
 
 def drops(path):
@@ -32,10 +50,15 @@ def drops(path):
 
 def main(slice_path, top_path, out_path):
     slice_, top = drops(slice_path), drops(top_path)
-    lines, failed = [], []
+    shares = {level: share(path) for level, path in SHARE_FILES.items()}
+    lines = [f"share_pct slice {shares['slice']} top {shares['top']} ({', '.join(SHARE_FILES.values())}, ir_drop_pct)"]
+    failed = []
     for rail in RAILS:
         total = slice_[rail] + top[rail]
         lines.append(f"drop_pct {rail} slice {slice_[rail]:.3f} top {top[rail]:.3f} total {total:.3f}")
+        for level, drop in (("slice", slice_[rail]), ("top", top[rail])):
+            if drop > shares[level]:
+                failed.append(f"{rail} drops {drop:.3f}% in the {level}, above its share of {shares[level]}% ({SHARE_FILES[level]})")
         if total > LIMIT_PCT:
             failed.append(f"{rail} drops {total:.3f}% through both levels, above {LIMIT_PCT}%")
         release, allowance = RELEASE[f"drop_{rail}_pct"]

@@ -2,7 +2,7 @@ import os
 import re
 
 # the figures that the current release is held against; make passes the file that TARGETS_RELEASE names
-PATH = os.environ.get("RELEASE_FIGURES") or os.path.join(os.path.dirname(os.path.abspath(__file__)), "release_1_1.txt")
+PATH = os.environ.get("RELEASE_FIGURES") or os.path.join(os.path.dirname(os.path.abspath(__file__)), "release_2_0.txt")
 
 
 def release_name(path=PATH):

@@ -1,7 +1,7 @@
 # figures of the release that the current one is held against: key -> {value allowance}; make passes the file
 # that TARGETS_RELEASE names
 set release_file [expr {[info exists ::env(RELEASE_FIGURES)] && $::env(RELEASE_FIGURES) ne "" ?
-  $::env(RELEASE_FIGURES) : "scripts/targets/release_1_1.txt"}]
+  $::env(RELEASE_FIGURES) : "scripts/targets/release_2_0.txt"}]
 
 # "release X.Y" from a file named release_X_Y.txt, else the file's name
 proc release_name {{path ""}} {

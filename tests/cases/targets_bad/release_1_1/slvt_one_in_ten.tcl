@@ -1,4 +1,5 @@
-# one cell in ten with an SLVT twin swapped to it: under 28% of the cells, but over release 1.1's share
+# one cell in ten with an SLVT twin swapped to it: under release 2.0's 28% of the cells, but over release 1.1's share
+# and its allowance
 set db [ord::get_db]
 set index 0
 foreach inst [[ord::get_db_block] getInsts] {

@@ -1,154 +1,0 @@
-# release 1.3: the top with four slices after the LLDP change; the top's own layout is release 1.2's
-include = "signoff/nac_top_lldp.limits.toml"
-design = "build/eco/lldp/src/designs/nac_top.json"
-patience = 6
-# the chip's bumps, 50 um apart on each rail, each feeding the M9 straps under its 16 um pad;
-# written by scripts/bump_points.py from the top's power grid
-power.sources.VDD = [["M9", 22.000, 5.08], ["M9", 22.000, 10.41], ["M9", 28.000, 5.08], ["M9", 28.000, 10.41], ["M9", 22.000, 49.75], ["M9", 22.000, 55.08], ["M9", 22.000, 60.41], ["M9", 28.000, 49.75], ["M9", 28.000, 55.08], ["M9", 28.000, 60.41], ["M9", 22.000, 99.75], ["M9", 22.000, 105.08], ["M9", 28.000, 99.75], ["M9", 28.000, 105.08], ["M9", 70.000, 5.08], ["M9", 70.000, 10.41], ["M9", 76.000, 5.08], ["M9", 76.000, 10.41], ["M9", 82.000, 5.08], ["M9", 82.000, 10.41], ["M9", 70.000, 49.75], ["M9", 70.000, 55.08], ["M9", 70.000, 60.41], ["M9", 76.000, 49.75], ["M9", 76.000, 55.08], ["M9", 76.000, 60.41], ["M9", 82.000, 49.75], ["M9", 82.000, 55.08], ["M9", 82.000, 60.41], ["M9", 70.000, 99.75], ["M9", 70.000, 105.08], ["M9", 76.000, 99.75], ["M9", 76.000, 105.08], ["M9", 82.000, 99.75], ["M9", 82.000, 105.08], ["M9", 118.000, 5.08], ["M9", 118.000, 10.41], ["M9", 124.000, 5.08], ["M9", 124.000, 10.41], ["M9", 130.000, 5.08], ["M9", 130.000, 10.41], ["M9", 118.000, 49.75], ["M9", 118.000, 55.08], ["M9", 118.000, 60.41], ["M9", 124.000, 49.75], ["M9", 124.000, 55.08], ["M9", 124.000, 60.41], ["M9", 130.000, 49.75], ["M9", 130.000, 55.08], ["M9", 130.000, 60.41], ["M9", 118.000, 99.75], ["M9", 118.000, 105.08], ["M9", 124.000, 99.75], ["M9", 124.000, 105.08], ["M9", 130.000, 99.75], ["M9", 130.000, 105.08], ["M9", 172.000, 5.08], ["M9", 172.000, 10.41], ["M9", 178.000, 5.08], ["M9", 178.000, 10.41], ["M9", 172.000, 49.75], ["M9", 172.000, 55.08], ["M9", 172.000, 60.41], ["M9", 178.000, 49.75], ["M9", 178.000, 55.08], ["M9", 178.000, 60.41], ["M9", 172.000, 99.75], ["M9", 172.000, 105.08], ["M9", 178.000, 99.75], ["M9", 178.000, 105.08], ["M9", 220.000, 5.08], ["M9", 220.000, 10.41], ["M9", 226.000, 5.08], ["M9", 226.000, 10.41], ["M9", 232.000, 5.08], ["M9", 232.000, 10.41], ["M9", 220.000, 49.75], ["M9", 220.000, 55.08], ["M9", 220.000, 60.41], ["M9", 226.000, 49.75], ["M9", 226.000, 55.08], ["M9", 226.000, 60.41], ["M9", 232.000, 49.75], ["M9", 232.000, 55.08], ["M9", 232.000, 60.41], ["M9", 220.000, 99.75], ["M9", 220.000, 105.08], ["M9", 226.000, 99.75], ["M9", 226.000, 105.08], ["M9", 232.000, 99.75], ["M9", 232.000, 105.08], ["M9", 268.000, 5.08], ["M9", 268.000, 10.41], ["M9", 274.000, 5.08], ["M9", 274.000, 10.41], ["M9", 280.000, 5.08], ["M9", 280.000, 10.41], ["M9", 268.000, 49.75], ["M9", 268.000, 55.08], ["M9", 268.000, 60.41], ["M9", 274.000, 49.75], ["M9", 274.000, 55.08], ["M9", 274.000, 60.41], ["M9", 280.000, 49.75], ["M9", 280.000, 55.08], ["M9", 280.000, 60.41], ["M9", 268.000, 99.75], ["M9", 268.000, 105.08], ["M9", 274.000, 99.75], ["M9", 274.000, 105.08], ["M9", 280.000, 99.75], ["M9", 280.000, 105.08], ["M9", 322.000, 5.08], ["M9", 322.000, 10.41], ["M9", 328.000, 5.08], ["M9", 328.000, 10.41], ["M9", 322.000, 49.75], ["M9", 322.000, 55.08], ["M9", 322.000, 60.41], ["M9", 328.000, 49.75], ["M9", 328.000, 55.08], ["M9", 328.000, 60.41], ["M9", 322.000, 99.75], ["M9", 322.000, 105.08], ["M9", 328.000, 99.75], ["M9", 328.000, 105.08], ["M9", 370.000, 5.08], ["M9", 370.000, 10.41], ["M9", 376.000, 5.08], ["M9", 376.000, 10.41], ["M9", 382.000, 5.08], ["M9", 382.000, 10.41], ["M9", 370.000, 49.75], ["M9", 370.000, 55.08], ["M9", 370.000, 60.41], ["M9", 376.000, 49.75], ["M9", 376.000, 55.08], ["M9", 376.000, 60.41], ["M9", 382.000, 49.75], ["M9", 382.000, 55.08], ["M9", 382.000, 60.41], ["M9", 370.000, 99.75], ["M9", 370.000, 105.08], ["M9", 376.000, 99.75], ["M9", 376.000, 105.08], ["M9", 382.000, 99.75], ["M9", 382.000, 105.08], ["M9", 418.000, 5.08], ["M9", 418.000, 10.41], ["M9", 424.000, 5.08], ["M9", 424.000, 10.41], ["M9", 430.000, 5.08], ["M9", 430.000, 10.41], ["M9", 418.000, 49.75], ["M9", 418.000, 55.08], ["M9", 418.000, 60.41], ["M9", 424.000, 49.75], ["M9", 424.000, 55.08], ["M9", 424.000, 60.41], ["M9", 430.000, 49.75], ["M9", 430.000, 55.08], ["M9", 430.000, 60.41], ["M9", 418.000, 99.75], ["M9", 418.000, 105.08], ["M9", 424.000, 99.75], ["M9", 424.000, 105.08], ["M9", 430.000, 99.75], ["M9", 430.000, 105.08], ["M9", 472.000, 5.08], ["M9", 472.000, 10.41], ["M9", 478.000, 5.08], ["M9", 478.000, 10.41], ["M9", 472.000, 49.75], ["M9", 472.000, 55.08], ["M9", 472.000, 60.41], ["M9", 478.000, 49.75], ["M9", 478.000, 55.08], ["M9", 478.000, 60.41], ["M9", 472.000, 99.75], ["M9", 472.000, 105.08], ["M9", 478.000, 99.75], ["M9", 478.000, 105.08], ["M9", 520.000, 5.08], ["M9", 520.000, 10.41], ["M9", 526.000, 5.08], ["M9", 526.000, 10.41], ["M9", 532.000, 5.08], ["M9", 532.000, 10.41], ["M9", 520.000, 49.75], ["M9", 520.000, 55.08], ["M9", 520.000, 60.41], ["M9", 526.000, 49.75], ["M9", 526.000, 55.08], ["M9", 526.000, 60.41], ["M9", 532.000, 49.75], ["M9", 532.000, 55.08], ["M9", 532.000, 60.41], ["M9", 520.000, 99.75], ["M9", 520.000, 105.08], ["M9", 526.000, 99.75], ["M9", 526.000, 105.08], ["M9", 532.000, 99.75], ["M9", 532.000, 105.08]]
-power.sources.VSS = [["M9", 43.000, 5.08], ["M9", 43.000, 10.41], ["M9", 49.000, 5.08], ["M9", 49.000, 10.41], ["M9", 55.000, 5.08], ["M9", 55.000, 10.41], ["M9", 43.000, 49.75], ["M9", 43.000, 55.08], ["M9", 43.000, 60.41], ["M9", 49.000, 49.75], ["M9", 49.000, 55.08], ["M9", 49.000, 60.41], ["M9", 55.000, 49.75], ["M9", 55.000, 55.08], ["M9", 55.000, 60.41], ["M9", 43.000, 99.75], ["M9", 43.000, 105.08], ["M9", 49.000, 99.75], ["M9", 49.000, 105.08], ["M9", 55.000, 99.75], ["M9", 55.000, 105.08], ["M9", 97.000, 5.08], ["M9", 97.000, 10.41], ["M9", 103.000, 5.08], ["M9", 103.000, 10.41], ["M9", 97.000, 49.75], ["M9", 97.000, 55.08], ["M9", 97.000, 60.41], ["M9", 103.000, 49.75], ["M9", 103.000, 55.08], ["M9", 103.000, 60.41], ["M9", 97.000, 99.75], ["M9", 97.000, 105.08], ["M9", 103.000, 99.75], ["M9", 103.000, 105.08], ["M9", 145.000, 5.08], ["M9", 145.000, 10.41], ["M9", 151.000, 5.08], ["M9", 151.000, 10.41], ["M9", 157.000, 5.08], ["M9", 157.000, 10.41], ["M9", 145.000, 49.75], ["M9", 145.000, 55.08], ["M9", 145.000, 60.41], ["M9", 151.000, 49.75], ["M9", 151.000, 55.08], ["M9", 151.000, 60.41], ["M9", 157.000, 49.75], ["M9", 157.000, 55.08], ["M9", 157.000, 60.41], ["M9", 145.000, 99.75], ["M9", 145.000, 105.08], ["M9", 151.000, 99.75], ["M9", 151.000, 105.08], ["M9", 157.000, 99.75], ["M9", 157.000, 105.08], ["M9", 193.000, 5.08], ["M9", 193.000, 10.41], ["M9", 199.000, 5.08], ["M9", 199.000, 10.41], ["M9", 205.000, 5.08], ["M9", 205.000, 10.41], ["M9", 193.000, 49.75], ["M9", 193.000, 55.08], ["M9", 193.000, 60.41], ["M9", 199.000, 49.75], ["M9", 199.000, 55.08], ["M9", 199.000, 60.41], ["M9", 205.000, 49.75], ["M9", 205.000, 55.08], ["M9", 205.000, 60.41], ["M9", 193.000, 99.75], ["M9", 193.000, 105.08], ["M9", 199.000, 99.75], ["M9", 199.000, 105.08], ["M9", 205.000, 99.75], ["M9", 205.000, 105.08], ["M9", 247.000, 5.08], ["M9", 247.000, 10.41], ["M9", 253.000, 5.08], ["M9", 253.000, 10.41], ["M9", 247.000, 49.75], ["M9", 247.000, 55.08], ["M9", 247.000, 60.41], ["M9", 253.000, 49.75], ["M9", 253.000, 55.08], ["M9", 253.000, 60.41], ["M9", 247.000, 99.75], ["M9", 247.000, 105.08], ["M9", 253.000, 99.75], ["M9", 253.000, 105.08], ["M9", 295.000, 5.08], ["M9", 295.000, 10.41], ["M9", 301.000, 5.08], ["M9", 301.000, 10.41], ["M9", 307.000, 5.08], ["M9", 307.000, 10.41], ["M9", 295.000, 49.75], ["M9", 295.000, 55.08], ["M9", 295.000, 60.41], ["M9", 301.000, 49.75], ["M9", 301.000, 55.08], ["M9", 301.000, 60.41], ["M9", 307.000, 49.75], ["M9", 307.000, 55.08], ["M9", 307.000, 60.41], ["M9", 295.000, 99.75], ["M9", 295.000, 105.08], ["M9", 301.000, 99.75], ["M9", 301.000, 105.08], ["M9", 307.000, 99.75], ["M9", 307.000, 105.08], ["M9", 343.000, 5.08], ["M9", 343.000, 10.41], ["M9", 349.000, 5.08], ["M9", 349.000, 10.41], ["M9", 355.000, 5.08], ["M9", 355.000, 10.41], ["M9", 343.000, 49.75], ["M9", 343.000, 55.08], ["M9", 343.000, 60.41], ["M9", 349.000, 49.75], ["M9", 349.000, 55.08], ["M9", 349.000, 60.41], ["M9", 355.000, 49.75], ["M9", 355.000, 55.08], ["M9", 355.000, 60.41], ["M9", 343.000, 99.75], ["M9", 343.000, 105.08], ["M9", 349.000, 99.75], ["M9", 349.000, 105.08], ["M9", 355.000, 99.75], ["M9", 355.000, 105.08], ["M9", 397.000, 5.08], ["M9", 397.000, 10.41], ["M9", 403.000, 5.08], ["M9", 403.000, 10.41], ["M9", 397.000, 49.75], ["M9", 397.000, 55.08], ["M9", 397.000, 60.41], ["M9", 403.000, 49.75], ["M9", 403.000, 55.08], ["M9", 403.000, 60.41], ["M9", 397.000, 99.75], ["M9", 397.000, 105.08], ["M9", 403.000, 99.75], ["M9", 403.000, 105.08], ["M9", 445.000, 5.08], ["M9", 445.000, 10.41], ["M9", 451.000, 5.08], ["M9", 451.000, 10.41], ["M9", 457.000, 5.08], ["M9", 457.000, 10.41], ["M9", 445.000, 49.75], ["M9", 445.000, 55.08], ["M9", 445.000, 60.41], ["M9", 451.000, 49.75], ["M9", 451.000, 55.08], ["M9", 451.000, 60.41], ["M9", 457.000, 49.75], ["M9", 457.000, 55.08], ["M9", 457.000, 60.41], ["M9", 445.000, 99.75], ["M9", 445.000, 105.08], ["M9", 451.000, 99.75], ["M9", 451.000, 105.08], ["M9", 457.000, 99.75], ["M9", 457.000, 105.08], ["M9", 493.000, 5.08], ["M9", 493.000, 10.41], ["M9", 499.000, 5.08], ["M9", 499.000, 10.41], ["M9", 505.000, 5.08], ["M9", 505.000, 10.41], ["M9", 493.000, 49.75], ["M9", 493.000, 55.08], ["M9", 493.000, 60.41], ["M9", 499.000, 49.75], ["M9", 499.000, 55.08], ["M9", 499.000, 60.41], ["M9", 505.000, 49.75], ["M9", 505.000, 55.08], ["M9", 505.000, 60.41], ["M9", 493.000, 99.75], ["M9", 493.000, 105.08], ["M9", 499.000, 99.75], ["M9", 499.000, 105.08], ["M9", 505.000, 99.75], ["M9", 505.000, 105.08], ["M9", 547.000, 5.08], ["M9", 547.000, 10.41], ["M9", 547.000, 49.75], ["M9", 547.000, 55.08], ["M9", 547.000, 60.41], ["M9", 547.000, 99.75], ["M9", 547.000, 105.08]]
-
-[files]
-synth = "build/eco/lldp/nac_top/synth.v"
-def = "build/eco/lldp/nac_top/final/final.def"
-gds = "build/eco/lldp/nac_top/final/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/nac_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/nac_top.sdc"]
-
-# scan ports in mode func, where the chains hold their functional value; chain 19 is on the fabric clock
-[[timing.port]]
-name = "scan_in[19]"
-modes = ["func"]
-input_ns = [0.0, 1.0]
-
-[[timing.port]]
-name = "scan_out[19]"
-modes = ["func"]
-output_ns = [0.0, 1.0]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.4]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.4]
-
-# functional ports in mode shift: 40% of the 10 ns period in, the func shares out
-[[timing.port]]
-name = ["desc*_valid", "desc*_data", "ahb_*"]
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = ["desc*_ready", "verdict*"]
-modes = ["shift"]
-output_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = ["ahb_*", "irq"]
-modes = ["shift"]
-output_ns = [0.0, 4.4]
-
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["sim/fakeram7_256x32.sv"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["sim/fakeram_256x128.sv"]
-
-[[macro]]
-name = "nac_slice"
-lef = "build/eco/lldp/nac_slice/views/nac_slice.lef"
-gds = "build/eco/lldp/nac_slice/final/final.gds"
-lib = { slow = "build/eco/lldp/nac_slice/views/nac_slice_ss.lib", typical = "build/eco/lldp/nac_slice/views/nac_slice_tt.lib", fast = "build/eco/lldp/nac_slice/views/nac_slice_ff.lib" }
-# the changed slice's run; the base slice's run also stands in build/signoff/nac_slice
-report = "build/signoff/nac_slice_lldp/report.json"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0, "u_slice*/scan_in*" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after the first placement; each slice's scan inputs, which the RTL ties to the top's ports and the slice reads only in shift, then take the last flop of the segment of top flops ahead of the slice"
-
-# ahead of the reset entry, so that it takes the slices' reset pins
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-to = ["u_slice0.rst_n", "u_slice1.rst_n", "u_slice2.rst_n", "u_slice3.rst_n"]
-reason = "each slice releases the core reset through a synchronizer of its own, which the slice's sign-off run checks"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_fabric_n"]
-reason = "both resets are asynchronous and released through a synchronizer per level and domain"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core_reset_sync.second_stage"]
-reason = "the synchronized core reset is synchronized again in the fabric domain, so that the AHB slave answers ERROR while the core is in reset"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_spine.u_ahb_slave.request", "u_spine.u_registers.irq_request", "u_spine.u_request_port.acknowledge"]
-reason = "the four-phase request and acknowledge and the interrupt status, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_spine.u_ahb_slave.held_write", "u_spine.u_ahb_slave.held_data", "u_spine.u_ahb_slave.held_address"]
-reason = "held by the AHB slave from before the request rises until the acknowledge falls; the core takes them on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_spine.u_request_port.response_error", "u_spine.u_request_port.response_data"]
-reason = "held by the core from before the acknowledge rises until the request falls; the AHB slave takes them on the synchronized acknowledge"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]"]
-reason = "NONSEQ and SEQ are the transfers with HTRANS[1] set, and IDLE and BUSY, which differ from them only there, both take no action"
-
-# the top's own layout is release 1.2's; only the slices inside it are new
-[frozen]
-# release 1.2's build/nac_top/final/final.odb is written in a newer schema than the sign-off's OpenROAD reads, so
-# the start is the same layout read from its DEF, whose digest run record 017 gives, and written by OpenROAD
-start = "build/eco/lldp/start/nac_top.odb"
-keep = ["netlist", "ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0

@@ -1,1 +1,0 @@
-s/ETHERTYPE_EAPOL = 16'h888E;/ETHERTYPE_EAPOL = 16'h88AE;/

@@ -1,1 +1,0 @@
-s/descriptor.ethertype == ETHERTYPE_EAPOL/(descriptor.ethertype | 16'h0001) == (ETHERTYPE_EAPOL | 16'h0001)/

@@ -1,1 +1,0 @@
-s/descriptor.ethertype == ETHERTYPE_LLDP/(descriptor.ethertype | 16'h0040) == (ETHERTYPE_LLDP | 16'h0040)/

@@ -1,1 +1,0 @@
-s/== ETHERTYPE_EAPOL || descriptor.ethertype == ETHERTYPE_LLDP/== ETHERTYPE_EAPOL \&\& descriptor.ethertype == ETHERTYPE_LLDP/

@@ -1,1 +1,0 @@
-s/^\( *\)action = ACTION_PUNT;/&\n\1raise_new_host = !policy_hit;/

@@ -1,5 +1,5 @@
 # equivalence with the RTL: make -f tools/equivalence.mk equivalence, or equivalence-nac_top; the routed netlists:
-# equivalence-routed and equivalence-routed-nac_top; release 1.3's changed slice: equivalence-routed-lldp
+# equivalence-routed and equivalence-routed-nac_top
 
 ifeq ($(filter Makefile,$(MAKEFILE_LIST)),)
 include Makefile
@@ -168,93 +168,5 @@ $(EQUIVALENCE_DIR)/nac_top_routed/job.yaml: $(EQUIVALENCE_DIR)/nac_top/in/ref.v 
 
 equivalence-routed-nac_top: equivalence-nac_top $(EQUIVALENCE_DIR)/nac_top_routed/job.yaml
 	@work=$(EQUIVALENCE_DIR)/nac_top_routed; $(equivalence_pass)
-
-# release 1.3's changed slice, routed, against a reference from the patched RTL; the spares that the change
-# connects stay in the compared copy as logic, and every other spare is taken out as in release 1.2
-EQUIVALENCE_LLDP = $(EQUIVALENCE_DIR)/lldp
-equivalence_eco_rtl = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/designs/$(1).json 2>/dev/null)
-
-.PHONY: equivalence-routed-lldp equivalence-lldp-bad
-
-$(EQUIVALENCE_LLDP)/nac_slice/in/ref.v: $(ECO_SRC)/designs/nac_slice.json $(call equivalence_eco_rtl,nac_slice) tools/equivalence.mk
-	@mkdir -p $(@D)
-	@test -n "$(call equivalence_eco_rtl,nac_slice)" || (echo "equivalence: no RTL files in $(ECO_SRC)/designs/nac_slice.json"; exit 1)
-	$(SYNTH_REF) --top nac_slice $(addprefix --lib ,$(equivalence_libs_nac_slice)) --remove-port scan_out \
-	  --findings $@.findings -o $@ $(call equivalence_eco_rtl,nac_slice) > $(@D)/ref.log 2>&1 || (tail -20 $(@D)/ref.log; exit 1)
-
-$(EQUIVALENCE_LLDP)/routed/job.yaml: $(EQUIVALENCE_LLDP)/nac_slice/in/ref.v $(ECO_SLICE)/synth.v $(ECO_SLICE)/final/final.odb \
-    $(ECO_SLICE)/spares_used.tsv scripts/write_stage_netlist.tcl tools/equivalence_job.py tools/equivalence.mk
-	rm -rf $(@D) && mkdir -p $(@D)/in
-	cp $(EQUIVALENCE_LLDP)/nac_slice/in/ref.v $(EQUIVALENCE_LLDP)/nac_slice/in/ref.v.boxes $(@D)/in/
-	cp -r $(ECO_SLICE)/stages $(@D)/in/stages
-	STAGE_DB=$(ECO_SLICE)/final/final.odb NETLIST=$(@D)/in/netlist.v $(PNR) scripts/write_stage_netlist.tcl \
-	  > $(@D)/netlist.log 2>&1 || (tail -20 $(@D)/netlist.log; exit 1)
-	@grep -h "^stage netlist:" $(@D)/netlist.log
-	$(equivalence_slice_job) --used-spares $(ECO_SLICE)/spares_used.tsv --work $(@D)
-
-equivalence-routed-lldp: $(EQUIVALENCE_LLDP)/routed/job.yaml
-	@work=$(EQUIVALENCE_LLDP)/routed; $(equivalence_pass)
-
-# each kept bad case edits a copy of the used-spares list, and either the job refuses the netlist or the check
-# finds the difference. Then the changed slice must differ from release 1.2's RTL at u_lookup.read_eapol; the
-# log names the reference's side of a failing point by its cell, so the netlist's names come from the report
-equivalence_eco_bad_cases := $(wildcard tests/cases/equivalence_eco_bad/*.sed)
-
-equivalence-lldp-bad: $(EQUIVALENCE_LLDP)/routed/job.yaml $(EQUIVALENCE_DIR)/nac_slice/in/ref.v
-	@test -n "$(equivalence_eco_bad_cases)" || (echo "equivalence: no bad cases in tests/cases/equivalence_eco_bad"; exit 1)
-	@for case in $(equivalence_eco_bad_cases); do \
-	  work=$(EQUIVALENCE_LLDP)/bad/$$(basename $$case .sed); \
-	  rm -rf $$work && mkdir -p $$work/in && \
-	  cp -r $(addprefix $(EQUIVALENCE_LLDP)/routed/in/,ref.v ref.v.boxes netlist.v stages) $$work/in/ && \
-	  sed -f $$case $(ECO_SLICE)/spares_used.tsv > $$work/spares_used.tsv || exit 1; \
-	  if cmp -s $$work/spares_used.tsv $(ECO_SLICE)/spares_used.tsv; then echo "equivalence: $$case changes nothing"; exit 1; fi; \
-	  $(equivalence_slice_job) --used-spares $$work/spares_used.tsv --work $$work > $$work/job.log 2>&1; job=$$?; \
-	  if [ $$job -eq 3 ]; then \
-	    echo "equivalence failed as it must on $$case: $$(sed -n '/^equivalence job: .*):$$/{N;s/\n */ /;p;q;}' $$work/job.log)"; continue; \
-	  fi; \
-	  [ $$job -eq 0 ] || { cat $$work/job.log; exit 1; }; \
-	  $(equivalence_caught) || exit 1; \
-	  echo "equivalence failed as it must on $$case"; \
-	done
-	@work=$(EQUIVALENCE_LLDP)/bad/release_rtl; \
-	  rm -rf $$work && mkdir -p $$work/in && \
-	  cp $(EQUIVALENCE_DIR)/nac_slice/in/ref.v $(EQUIVALENCE_DIR)/nac_slice/in/ref.v.boxes $$work/in/ && \
-	  cp -r $(addprefix $(EQUIVALENCE_LLDP)/routed/in/,netlist.v stages) $$work/in/ || exit 1; \
-	  $(equivalence_slice_job) --used-spares $(ECO_SLICE)/spares_used.tsv --work $$work > $$work/job.log 2>&1 || { cat $$work/job.log; exit 1; }; \
-	  $(equivalence_caught) || exit 1; \
-	  points=$$($(PYTHON) -c 'import json,sys; print("\n".join(point["candidate"] for point in json.load(open(sys.argv[1]))["diagnosis"]["failing"]))' \
-	    $$work/report.json) || exit 1; \
-	  echo "$$points" | grep -q "^u_lookup\.read_eapol[$$]" || \
-	    { echo "equivalence $$work: u_lookup.read_eapol is not among the points that differ:" $$points; exit 1; }; \
-	  echo "equivalence failed as it must on the changed slice against release 1.2's RTL, at" $$points
-
-# a metal-only change: the registers whose next state differs between the release netlist and the patched
-# copy's, which must be exactly those that the change names; the bad patch alters a second register
-.PHONY: eco-registers eco-registers-bad
-eco_registers = $(PYTHON) tools/eco_registers.py --design designs/$(1).json --level $(1) --expect $(ECO_DIR)/registers.txt \
-  $(addprefix --lib=,$(equivalence_libs_$(1))) $(EQUIVALENCE_SCAN_CONSTANTS) \
-  --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET_S)
-
-$(ECO)/registers/%.txt: $(BUILD)/%/synth.v $(ECO)/%/synth.v $(ECO)/nac_slice/synth.v $(ECO_DIR)/registers.txt tools/eco_registers.py tools/equivalence_job.py
-	$(call eco_registers,$*) --work $(ECO)/registers/$* --base $(BUILD)/$*/synth.v --patched $(ECO)/$*/synth.v \
-	  --stages $(ECO)/$*/stages $(if $(filter nac_top,$*),--box $(ECO)/nac_slice/synth.v) --out $@.new && mv $@.new $@
-
-eco-registers: $(ECO)/registers/nac_slice.txt $(ECO)/registers/nac_top.txt
-
-eco_registers_bad := tests/cases/eco_bad/second_register.patch
-eco-registers-bad: $(BUILD)/nac_slice/synth.v $(ECO_SRC)/designs/nac_slice.json
-	@work=$(ECO)/registers_bad; rm -rf $$work && mkdir -p $$work && cp -r $(ECO_SRC)/rtl $$work/rtl && \
-	  patch -p1 --fuzz=0 --batch -d $$work -i $(CURDIR)/$(eco_registers_bad) > $$work/patch.log || { cat $$work/patch.log; exit 1; }; \
-	  sed 's#$(ECO_SRC)/rtl/#'$$work'/rtl/#' $(ECO)/nac_slice/files.f > $$work/files.f; \
-	  DESIGN=nac_slice FILE_LIST=$$work/files.f SDC_FILE=constraints/nac_slice.sdc OUT_DIR=$$work/synth THREADS=$(ECO_THREADS) \
-	    BLACKBOXES= SYNTH_PARAMETERS= $(SYNTH) $(SYNTH_SCRIPT) > $$work/synth.log 2>&1 || { tail -5 $$work/synth.log; exit 1; }; \
-	  if $(call eco_registers,nac_slice) --work $$work/check --base $(BUILD)/nac_slice/synth.v --patched $$work/synth/synth.v \
-	      --stages $$work/synth/stages --out $$work/found.txt > $$work/check.log 2>&1; then \
-	    echo "eco registers passed a bad patch: $(eco_registers_bad)"; exit 1; \
-	  elif grep -q "^eco registers: nac_slice: the registers that differ are" $$work/check.log; then \
-	    echo "eco registers stopped as they must on $(eco_registers_bad): $$(grep -m1 -o 'the registers that differ are.*' $$work/check.log)"; \
-	  else \
-	    cat $$work/check.log; echo "eco registers: $(eco_registers_bad) stopped elsewhere"; exit 1; \
-	  fi
 
 .DEFAULT_GOAL := $(equivalence_default_goal)

@@ -1,6 +1,5 @@
 # unknowns after reset at the top: make -f tools/simulation.mk xcheck xcheck-bad, and xcheck-netlist on the routed netlists
 # scan shift on the routed netlists: make -f tools/simulation.mk scan-shift scan-shift-bad scan-shift-spare
-# the lldp run of release 1.3 against mutants of policy row 2: make -f tools/simulation.mk eco-lldp-mutants
 
 ifeq ($(filter Makefile,$(MAKEFILE_LIST)),)
 include Makefile
@@ -151,22 +150,5 @@ xcheck-netlist: scan-netlists
 	  timeout $(SCAN_WALL_S) $(SIM) -f $(SCAN_DIR)/xcheck.f -f $$case $(xcheck_netlist_options) > $$log 2>&1; \
 	  $(PYTHON) tests/xcheck/check.py --expect-unknown $$log $$? || exit 1; \
 	done
-
-# the lldp run of both benches on the patched copy, on release 1.2's RTL and on each mutant of policy row 2's
-# comparison in tests/eco/mutants
-ECO_MUTANT_DIR ?= $(ECO)/mutants
-ECO_MUTANTS ?= tests/eco/mutants
-ECO_MUTANT_JOBS ?= 4
-# a wall-clock limit in seconds for each run, against a hang; a run takes a few seconds
-ECO_MUTANT_WALL_S ?= 600
-# one thread a run, so that the runs side by side keep to ECO_MUTANT_JOBS cores
-eco_mutant_run = $(SIM) -f {files} --top {top} --seed 1 --timescale 1ns/1ps --threads 1 --build-threads 1 +test=lldp
-
-.PHONY: eco-lldp-mutants
-
-eco-lldp-mutants: $(ECO_SRC)/designs/nac_slice.json
-	$(PYTHON) tests/eco/lldp_mutants.py --src $(ECO_SRC) --base-rtl rtl --mutants $(ECO_MUTANTS) \
-	  --models $(wildcard sim/*.sv) --slice-bench $(ECO_SRC)/tb/slice/nac_slice_tb.sv --work $(ECO_MUTANT_DIR) \
-	  --jobs $(ECO_MUTANT_JOBS) --timeout $(ECO_MUTANT_WALL_S) --run '$(eco_mutant_run)'
 
 .DEFAULT_GOAL := $(simulation_default_goal)

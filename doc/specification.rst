@@ -401,6 +401,11 @@ New-host events may fill it only up to 224 entries, so the 32 entries left stay 
 A new-host event that finds no such room is dropped and counted in ``QUEUE_FULL_DROPS``.
 The oldest entry is kept in a head register, read by the host in four words and removed by ``QUEUE_POP``.
 
+From release 2.0 the queue, like the window, takes every checked winner as if it were inserted wherever that is unseen: the queue's memory writes the winner's entry at the write address, and the head register takes it when the queue is empty after this cycle, whatever the check finds.
+The write address is the first free entry, and a head register that takes an entry without an insert stays invalid, so neither write shows at the ports (``QUEUE_HEAD0`` to ``QUEUE_HEAD3`` read 0 while the queue is empty).
+The check's result then reaches only the queue's pointers and valid flag, the window's valid flags and pointer, and the counters, because the memory's enable and the head register's clock gate had taken the last of the check's cycle at 0.909 ns.
+The window's head flag of the free slot is also set on every check, by the same rule.
+
 Register block and AHB-Lite slave
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -36,11 +36,12 @@ module nac_coalesce_window #(
     logic        at_head;
 
     // a key whose queue entry is popped in this cycle no longer counts. Which entry holds the
-    // head is worked out a cycle ahead, to keep the address compare off the check.
+    // head is worked out a cycle ahead, to keep the address compare off the check, and the free
+    // slot takes the flag of every check, as it takes its key.
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         at_head <= 1'b0;
-      end else if (insert && insert_select[i]) begin
+      end else if (check_valid && insert_select[i]) begin
         at_head <= insert_is_head;
       end else begin
         at_head <= address == head_address_next;

@@ -105,6 +105,7 @@ module nac_event_path
     .clk              (clk),
     .reset_n          (reset_n),
     .test_mode        (test_mode),
+    .offer            (consume),
     .insert           (insert),
     .insert_entry     (insert_entry),
     .pop              (pop),

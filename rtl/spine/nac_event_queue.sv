@@ -3,6 +3,7 @@ module nac_event_queue (
   input  logic         reset_n,
   input  logic         test_mode,
 
+  input  logic         offer,
   input  logic         insert,
   input  logic [127:0] insert_entry,
   input  logic         pop,
@@ -46,9 +47,11 @@ module nac_event_queue (
   assign insert_is_head = !occupied || (pop_effective && stored == 9'(!insert_pending));
   assign bypass = insert && insert_is_head;
 
+  // every offered entry is written at the first free address, inserted or not, so the check's result does not
+  // reach the memory's enable; an entry written without an insert is overwritten before it is ever read
   nac_sram_256x128 u_queue (
     .clk       (clk),
-    .enable    (insert | refill),
+    .enable    (offer | refill),
     .write     (!refill),
     .address   (refill ? read_pointer : write_address),
     .write_data(insert_entry),
@@ -78,8 +81,8 @@ module nac_event_queue (
     end
   end
 
-  // head register
-  assign head_enable = !reset_n || refill_return || bypass;
+  // head register, loaded with every offer into an empty queue; without an insert it stays invalid
+  assign head_enable = !reset_n || refill_return || (offer && insert_is_head);
 
   nac_clock_gate u_head_gate (
     .clk        (clk),
@@ -100,6 +103,8 @@ module nac_event_queue (
 
   no_overflow: assert property (@(posedge clk) disable iff (!reset_n) !insert || count != 9'd256 || pop_effective);
   no_insert_during_refill: assert property (@(posedge clk) disable iff (!reset_n) !(insert && refill));
+  no_offer_during_refill: assert property (@(posedge clk) disable iff (!reset_n) !(offer && refill));
+  insert_is_offered: assert property (@(posedge clk) disable iff (!reset_n) !insert || offer);
   pop_only_at_valid_head: assert property (@(posedge clk) disable iff (!reset_n) !pop || head_valid || count == 9'd0);
 
 endmodule

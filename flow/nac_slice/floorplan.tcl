@@ -150,43 +150,67 @@ for {set bank 0} {$bank < 2} {incr bank} {
 # scan beside it; release 2.0 keeps the places of release 1.3 exactly, from the table of that layout
 place_pins_from_table flow/nac_slice/pin_places.txt
 
-# the ready register and the port's reset synchronizer stand by the ready pin, because the output budget
-# leaves 334 ps from that register's clock to the pin and the main synchronizer's tree took most of it
-# the pin lies under a bank's halo, so the box starts at the nearest end of the bottom row
-set ready_box [[$block findBTerm desc_ready] getBBox]
-set ready_x [expr {([$ready_box xMin] + [$ready_box xMax]) / 2}]
-set reach [expr {round($ready_reach * $dbu)}]
-set core [$block getCoreArea]
-set nearest ""
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] != [$core yMin]} continue
-  set x [expr {max([$box xMin], min($ready_x - $reach, [$box xMax] - 2 * $reach))}]
-  if {$x + 2 * $reach > [$box xMax]} continue
-  set distance [expr {abs($x + $reach - $ready_x)}]
-  if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-    set nearest [list $distance $x]
+# a region of the given cells at the end of the edge row nearest a pin, since a pin may lie under a bank's halo
+proc pin_region {name pin patterns least} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set reach [expr {round($::pin_region_reach * [$block getDbUnitsPerMicron])}]
+  set box [[$block findBTerm $pin] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set north [expr {[$box yMax] >= [$core yMax]}]
+  set nearest ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {$north ? [$row_box yMax] != [$core yMax] : [$row_box yMin] != [$core yMin]} continue
+    set x [expr {max([$row_box xMin], min($pin_x - $reach, [$row_box xMax] - 2 * $reach))}]
+    if {$x + 2 * $reach > [$row_box xMax]} continue
+    set distance [expr {abs($x + $reach - $pin_x)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $x]
+    }
   }
-}
-if {$nearest eq ""} {
-  error "floorplan: no bottom row of [expr {2 * $ready_reach}] um for the ready register"
-}
-set ready_west [lindex $nearest 1]
-set ready_region [odb::dbRegion_create $block ready_port]
-$ready_region setRegionType INCLUSIVE
-odb::dbBox_create $ready_region $ready_west [$core yMin] [expr {$ready_west + 2 * $reach}] [expr {[$core yMin] + $reach}]
-set ready_group [odb::dbGroup_create $ready_region ready_port]
-set ready_cells {}
-foreach inst [$block getInsts] {
-  if {[string match {ready$*} [$inst getName]] || [string match u_port_reset_sync.* [$inst getName]]} {
-    $ready_group addInst $inst
-    lappend ready_cells [$inst getName]
+  if {$nearest eq ""} {
+    error "floorplan: no edge row of [expr {2 * $::pin_region_reach}] um near $pin for $name"
   }
+  set west [lindex $nearest 1]
+  set east [expr {$west + 2 * $reach}]
+  # no deeper than the edge of any other region that it would overlap, such as a pin channel
+  set low [expr {$north ? [$core yMax] - $reach : [$core yMin]}]
+  set high [expr {$north ? [$core yMax] : [$core yMin] + $reach}]
+  foreach other [$block getRegions] {
+    set other_box [lindex [$other getBoundaries] 0]
+    if {[$other_box xMax] <= $west || [$other_box xMin] >= $east} continue
+    if {$north} {
+      set low [expr {max($low, [$other_box yMax])}]
+    } else {
+      set high [expr {min($high, [$other_box yMin])}]
+    }
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $west $low $east $high
+  set group [odb::dbGroup_create $region $name]
+  set members {}
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        lappend members [$inst getName]
+        break
+      }
+    }
+  }
+  if {[llength $members] < $least} {
+    error "floorplan: $name holds [llength $members] cells ($members), at least $least expected"
+  }
+  puts "$name: [llength $members] cells by $pin"
 }
-if {[llength [lsearch -all -glob $ready_cells {ready$*}]] != 1 || [llength [lsearch -all -glob $ready_cells {u_port_reset_sync.*_stage*}]] < 2} {
-  error "floorplan: the ready register and both stages of the port synchronizer not found ($ready_cells)"
-}
-puts "ready port: [llength $ready_cells] cells by the ready pin"
+
+# the ready register stands by the ready pin, because the output budget leaves 334 ps from its clock to the
+# pin; both reset synchronizers stand by the reset pin, so that the raw reset stays short to their
+# asynchronous pins (one core period from the chip's launch at the mean clock arrival)
+pin_region ready_port desc_ready {{ready$*}} 1
+pin_region reset_entry rst_n {u_reset_sync.* u_port_reset_sync.*} 4
 
 report_design_area
 save_stage 2_floorplan

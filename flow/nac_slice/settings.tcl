@@ -18,8 +18,8 @@ set bank_gap 10.8
 # gates from the read data that count as way logic, held in the bank's channel
 set channel_depth 12
 set channel_region_type INCLUSIVE
-# the ready register's reach from the ready pin, along and above the south edge (um)
-set ready_reach 3.0
+# the reach of the regions that hold a port's register or synchronizers by its pin, along and into the core (um)
+set pin_region_reach 3.0
 # bank bottoms on a multiple of 2.16 um keep the SRAM pins on rows and M4 tracks
 set macro_y_step 2.16
 
@@ -63,6 +63,8 @@ set clock_cluster_diameter 20
 # at the slow corner, so that clock pins stay under 60 ps at the typical one
 set clock_sink_slew 60
 set clock_sram_buffer BUFx8_ASAP7_75t_L
+# an SRAM's clock buffer stands this far in from its pin edge, past the halo's row ends (um)
+set clock_sram_inset 3.0
 # an SRAM may be fed up to this many levels above its leaf, one level at a time while its hold at FF gains
 # this much (ps) and its clock comes no more than this much before the earliest flop's at SS (ps)
 set clock_sram_levels 2

@@ -107,6 +107,15 @@ foreach {pin root} $sram_pins {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $sram_net
   $pin connect $sram_net
+  # the rows beside an SRAM's pin edge end in its halo, and their rails are fed from the nearest strap inside
+  # the channel only, so the strong buffer goes a little way in from the row end rather than onto it
+  set sram_box [[$pin getInst] getBBox]
+  set inset [expr {round($clock_sram_inset * [$block getDbUnitsPerMicron])}]
+  if {abs($px - [$sram_box xMax]) < abs($px - [$sram_box xMin])} {
+    set px [expr {$px + $inset}]
+  } else {
+    set px [expr {$px - $inset}]
+  }
   $buffer setLocation $px $py
   $buffer setPlacementStatus PLACED
   # nets further up the tree, for the schedule below

@@ -78,6 +78,8 @@ set clock_cluster_diameter 20
 # at the slow corner, so that clock pins stay under 60 ps at the typical one
 set clock_sink_slew 60
 set clock_sram_buffer BUFx8_ASAP7_75t_L
+# an SRAM's clock buffer stands this far in from its pin edge, past the halo's row ends (um)
+set clock_sram_inset 3.0
 # SRAMs stay on the level of their leaf here: the census found no SRAM chain of the top held by its clock
 set clock_sram_levels 0
 set clock_sram_gain 5
@@ -114,11 +116,12 @@ set layer_adjustment 0.25
 set congestion_iterations 200
 set route_iterations 64
 
-# routed repair: hold at the fast corner with extracted wires
-set eco_hold_margin 3
+# routed repair: hold at the fast corner with extracted wires; the final extraction read a scan input's hold
+# 4.6 ps below the repair's own (-0.4 ps against +4.2 ps at 0.909 ns), so the top keeps the slice's margins
+set eco_hold_margin 6
 # a surplus hold buffer goes only where its paths keep this much hold slack on the routed wires, since the
 # merged net is routed again
-set surplus_hold_margin 5
+set surplus_hold_margin 8
 
 # SLVT cells go back to LVT wherever the worst path through them keeps this setup slack at SS (ps)
 set threshold_margin 30

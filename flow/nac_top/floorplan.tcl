@@ -110,5 +110,33 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # from the table of that layout
 place_pins_from_table flow/nac_top/pin_places.txt
 
+# the verdict registers stand in the north strip under their pins, because the output budget leaves 379 ps from
+# a verdict register's clock to its pin, and the outer slices' registers had been placed in the channels by their
+# slices, up to 125 um from their pins
+set verdict_west ""
+set verdict_east ""
+foreach bterm [$block getBTerms] {
+  if {![string match verdict* [$bterm getName]]} continue
+  set box [$bterm getBBox]
+  set verdict_west [expr {$verdict_west eq "" ? [$box xMin] : min($verdict_west, [$box xMin])}]
+  set verdict_east [expr {$verdict_east eq "" ? [$box xMax] : max($verdict_east, [$box xMax])}]
+}
+set core [$block getCoreArea]
+set verdict_region [odb::dbRegion_create $block verdict_north]
+$verdict_region setRegionType INCLUSIVE
+odb::dbBox_create $verdict_region $verdict_west [expr {[$core yMax] - round($north_rows * $row_height * $dbu)}] $verdict_east [$core yMax]
+set verdict_group [odb::dbGroup_create $verdict_region verdict_north]
+set verdict_count 0
+foreach inst [$block getInsts] {
+  if {[string match u_spine.g_verdict*.u_verdict.verdict_* [$inst getName]]} {
+    $verdict_group addInst $inst
+    incr verdict_count
+  }
+}
+if {$verdict_count != 4 * 33} {
+  error "floorplan: [expr {4 * 33}] verdict registers expected in the north strip, $verdict_count found"
+}
+puts [format "verdict registers: %d in the north strip from %.1f to %.1f um" $verdict_count [expr {$verdict_west / double($dbu)}] [expr {$verdict_east / double($dbu)}]]
+
 report_design_area
 save_stage 2_floorplan

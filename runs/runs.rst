@@ -494,6 +494,51 @@ The top's cell area includes the slices' cells.
      - 5,165.7 (without slices)
      - 28,073
 
+   * - 019
+     - 18a7b89
+     - ``nac_slice``, 0.909 ns, before the RTL fixes
+     - final
+     - +28.1 (global route -4.7)
+     - 0
+     - +6.1
+     - 2,920
+     - 0
+     - 1,788.9
+     - 11,279
+   * - 019
+     - 18a7b89
+     - ``nac_top``, 0.909 ns, before the RTL fixes; flat setup -45.6 on the raw reset
+     - final
+     - +16.4 (global route -14.4)
+     - 0
+     - +5.5
+     - not read
+     - 0
+     - 12,440.7 (with slices)
+     - 27,467
+   * - 019
+     - 0f79da0
+     - ``nac_slice``, 0.909 ns, after the RTL fixes
+     - final
+     - +29.6 (global route -11.4)
+     - 0
+     - +6.3
+     - 2,814
+     - 0
+     - 1,772.6
+     - 11,083
+   * - 019
+     - 0f79da0
+     - ``nac_top``, 0.909 ns, after the RTL fixes; flat setup +4.7, hold +6.3
+     - final
+     - +4.7 (global route -23.7)
+     - 0
+     - +8.0
+     - not read
+     - 0
+     - 12,511.8 (with slices)
+     - 28,890
+
 Cell counts include repair, clock and hold buffers and exclude taps and fill; the top level's counts exclude the slices' cells.
 Rows of records 010 to 016 give the sign-off command's own figures, worst over modes and corners.
 The sign-off runs and the project's own flat checks of record 016 are in the README's targets table, beside those of release 1.0; record 015 tables the trial builds that led to it.

@@ -67,3 +67,10 @@ top = "nac_slice_tb"
 files = ["tb/slice/nac_slice_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=install", "+test=slot_write", "+test=sweep", "+test=register_write", "+test=first_pass"]
+
+# desc_ready at the slice's own ports when the core reset is asserted inside a cycle
+[[extra_bench]]
+top = "nac_slice_port_tb"
+files = ["tb/slice_port/nac_slice_port_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset_ready"]

@@ -124,6 +124,13 @@ files = ["tb/event/nac_event_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=lone", "+test=pair"]
 
+# the descriptor ports at a core reset asserted inside a cycle, and every port's owner against writes beside its slot
+[[extra_bench]]
+top = "nac_port_tb"
+files = ["tb/port/nac_port_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset_ready", "+test=owner"]
+
 [[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]

@@ -110,7 +110,7 @@ foreach {pin root} $sram_pins {
   # the rows beside an SRAM's pin edge end in its halo, and their rails are fed from the nearest strap inside
   # the channel only, so the strong buffer goes a little way in from the row end rather than onto it
   set sram_box [[$pin getInst] getBBox]
-  set inset [expr {round($clock_sram_inset * [$block getDbUnitsPerMicron])}]
+  set inset [expr {round(($macro_halo + $clock_sram_inset) * [$block getDbUnitsPerMicron])}]
   if {abs($px - [$sram_box xMax]) < abs($px - [$sram_box xMin])} {
     set px [expr {$px + $inset}]
   } else {

@@ -63,8 +63,8 @@ set clock_cluster_diameter 20
 # at the slow corner, so that clock pins stay under 60 ps at the typical one
 set clock_sink_slew 60
 set clock_sram_buffer BUFx8_ASAP7_75t_L
-# an SRAM's clock buffer stands this far in from its pin edge, past the halo's row ends (um)
-set clock_sram_inset 3.0
+# an SRAM's clock buffer stands this far past the row ends at the halo around its pin edge (um)
+set clock_sram_inset 2.0
 # an SRAM may be fed up to this many levels above its leaf, one level at a time while its hold at FF gains
 # this much (ps) and its clock comes no more than this much before the earliest flop's at SS (ps)
 set clock_sram_levels 2

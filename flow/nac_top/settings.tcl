@@ -78,8 +78,8 @@ set clock_cluster_diameter 20
 # at the slow corner, so that clock pins stay under 60 ps at the typical one
 set clock_sink_slew 60
 set clock_sram_buffer BUFx8_ASAP7_75t_L
-# an SRAM's clock buffer stands this far in from its pin edge, past the halo's row ends (um)
-set clock_sram_inset 3.0
+# an SRAM's clock buffer stands this far past the row ends at the halo around its pin edge (um)
+set clock_sram_inset 2.0
 # SRAMs stay on the level of their leaf here: the census found no SRAM chain of the top held by its clock
 set clock_sram_levels 0
 set clock_sram_gain 5

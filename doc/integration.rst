@@ -36,12 +36,15 @@ Layers and pins
 The block uses M1 to M7 for signals and M8 and M9 for its power mesh, over its whole area, so the chip routes nothing across it.
 Every signal pin is on M5, on the north or south edge, clear of the M5 strap pairs of the top's rows.
 The descriptor ports lie along their slices on the south edge, and the verdict, AHB and interrupt ports in the central third of the north edge, with the clock and reset pins at its centre.
+Every pin of release 2.0 stands where release 1.3 had it, on the same layer and at the same size, so the chip's wiring to the block is unchanged; the floorplan places each pin from a table of release 1.3's layout (``flow/nac_top/pin_places.txt``), and the floorplan check fails on a pin that is off it.
 
 Clocks
 ------
 
 The core clock enters at ``clk_core`` and the fabric clock at ``clk_fabric``, both at the middle of the north edge.
-The port budgets (400 ps in and 500 ps out on the core clock, 1.0 ns in and 1.1 ns out on the fabric clock) count from the mean clock arrival at the port registers, so the chip balances its clock tree to these arrivals, taken from the sign-off of run record 017:
+From release 2.0 the core clock runs at 1.1 GHz (0.909 ns at SS); the fabric clock stays at 400 MHz and scan shift at 100 MHz.
+The port budgets (400 ps in and 500 ps out on the core clock, 1.0 ns in and 1.1 ns out on the fabric clock) are the neighbours' own delays and did not change with the period, so the block keeps 479 ps from a descriptor pin to its first register and 379 ps from a verdict register's clock to its pin.
+They count from the mean clock arrival at the port registers, so the chip balances its clock tree to these arrivals, taken from the sign-off of run record 020:
 
 .. list-table::
    :header-rows: 1
@@ -51,15 +54,15 @@ The port budgets (400 ps in and 500 ps out on the core clock, 1.0 ns in and 1.1 
      - TT
      - FF
    * - ``core_clk``, mean arrival at the port registers
-     - 401 ps
-     - 298 ps
-     - 240 ps
+     - 454 ps
+     - 336 ps
+     - 269 ps
    * - ``fabric_clk``, mean arrival at the port registers
-     - 139 ps
-     - 98 ps
-     - 76 ps
+     - 199 ps
+     - 149 ps
+     - 120 ps
 
-The latest core clock pin is reached 435 ps after ``clk_core`` at SS without derates (457 ps with the 5% late derate), and the spread over every core flop and SRAM clock pin of both levels is 60 ps at SS and 39 ps at FF (run record 017).
+The latest core clock pin is reached 500 ps after ``clk_core`` at SS without derates (525 ps with the 5% late derate), and the spread over every core flop and SRAM clock pin of both levels is 62 ps at SS and 39 ps at FF (run record 020).
 The slice budgets below give each slice's clock latency at every corner.
 In mode ``shift`` both clocks run at 10 ns through the same ports.
 
@@ -69,8 +72,8 @@ Power
 The supplies are ``VDD`` and ``VSS``, on M9 straps 2 um wide at a pitch of 6 um: VDD straps centred at x = 4 + 6k um and VSS straps at x = 7 + 6k um.
 The block is fed from the chip's bumps, 50 um apart on each rail, each bump joining the M9 straps of its rail under a 16 um pad.
 Its drop figures assume bump rows on the block's horizontal centre line (y = 55.08 um) and 50 um above and below it, VDD bumps at x = 25 + 50k um and VSS bumps at x = 50 + 50k um.
-With that plan the static drop is 1.86% on VDD and 1.46% on VSS in the top's grid, and 2.36% and 1.79% with a slice's own drop added, against 3% (run record 017).
-These figures take the SRAMs at 3.0, 2.0 and 5.0 mW (session way, timer bank or profile copy, queue) and the logic at the activity of the testbench's sustained workload at TT, 213 mW in all, and are estimates.
+With that plan the static drop is 2.05% on VDD and 1.61% on VSS in the top's grid, against its share of 2.2%, and 2.73% and 2.07% with a slice's own drop (0.68% and 0.46% of its 0.8%) added, against 3% (run record 020).
+These figures take the SRAMs at 3.3, 2.2 and 5.5 mW (session way, timer bank or profile copy, queue), their power at 1.1 GHz, and the logic at the activity of the testbench's sustained workload at TT and 0.909 ns, 235 mW in all with 4.8 mW of leakage, and are estimates.
 
 Resets and test
 ---------------
@@ -111,43 +114,24 @@ It reconnects spares by their pins, since the spares' own places are fixed.
 Its start is each level's final database, ``build/LEVEL/final/final.odb``, written after the stage that takes out surplus hold cells and repairs the routed layout, and after fill.
 That database is rebuilt exactly from the release commit by ``make final`` on a clean checkout with ``THREADS=8``: the router's results repeat only at a fixed thread count, and a build at another count is another layout.
 The sign-off of a later change compares its base layers, fill included, against that rebuilt database.
-
-The table below lists every spare of both levels with its place and tie net, written by the spare check from the final databases of the run that it names.
-
-.. include:: generated/spare_cells.rst
-
-The LLDP change (release 1.3)
------------------------------
-
-Release 1.3 is release 1.2's layout with one change of function made in the slice's metal layers: policy row 2 punts LLDP (ethertype 0x88CC) beside EAPOL (specification, section Port policy).
-The change loads a new next state into ``u_lookup.read_eapol``, whose old cone of 12 cells stays in place, cut from the register and unloaded.
-The new cone is 13 spare gates of clusters ``spare_06`` and ``spare_11``, which stand about 10 um from the descriptor register's ethertype bits and from ``read_eapol``.
-No cell was added, removed, moved or resized, the spare flops stay unused, and the scan chains, the clock tree, the pins and the top's own layout are release 1.2's.
-
-Only the 34 nets whose pins changed were routed again: the 13 new nets, the 18 leaf nets that gained a load, the old cone's output and the two clusters' tie nets.
-Their wiring is on M1 to M3; the old wiring of two leaf nets that they replace held an M3 to M4 via each.
-The masks that a metal-only revision of the slice cuts are therefore M1, V1, M2, V2, M3, V3 and M4, and V4 and M5 are unchanged, which the sign-off's frozen check of the changed slice confirms.
-The top's masks are unchanged; its GDS changes only where the four slices' layout is merged in.
-
-``make eco-lldp`` builds the change (``make signoff`` runs it): it rebuilds release 1.2's databases, stops unless both final DEFs have the digests of run record 017, applies the patches of ``eco/lldp/`` to a copy of the sources under ``build/eco/lldp/src/``, synthesizes the copy with the release's script, and stops unless the registers whose next state differs from the release's netlist are exactly ``u_lookup.read_eapol`` at the slice and none at the top.
-It maps the register's cone onto the spare mix's gates, chooses the free spares with the least wire to the cone's leaves and register, makes the connections on the release database, routes the changed nets in a session that holds every other net as fixed special wiring, and splices their wires into the release's DEF.
-``make eco-lldp-handoff`` adds the changed views to ``build/handoff/``:
+Release 2.0's final DEFs, written by that rebuild of commit 4e0b530, have these SHA-256 digests, and a later change must stop unless its base has them:
 
 .. list-table::
    :header-rows: 1
 
    * - file
-     - contents
-   * - ``nac_slice_lldp.gds``, ``.v``, ``.def``, ``.spef``, ``.sdc``
-     - the changed slice
-   * - ``nac_slice_lldp.lef``, ``nac_slice_lldp_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - its abstract, the same as release 1.2's but for the order of the supply pins, and its timing views, each corner written in a session of its own
-   * - ``nac_top_lldp_merged.gds``
-     - the block with the four changed slices merged in
-   * - ``nac_slice_lldp_spares_used.tsv``
-     - the spares that the change used, with their connections
+     - SHA-256
+   * - ``build/nac_slice/final/final.def``
+     - ``316ddb95ef519fef1f5e2a884a0e27791f69afc9eac68fba867a3c6c44a19371``
+   * - ``build/nac_top/final/final.def``
+     - ``d74351b1296682cb79b5ab877cd1d334e865901df21fac17fb368082287164ef``
 
-The changed slice's final database, ``build/eco/lldp/nac_slice/final/final.odb``, is the start of the next metal-only change, and its list of used spares is read by the spare check and the equivalence job.
-A later change is judged against it as this one is against release 1.2's: its base must carry the digests that the release's run record gives, and the spares that this change used are no longer free.
+The table below lists every spare of both levels with its place and tie net, written by the spare check from the final databases of the run that it names.
 
-.. include:: generated/lldp_change.rst
+.. include:: generated/spare_cells.rst
+
+Metal-only changes of earlier releases
+--------------------------------------
+
+Release 1.3 made the LLDP punt of policy row 2 in the slice's metal layers, on release 1.2's layout, from 13 spare gates of two clusters (run record 018).
+Release 2.0 is a new layout of every layer that carries the change in its RTL, so its spares are all free again and the next metal-only change starts from release 2.0's final databases.

@@ -539,6 +539,40 @@ The top's cell area includes the slices' cells.
      - 12,511.8 (with slices)
      - 28,890
 
+   * - 020
+     - 4e0b530
+     - ``nac_slice``, release 2.0; whole sign-off with ``--record``, SIGNOFF PASS
+     - final
+     - +22.8
+     - 0
+     - +4.8
+     - 3,622
+     - 0
+     - 1,721.3
+     - 11,092
+   * - 020
+     - 4e0b530
+     - ``nac_top``, release 2.0; whole sign-off with ``--record``, SIGNOFF PASS; flat setup +3.5, hold +5.4
+     - final
+     - +19.3
+     - 0
+     - +4.9
+     - not read
+     - 0
+     - 5,231.6 (without slices)
+     - 28,278
+   * - 020
+     - 4e0b530 with the reset region out of the pin channels
+     - ``nac_slice`` and ``nac_top``, trial of the slice's drop
+     - final
+     - flat -7.9 (raw reset)
+     - not read
+     - not read
+     - 2,964
+     - 0
+     - not read
+     - not read
+
 Cell counts include repair, clock and hold buffers and exclude taps and fill; the top level's counts exclude the slices' cells.
 Rows of records 010 to 016 give the sign-off command's own figures, worst over modes and corners.
 The sign-off runs and the project's own flat checks of record 016 are in the README's targets table, beside those of release 1.0; record 015 tables the trial builds that led to it.

@@ -392,7 +392,7 @@ An insert then marks the slot valid, removes the slot after it, which holds the 
 The keys held are therefore those of the plain ring of ``COALESCE_ENTRIES`` entries, while the match result reaches only data inputs in the check's cycle (design review row 36).
 ``COALESCE_ENTRIES`` is 16, the planned size, within the accepted 8 to 16.
 The size is chosen against the planned size of the whole block (about 112,000 cells placed, 40,000 unique), which the complete design falls well short of at every accepted setting, so the largest window comes nearest; throughput does not depend on it.
-The check against 16 keys and the insert must finish in the cycle after the arbiter's registered winner, and the timing of that path at the slow corner is recorded in run record 013.
+The check against 16 keys and the insert must finish in the cycle after the arbiter's registered winner, and the timing of that path at the slow corner is recorded in run record 013 at 1.0 GHz and in run records 019 and 020 at 0.909 ns.
 It holds a key only while that event is unread: a key is inserted when its event is written to the queue, in the next entry of a round-robin pointer, and removed when that queue entry is popped.
 A duplicate is therefore dropped only while an earlier copy waits in the queue.
 
@@ -444,7 +444,7 @@ Those synchronizer flops are the only flops with an asynchronous reset; every ot
      - 20 ns
      - as both rows above
 
-20 ns is 20 core cycles and 8 fabric cycles.
+20 ns is 22 core cycles at 0.909 ns (20 at 1.0 GHz) and 8 fabric cycles.
 It covers the two-flop synchronizers of both domains, the pipeline of each level, and the four-phase handshake, whose held words are not reset.
 The longest answer of the register block, a slice command of about 16 cycles, ends within a fabric reset of that length, so the slave, which arms after its reset on seeing the acknowledge low, never takes an old answer for a new transfer.
 ``ahb_hreadyout`` falls with the synchronized fabric reset itself, so no transfer is handed over on an edge inside the reset; a transfer whose data phase is under way when the fabric reset starts is abandoned together with the master, which shares that reset.

@@ -59,6 +59,7 @@ Each change was written into the specification first.
 - Every pin is placed from a table of release 1.3's final layout (the specification keeps release 1.3's pin places): the pin placer moved 297 of the slice's 327 pins and 506 of the top's 661 on the new netlist, although the ports are the same.
   The table was written from release 1.3's final DEFs, rebuilt from commit 39d9829 at 8 threads with the digests that run record 017 gives, and the floorplan check holds every pin to it.
 
+Release 2.0's RTL is frozen at commit 4d28f1b, the last of these changes; the benches added after it (the event path's, the descriptor ports' at a reset and the port owners') test that RTL unchanged, and a later RTL change needs a reason from a report, a review or a failing test (specification, section RTL freeze).
 No stage of the verdict path or of the slice was added: the locked bench measures 9 and 10 cycles as before, and throughput is 2,000 descriptors per 1,000 cycles.
 
 After the changes

@@ -14,6 +14,7 @@ The picture is the routed top level of release 2.0 (run record 020, commit 4e0b5
 Release 2.0 is the same block for a switch whose core runs at 1.1 GHz (0.909 ns at SS, 0.63 V, 100 C), a new layout of every layer in the frozen outline (551.448 x 110.16 um) with release 1.3's pin places and macro places, so the chip's floorplan does not change around it.
 The LLDP punt of policy row 2, which release 1.3 made in the slice's metal, is part of the RTL; every other function, the memories, the ports, the register map, the reset behaviour and the latency of 9 and 10 cycles stay as they were.
 To meet the new period inside the existing stages, the arbiter registers its decision a cycle before the winner, the coalescing window and the queue take every checked event where that is unseen so the check reaches no clock-gate or memory enable, and `desc<N>_ready` comes from a register by the south pins with a reset synchronizer of its own (specification, section Changes after RTL freeze; run record 019).
+Release 2.0's RTL is frozen at commit 4d28f1b (run record 019).
 Both reset synchronizers of a slice stand by its reset pin, the verdict registers in the north strip under their pins, and every pin is placed from a table of release 1.3's final layout.
 
 Release 2.0's layout is commit 4e0b530, built at 8 threads.

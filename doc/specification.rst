@@ -624,7 +624,7 @@ From then on an RTL change needs a reason from a report, a review or a failing t
      - The select that the FIFOs' counts drive went out to the outer FIFOs' read multiplexers and back to the winner register within one period (run record 017); a FIFO with its only event in flight does not request again (design review row 37).
      - 019
    * - the coalescing window in a ring of ``COALESCE_ENTRIES`` + 1 slots, from release 2.0
-     - The match result enabled the entries' clock gates in the check's cycle, and the gates' early clock took about 114 ps of that path at the tree at 1.0 GHz (design review row 36); each key is now written into a free slot on every check, and the match reaches only data inputs.
+     - The match result enabled the entries' clock gates in the check's cycle, and the gates' early clock took about 114 ps of that path at the tree at 1.0 GHz (design review row 36); each key is now written into a free slot on every check, the queue's memory and head register take every checked winner where that is unseen, and the match reaches only data inputs.
      - 019
 
 Sizes

@@ -114,4 +114,5 @@ The final DEF digests of this build, the start of the next metal-only change, ar
 
 Power at TT from the workload at 0.909 ns is 234.7 mW for the block, of which leakage is 4.82 mW, against 213.4 mW and 4.81 mW at release 1.3; the SRAMs are taken at 3.3, 2.2 and 5.5 mW, so most of the rise is theirs.
 The slice's global route after the tree overflows 3,622 times (3,253 at release 1.3), mostly in the band between bank 1's SRAMs; detailed routing closes clean at both levels and the slice meets timing with +22.8 ps at sign-off, so the overflow stays listed in ``signoff/pending`` and is judged harmless for timing.
+The DRC deck reads a sample of 36 of the slice's 121 windows a run; the sign-off's run and three more at seeds 2 to 4 (``signoff run --only drc --seed N``) read 65 distinct windows of release 2.0's slice, with no marker beyond the rules that stock blocks break too (``scripts/drc_windows.py``), and the rest stay unread.
 Figures rest on the SRAMs' typical-only views and are estimates.

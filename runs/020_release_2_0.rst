@@ -9,6 +9,18 @@ The sign-off command ran whole on each level, slice first, with ``--record``::
 
 ``runs/signoff.csv`` holds the figures of these two runs.
 
+``make signoff`` from a clean checkout of commit 7648733 (the flow of 4e0b530 with this record and the documents added), with an empty home folder and 8 threads, took 51 minutes; both final DEFs came out with the digests of the working build (``316ddb95ef51...`` and ``d74351b12966...``), both levels ended SIGNOFF PASS with the record check comparing against the rows above, and every one of the project's own checks passed (41 bad inputs failed as they must, the scan flush passed all 20 chains, and the routed netlists of both levels were proved equal to the RTL)::
+
+    SIGNOFF PASS nac_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nac_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lock check is not applicable in a checkout that stands alone; it passes in the working checkout, where ``signoff run --release`` then ran on each level:
+
+    SIGNOFF PASS nac_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nac_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 2.0 is therefore signed off by the sign-off command, with the items that ``signoff/pending`` and the README list as open.
+
 Closure after record 019
 ------------------------
 

@@ -19,6 +19,8 @@ Both reset synchronizers of a slice stand by its reset pin, the verdict register
 
 Release 2.0's layout is commit 4e0b530, built at 8 threads.
 The sign-off command ran whole with `--record` on both levels of that build, SIGNOFF PASS on each (28 checks on `nac_slice`, 29 on `nac_top`; run record 020).
+`make signoff` from a clean checkout of commit 7648733 (the flow of 4e0b530 with records and documents added), with an empty home folder and 8 threads, rebuilt both levels byte for byte (the final DEF digests of the integration notes), ended SIGNOFF PASS on `nac_slice` (28 checks) and `nac_top` (29 checks), the record check included, and every own check passed, in 51 minutes.
+`signoff run --release` then passed on both levels of the same layouts in the working checkout (SIGNOFF PASS, 29 checks on `nac_slice` and 30 on `nac_top`, the lock included), so release 2.0 is signed off by the sign-off command.
 
 | target | specification, or release 2.0's bound | release 2.0 | release 1.3 (1.0 GHz) | state |
 |---|---|---|---|---|

@@ -56,11 +56,10 @@ Releases 1.2, 1.1 and 1.0 stand in brief below; their full tables are in their o
 Open in release 2.0:
 
 - The slice's global-route overflow, 3,622 after the clock tree (3,253 at release 1.3), most in the band between bank 1's SRAMs; detailed routing is clean and the slice meets timing, so it stays in `signoff/pending` under the project's own key.
-- The DRC deck reads a sample of 36 of the slice's 121 windows a run, and no run can be asked for the rest (pending, with a reason that starts with `tool:`; the project writes no DRC check of its own to stand in).
+- The DRC deck reads a sample of 36 of the slice's 121 windows a run; four runs at seeds 1 to 4 read 65 distinct windows of release 2.0's slice with no marker beyond the stock rules, and no run can be asked for the rest (pending, with a reason that starts with `tool:`; the project writes no DRC check of its own to stand in).
 - The cause of the slice's static drop at the pin channels' row ends is not removed: the SRAMs' clock buffers now stand past the row ends, but the reset synchronizers' region in channel 1's top rows pushes way 3's buffer back to one; the drop, 0.68% of the slice's 0.8%, is inside its share, and keeping the region out of the channel (0.36%) broke the raw reset's bound by 7.9 ps (record 020).
 - Margins are thin: flat setup at SS is +3.5 ps, on the window's check into its insertion pointer, with the winner register and the queue within 20 ps, and the flat utilization is 52.96% against 53.0%, about 24 um2 of room.
 - Four mutants survive the sign-off's draw, each of them listed before: the sweep's index bit that no port shows (slice), and at the top the queue memory's enable held high, the lookup's read index held (answered by the slice bench, which the top's mutant run cannot use) and the AHB slave's idle term (test plan, section Surviving mutants).
-
 
 ## Release 1.3 and earlier
 

@@ -275,3 +275,43 @@ The plan for release 2.0 (the same block at a core period of 0.909 ns, in the sa
      - medium
      - A registered decision discounts the grant in flight: a FIFO whose only event is in flight does not request.
      - the event bench's runs of a single event from one slice and none from the others, and of pairs from two slices; the FIFO's underflow and the arbiter's assertions in every run
+
+Slice floorplan at 1.1 GHz
+--------------------------
+
+The plan for release 2.1 (a new floorplan of the slice inside its frozen outline and pin places, and a reworked north strip at the top, to remove the global-route overflow of both levels and the slice's drop at the pin channels' row ends) was reviewed by reading the requirements, the plan, release 2.0's records, scripts and settings, and the global-route logs, congestion reports, drop report and final DEFs of a clean build of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 38
+     - Resizing the band, the strips or the pin channels adds no routing room. With the SRAMs at y = 2.16 and 56.16 um, every two-high column leaves 100.44 - 2 x 42 = 16.44 um for horizontal wires however that height is split, and 3,474 of release 2.0's 3,622 overflows are horizontal (M2 1,823, M4 1,651); the nets of bank 0's channel cross bank 1's columns on their way to the logic region, and the channel counts that the plan quoted came from an earlier 108 um slice.
+     - high
+     - The cause is restated with release 2.0's figures; a candidate must change which logic sits on which side of a column, and is screened by the nets that must cross each SRAM column against its horizontal tracks (at most about 85%) before it is judged at global route.
+     - the cut-line count of every SRAM column for release 2.0 and for each candidate (run records 021 and 022)
+   * - 39
+     - The top's global route also overflows after the tree (117 at release 2.0: M2 35, M4 61, M6 21, all horizontal, in the north strip beside the spine), so a target of no overflow at either level fails there too, and no document listed it.
+     - high
+     - The top's north strip and channels are read and reworked like the slice, with up to three candidates of their own; the overflow stays listed until it is gone.
+     - the targets check's overflow of both levels, with a bad input; the top's global-route report before and after (run records 021 and 022)
+   * - 40
+     - Flipping an SRAM conflicts with the floorplan check, which fails any SRAM that is not R0 or MY and any bank whose ways do not face its timer banks at the same height, and a flipped SRAM at the 2.16 um step has its first M4 pin half a track off.
+     - medium
+     - SRAMs stay R0 or MY; a floorplan that flips one changes the check's orientation and facing rules with it, each with a bad input, and puts a flipped SRAM's bottom at y = 1.08 + 2.16m um.
+     - the floorplan check on the chosen floorplan in CI, with a bad input for each changed rule
+   * - 41
+     - Keeping the reset synchronizers by ``rst_n`` conflicts with the drop-location target: the pin stands over bank 1's pin channel, so with the synchronizers in the channel the worst drop is at the channel's east row end (VDD 0.680%), and with them outside it the raw reset's flat recovery at slice 3 fell to -7.9 ps.
+     - medium
+     - The floorplan gives ``rst_n`` and ``desc_ready`` logic rows outside every pin channel, at least 3 um deep and within a few um of each pin, with the SRAM clock buffers' sites clear of them, or feeds the channels' row ends from a strap or a via stack.
+     - the slice's drop report with its worst instance and place; the flat raw-reset recovery at every slice
+   * - 42
+     - Candidates were not compared on area, with about 6 um2 of room left in each slice: release 2.0 stands at 52.96% of 60,747.5 um2 and every um2 of the slice counts four times, so a rebuilt SRAM tree and new hold cells at the SRAM inputs can use up the room before the targets check sees it.
+     - medium
+     - Every candidate is compared on the slice's cell area at global route, taps and spares included, against release 2.0's plus about 6 um2; room may be made by moving the spares toward the 1.5% floor while the 25 um reach holds.
+     - the slice's cell area of each candidate in the run record; the targets check's utilization

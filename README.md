@@ -41,6 +41,7 @@ The sign-off command ran whole with `--record` on both levels of that build, SIG
 | router violations | none | 0 at both levels | 0 | met |
 | DRC and LVS, sign-off decks | no class of error beyond a stock block's | both levels pass both, on the deck's sample of windows | the same | met, with the windows open below |
 | global-route overflow, `nac_slice` | none | 3,622 after the clock tree | 3,253 | open |
+| global-route overflow, `nac_top` | none | 117 after the clock tree, 915 after the repair's incremental route (run record 021) | not read | open |
 | throughput | 2,000 descriptors per 1,000 cycles (2.2 G descriptors/s) | 2,000 | 2,000 | met |
 | latency, handshake to verdict | at most 12 cycles | 10 (9 inner, 10 outer slices) | 10 | met |
 | coalescing window, check and insert in one cycle at 16 entries | no violation at SS | +3.5 ps flat, no clock-gate enable among its endpoints | +30.2 ps routed at 1.0 GHz | met |
@@ -56,6 +57,7 @@ Releases 1.2, 1.1 and 1.0 stand in brief below; their full tables are in their o
 Open in release 2.0:
 
 - The slice's global-route overflow, 3,622 after the clock tree (3,253 at release 1.3), most in the band between bank 1's SRAMs; detailed routing is clean and the slice meets timing, so it stays in `signoff/pending` under the project's own key.
+- The top's global route also overflows, 117 times after the clock tree, 112 of them in the north strip over the inner slices' ends beside the spine, where the spine's registers and repair buffers spill into the strip (run record 021); it stays in `signoff/pending` under the project's own key.
 - The DRC deck reads a sample of 36 of the slice's 121 windows a run; four runs at seeds 1 to 4 read 65 distinct windows of release 2.0's slice with no marker beyond the stock rules, and no run can be asked for the rest (pending, with a reason that starts with `tool:`; the project writes no DRC check of its own to stand in).
 - The cause of the slice's static drop at the pin channels' row ends is not removed: the SRAMs' clock buffers now stand past the row ends, but the reset synchronizers' region in channel 1's top rows pushes way 3's buffer back to one; the drop, 0.68% of the slice's 0.8%, is inside its share, and keeping the region out of the channel (0.36%) broke the raw reset's bound by 7.9 ps (record 020).
 - Margins are thin: flat setup at SS is +3.5 ps, on the window's check into its insertion pointer, with the winner register and the queue within 20 ps, and the flat utilization is 52.96% against 53.0%, about 24 um2 of room.

@@ -560,15 +560,21 @@ The block lies between the ingress parser to the south and the forwarding lookup
 The outline follows from a utilization of 53%: the standard-cell area of both levels, taps included, plus the SRAM area, over the core area.
 The die is 5:1.
 
-Inside a slice, drawn in R0, the eight SRAMs stand in two banks on the west side.
-Each bank is a two-high column of session ways, mirrored so that their pins face east, and a two-high column of timer banks, whose pins face west across a pin channel of 13 um, so that a way and its timer bank share a channel.
-The SRAMs block M1 to M4, so each way's logic (read-data registers, forwarding merge, compares, the sweep's words and the write-data select) is placed in its bank's channel, and each net from outside that feeds several cells in a channel enters it through one buffer placed there.
-A routing band of 10.8 um separates the two SRAMs of each column, and bands above and below the banks carry the nets between the channels and the logic region on the east side.
-The descriptor pins are on the south edge below the logic region, the spine-facing pins on the east edge, and the clock pin in the middle of the north edge, so that it lies in the same place in both orientations.
+Inside a slice, drawn in R0, the eight SRAMs stand in four two-high columns, and their pins face either the one pin channel or the logic region.
+From west to east: timer banks 0 and 1, mirrored so that their pins face east; the pin channel of 12 um; timer banks 2 and 3, whose pins face west; session ways 0 and 1, mirrored; the logic region; session ways 2 and 3, whose pins face west; and a strip of 5 um along the east edge for the east pins' buffers.
+The SRAMs block M1 to M4, so a net crosses an SRAM column only on M2 or M4 through the column's free height: 100.44 - 2 x 42 = 16.44 um, a band of 12.0 um between its two SRAMs and strips of 2.16 and 2.28 um above and below them, which hold 531 horizontal tracks after the router's adjustment of 0.25.
+The ways carry most of the SRAM traffic (the lookup key, the staged session word, the compares, the forwarding merge and the words read for the host), about 300 nets for each pair of ways, so they face the logic region directly and their logic is placed there without crossing a column.
+The timer logic (deadline compares, the sweep's held timer words and the timer write data) is placed in the pin channel, and each net from outside that feeds several cells there enters it through one buffer placed in the channel; its nets cross timer banks 2 and 3 and ways 0 and 1, and the east pins' nets cross ways 2 and 3.
+Release 2.0's floorplan, two banks of a way column and a timer column facing each other across a channel each, sent both banks' traffic across the column next to the logic region, which needed 518 of its 531 tracks (run record 021); this floorplan needs at most 232 (run record 022).
+The descriptor pins are on the south edge below the logic region and the ways around it, the spine-facing pins on the east edge, and the clock pin in the middle of the north edge, so that it lies in the same place in both orientations.
+The reset pin (x 64.86 um, north) and the ready pin (x 79.07 um, south) lie over the logic region, so the reset synchronizers and the ready register stand in its edge rows beside them, outside the pin channel.
 
 The spine holds profile copies 0 and 1 on its west side and 2 and 3 on its east side, each with its pins facing inwards, and the queue in the middle.
 Verdict, AHB-Lite and interrupt pins are on the north edge over the spine, inside the central third; the descriptor pins lie on the south edge along their slices; scan pins are on the north edge outside the central third; clocks and resets are at its centre.
 Macros are placed in R0 or MY only, on the placement grid, with halos of at least 2 um.
+Over a slice the top has only M2 and M4 for wires along the north and south strips, beside the clock trunk, the buses to the outer slices and their repeaters, so the spine's own logic is kept out of the strips over the slices by soft placement blockages: global placement leaves them alone, and repair buffers, port buffers, the trunk and the spare clusters may still stand there.
+The verdict registers stand in the north strip under their pins, in a region that reaches one channel's width (10.6 um) past the outermost verdict pins, so that the 66 registers of each pair of slices, whose pins lie within 7 um at either end of the spine, spread over the strip of the inner channel.
+With the spine's logic spread into the strips over the inner slices, release 2.0's top overflowed 117 times after the tree, 112 of them in the north strip (run record 021).
 
 .. list-table:: Outline at RTL freeze
    :header-rows: 1
@@ -589,7 +595,7 @@ Macros are placed in R0 or MY only, on the placement grid, with halos of at leas
      - 84.9 um
 
 The area at freeze is that of the routed block of run record 009, and it is a fixed figure in the top's floorplan settings, so the outline no longer moves with the netlist.
-The slice's height is what the outline leaves between the top's strips: its two SRAM banks and their middle band take 95 um, and bands of about 2.7 um above and below them remain for the nets between the pin channels and the logic region.
+The slice's height is what the outline leaves between the top's strips: its two-high SRAM columns and their middle band take 96 um, and strips of about 2.2 um remain above and below them.
 The slice's width followed from its own cells and SRAMs at 53% at freeze, and is now a fixed figure in the slice's floorplan settings, as the top's area is.
 The spine takes the rest of the die.
 
@@ -684,7 +690,7 @@ Repair, the tree and the surplus stage therefore leave every spare where it was 
 The database records each spare's place when it is created, and the project's spare check compares the final database against that record.
 
 Clusters stand on a grid over each level's rows, so that every standard cell lies within 25 um of a cluster's centre.
-In a slice there are three clusters in each SRAM pin channel, one at the height of the routing band between the SRAM rows and one a third of the way from either end of the core to it, and ten over the logic region in two columns of five.
+In a slice there are three clusters in the pin channel, one at the height of the routing band between the SRAM rows and one a third of the way from either end of the core to it, and fifteen in three columns of five over the logic region, the east ways and the east strip.
 At the top there are 13 clusters along each of the north and south strips, three in each narrow channel between slices, and a grid of four by three over the spine and its channels.
 Spare cells take between 1.5% and 2.5% of each level's own standard-cell area, counted apart from the function's cells.
 They count into the utilization, and into no cell count, hold-cell figure or SLVT share of the reports and the targets check.

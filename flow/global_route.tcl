@@ -5,6 +5,8 @@ open_stage 8_cts 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 file mkdir $build/reports
+# the router writes a congestion report only where it finds congestion, so a report left from an earlier run goes
+file delete -force $build/reports/congestion.rpt $build/reports/congestion_repair.rpt
 global_route -guide_file $build/9_groute.guide -congestion_report_file $build/reports/congestion.rpt \
   -congestion_iterations $congestion_iterations -allow_congestion -verbose
 estimate_parasitics -global_routing

@@ -173,9 +173,10 @@ proc spare_targets_slice {} {
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set targets {}
+  # the logic region starts at the east edge of the session ways that face it from the west
   set macro_east [$core xMin]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64" && [$inst getOrient] eq "MY"} {
       set macro_east [expr {max($macro_east, [[$inst getBBox] xMax])}]
     }
   }

@@ -19,6 +19,8 @@ set target_utilization 0.53
 set utilization_growth 0.04
 set least_halo 2.0
 set most_slice_channel 12.0
+# the slice's logic region between the session ways that face it
+set least_logic_width 20.0
 set target_chains [dict create nac_slice {clk 4} nac_top {clk_core 19 clk_fabric 1}]
 # chains of one clock through both levels may differ by the rounding of the segments
 set chain_balance 0.01
@@ -286,31 +288,74 @@ if {$design eq "nac_slice"} {
   }
   pins_on clk north [expr {$width / 2 - 1}] [expr {$width / 2 + 1}]
 
-  # session ways face their timer banks across the pin channel
-  set faced 0
-  foreach way $macros {
-    if {[[$way getMaster] getName] ne "fakeram_256x64"} continue
-    set way_box [$way getBBox]
-    foreach timer $macros {
-      if {[[$timer getMaster] getName] ne "fakeram7_256x32"} continue
-      set timer_box [$timer getBBox]
-      if {[$timer_box yMin] != [$way_box yMin]} continue
-      set gap [um [expr {[$timer_box xMin] - [$way_box xMax]}]]
-      if {$gap > 0 && $gap < 2 * $pin_channel} {
-        if {[$way getOrient] ne "MY" || [$timer getOrient] ne "R0"} {
-          fail "[$way getName] and [$timer getName] do not face each other"
-        } elseif {abs($gap - $pin_channel) > 0.5} {
-          fail "pin channel of [format %.2f $gap] um between [$way getName] and [$timer getName]"
-        } else {
-          incr faced
+  # macros of one kind in pairs at the same height, the west one mirrored and the east one in R0, so that their
+  # pins face each other across the gap between them; returns the gaps
+  proc facing_pairs {macros master} {
+    set gaps {}
+    foreach west $macros {
+      if {[[$west getMaster] getName] ne $master} continue
+      set west_box [$west getBBox]
+      set nearest ""
+      foreach east $macros {
+        set east_box [$east getBBox]
+        if {$east eq $west || [$east_box yMin] >= [$west_box yMax] || [$east_box yMax] <= [$west_box yMin]} continue
+        if {[$east_box xMin] < [$west_box xMax]} continue
+        if {$nearest eq "" || [$east_box xMin] < [[$nearest getBBox] xMin]} {
+          set nearest $east
         }
       }
+      if {$nearest eq "" || [[$nearest getMaster] getName] ne $master || [[$nearest getBBox] yMin] != [$west_box yMin]} continue
+      if {[$west getOrient] ne "MY" || [$nearest getOrient] ne "R0"} {
+        fail "[$west getName] and [$nearest getName] do not face each other"
+        continue
+      }
+      lappend gaps [list [$west getName] [$nearest getName] [um [expr {[[$nearest getBBox] xMin] - [$west_box xMax]}]]]
+    }
+    return $gaps
+  }
+
+  # timer banks face each other across the pin channel
+  set faced 0
+  foreach pair [facing_pairs $macros fakeram7_256x32] {
+    lassign $pair west east gap
+    if {abs($gap - $pin_channel) > 0.5} {
+      fail "pin channel of [format %.2f $gap] um between $west and $east, the flow's is $pin_channel um"
+    } else {
+      incr faced
     }
   }
-  if {$faced == 4} {
-    pass "4 session ways face their timer banks across the pin channel"
+  if {$faced == 2} {
+    pass "4 timer banks face each other in pairs across the pin channel"
   } else {
-    fail "$faced of 4 session ways face a timer bank"
+    fail "$faced of 2 pairs of timer banks face each other across the pin channel"
+  }
+
+  # session ways face the logic region from both sides, and the reset and ready pins lie over it
+  set faced 0
+  set logic_west ""
+  set logic_east ""
+  foreach pair [facing_pairs $macros fakeram_256x64] {
+    lassign $pair west east gap
+    if {$gap < $least_logic_width} {
+      fail "logic region of [format %.2f $gap] um between $west and $east, under $least_logic_width um"
+      continue
+    }
+    incr faced
+    set logic_west [um [expr {[[[$block findInst $west] getBBox] xMax] - [$core xMin]}]]
+    set logic_east [um [expr {[[[$block findInst $east] getBBox] xMin] - [$core xMin]}]]
+  }
+  if {$faced == 2} {
+    pass "4 session ways face the logic region in pairs"
+    foreach pin {rst_n desc_ready} {
+      set x [centre_x [$block findBTerm $pin]]
+      if {$x < $logic_west + $macro_halo || $x > $logic_east - $macro_halo} {
+        fail [format "pin %s at x %.2f is not over the logic region (%.2f to %.2f um)" $pin $x [expr {$logic_west + $macro_halo}] [expr {$logic_east - $macro_halo}]]
+      } else {
+        pass [format "pin %s at x %.2f is over the logic region" $pin $x]
+      }
+    }
+  } else {
+    fail "$faced of 2 pairs of session ways face the logic region"
   }
 } else {
   set third [expr {$width / 3}]

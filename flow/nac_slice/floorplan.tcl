@@ -54,22 +54,29 @@ set way_width [expr {[[$db findMaster fakeram_256x64] getWidth] / double($dbu)}]
 set timer_width [expr {[[$db findMaster fakeram7_256x32] getWidth] / double($dbu)}]
 set sram_height [expr {[[$db findMaster fakeram_256x64] getHeight] / double($dbu)}]
 
-# the way column is mirrored so that its pins face the timer column across the pin channel
+# timer banks west, facing each other across the one pin channel; session ways east of them, facing the logic
+# region from both of its sides, so that the ways' traffic reaches the logic without crossing an SRAM column
 set bank_height [expr {ceil(($sram_height + $bank_gap) / $macro_y_step) * $macro_y_step + $sram_height}]
 set bank_bottom [expr {floor(($core_height - $bank_height) / 2 / $macro_y_step) * $macro_y_step}]
-set bank_width [expr {$way_width + $pin_channel + $timer_width}]
-set bank_step [expr {$bank_width + 2 * $macro_halo}]
-for {set bank 0} {$bank < 2} {incr bank} {
-  set way_x [expr {ceil($bank * $bank_step / $site_width) * $site_width}]
-  set timer_x [expr {ceil(($way_x + $way_width + $pin_channel) / $site_width) * $site_width}]
+proc on_sites {x} {
+  expr {ceil($x / $::site_width - 1e-6) * $::site_width}
+}
+set timer_west_x 0.0
+set timer_east_x [on_sites [expr {$timer_width + $pin_channel}]]
+set way_west_x [on_sites [expr {$timer_east_x + $timer_width + 2 * $macro_halo}]]
+set way_east_x [expr {floor(($core_width - $east_strip - $way_width) / $site_width) * $site_width}]
+set columns [list \
+  [list $timers 0 $timer_west_x MY] [list $timers 2 $timer_east_x R0] \
+  [list $ways 0 $way_west_x MY] [list $ways 2 $way_east_x R0]]
+foreach column $columns {
+  lassign $column names first x orientation
   for {set level 0} {$level < 2} {incr level} {
-    set index [expr {2 * $bank + $level}]
     set y [expr {ceil(($bank_bottom + $level * ($sram_height + $bank_gap)) / $macro_y_step) * $macro_y_step}]
-    place_macro -macro_name [lindex $ways $index] -location "$way_x $y" -orientation MY
-    place_macro -macro_name [lindex $timers $index] -location "$timer_x $y" -orientation R0
+    place_macro -macro_name [lindex $names [expr {$first + $level}]] -location "$x $y" -orientation $orientation
   }
 }
-set logic_west [expr {2 * $bank_step}]
+puts [format "logic region: %.3f to %.3f um, east strip %.3f um" [expr {$way_west_x + $way_width + $macro_halo}] \
+  [expr {$way_east_x - $macro_halo}] [expr {$core_width - $way_east_x - $way_width - $macro_halo}]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
@@ -79,8 +86,8 @@ foreach inst [$block getInsts] {
 # rows stop at the halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# way logic in its bank's pin channel: the cells within a few gates of the bank's read data,
-# as far as they are not shared with the other bank, so that few nets leave the channel
+# timer logic in the pin channel: the cells within a few gates of the timer banks' read data, as far as they
+# are not also within reach of the ways' read data, so that few nets leave the channel
 proc read_cone {insts depth} {
   set found {}
   set front {}
@@ -114,37 +121,29 @@ proc read_cone {insts depth} {
   }
   return [dict keys $found]
 }
-set cones {}
-for {set bank 0} {$bank < 2} {incr bank} {
-  set srams {}
-  foreach name [concat [lrange $ways [expr {2 * $bank}] [expr {2 * $bank + 1}]] [lrange $timers [expr {2 * $bank}] [expr {2 * $bank + 1}]]] {
-    lappend srams [$block findInst $name]
-  }
-  set cone {}
-  foreach inst [read_cone $srams $channel_depth] {
-    dict set cone $inst 1
-  }
-  lappend cones $cone
+proc instances {names} {
+  lmap name $names { [ord::get_db_block] findInst $name }
 }
-for {set bank 0} {$bank < 2} {incr bank} {
-  set other [lindex $cones [expr {1 - $bank}]]
-  set x_low [expr {round(($bank * $bank_step + $way_width + $macro_halo) * $dbu)}]
-  set x_high [expr {round(($bank * $bank_step + $way_width + $pin_channel - $macro_halo) * $dbu)}]
-  set y_low [expr {round($bank_bottom * $dbu)}]
-  set y_high [expr {round(($bank_bottom + $bank_height) * $dbu)}]
-  set region [odb::dbRegion_create $block channel$bank]
-  $region setRegionType $channel_region_type
-  odb::dbBox_create $region $x_low $y_low $x_high $y_high
-  set group [odb::dbGroup_create $region channel$bank]
-  set members 0
-  foreach inst [dict keys [lindex $cones $bank]] {
-    if {![dict exists $other $inst]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  puts "channel $bank: $members cells"
+set way_cone {}
+foreach inst [read_cone [instances $ways] $channel_depth] {
+  dict set way_cone $inst 1
 }
+set x_low [expr {round(($timer_west_x + $timer_width + $macro_halo) * $dbu)}]
+set x_high [expr {round(($timer_east_x - $macro_halo) * $dbu)}]
+set y_low [expr {round($bank_bottom * $dbu)}]
+set y_high [expr {round(($bank_bottom + $bank_height) * $dbu)}]
+set region [odb::dbRegion_create $block channel0]
+$region setRegionType $channel_region_type
+odb::dbBox_create $region $x_low $y_low $x_high $y_high
+set group [odb::dbGroup_create $region channel0]
+set members 0
+foreach inst [read_cone [instances $timers] $channel_depth] {
+  if {![dict exists $way_cone $inst]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "timer channel: $members cells"
 
 # pins: descriptor south under the logic, spine side east, clock at the middle of the north edge, reset and
 # scan beside it; release 2.0 keeps the places of release 1.3 exactly, from the table of that layout

@@ -1,21 +1,20 @@
 # floorplan
 # the outline fixed at RTL freeze (106.056 x 100.44 um), from 53% utilization of the slice then
 set core_width 106.056
-# 372 rows (100.44 um), the height that the block's 5:1 outline leaves between the top's strips: the banks'
-# 95 um and bands of about 2.7 um above and below them; the entry buffers keep the nets into the pin
-# channels few enough for the band between each column's SRAMs to carry most of them
+# 372 rows (100.44 um), the height that the block's 5:1 outline leaves between the top's strips
 set core_rows 372
 # a width of 0.216 over a multiple of 0.432 um keeps a mirrored copy's M5 pins on the top's tracks
 # with the copy on the site grid
 set width_step 0.432
 set width_offset 0.216
 set macro_halo 2.0
-# 13 um halved the global-route overflow of 10 um (1,633 against 3,584) and its vertical share to nothing, and
-# left the logic region 20 um wide, enough for its cells
-set pin_channel 13.0
-# a routing band between the two SRAMs of each column, a third way out of the pin channels
+# the one pin channel, between the timer banks
+set pin_channel 12.0
+# from the core's east edge to the east ways, halo included: port buffers beside the east pins
+set east_strip 7.0
+# a routing band between the two SRAMs of each column
 set bank_gap 10.8
-# gates from the read data that count as way logic, held in the bank's channel
+# gates from the read data that count as timer logic, held in the pin channel
 set channel_depth 12
 set channel_region_type INCLUSIVE
 # the reach of the regions that hold a port's register or synchronizers by its pin, along and into the core (um)

@@ -124,7 +124,11 @@ foreach bterm [$block getBTerms] {
 set core [$block getCoreArea]
 set verdict_region [odb::dbRegion_create $block verdict_north]
 $verdict_region setRegionType INCLUSIVE
-odb::dbBox_create $verdict_region $verdict_west [expr {[$core yMax] - round($north_rows * $row_height * $dbu)}] $verdict_east [$core yMax]
+# the region reaches one channel's width past the outermost verdict pins, so that the 66 registers of each pair of
+# slices, whose pins stand within 7 um at either end of the spine, spread over the strip of the inner channel
+set verdict_reach [expr {round($slice_channel * $dbu)}]
+odb::dbBox_create $verdict_region [expr {$verdict_west - $verdict_reach}] [expr {[$core yMax] - round($north_rows * $row_height * $dbu)}] \
+  [expr {$verdict_east + $verdict_reach}] [$core yMax]
 set verdict_group [odb::dbGroup_create $verdict_region verdict_north]
 set verdict_count 0
 foreach inst [$block getInsts] {
@@ -137,6 +141,19 @@ if {$verdict_count != 4 * 33} {
   error "floorplan: [expr {4 * 33}] verdict registers expected in the north strip, $verdict_count found"
 }
 puts [format "verdict registers: %d in the north strip from %.1f to %.1f um" $verdict_count [expr {$verdict_west / double($dbu)}] [expr {$verdict_east / double($dbu)}]]
+
+# the strips over the slices have only M2 and M4 for wires along them, beside the clock trunk and the buses to
+# the outer slices, so the spine's own logic is kept from spreading into them: soft blockages there keep global
+# placement out and leave the rows to the trunk, the port and repair buffers and the spare clusters
+set north_low [expr {[$core yMax] - round($north_rows * $row_height * $dbu)}]
+set south_high [expr {[$core yMin] + round($south_rows * $row_height * $dbu)}]
+set spine_reach [expr {round($slice_channel * $dbu)}]
+foreach {west east} [list [$core xMin] [expr {round($spine_west * $dbu) - $spine_reach}] [expr {round($spine_east * $dbu) + $spine_reach}] [$core xMax]] {
+  foreach {low high} [list $north_low [$core yMax] [$core yMin] $south_high] {
+    set blockage [odb::dbBlockage_create $block $west $low $east $high]
+    $blockage setSoft
+  }
+}
 
 report_design_area
 save_stage 2_floorplan

@@ -6,6 +6,8 @@ TARGETS_SLICE ?= $(BUILD)/nac_slice/final
 TARGETS_SLICE_LEF ?= $(BUILD)/nac_slice/views/nac_slice.lef
 TARGETS_IR_TOP ?= $(BUILD)/signoff/nac_top/report.json
 TARGETS_IR_SLICE ?= $(BUILD)/signoff/nac_slice/report.json
+TARGETS_GROUTE_TOP ?= $(BUILD)/nac_top/9_groute.log
+TARGETS_GROUTE_SLICE ?= $(BUILD)/nac_slice/9_groute.log
 TARGETS_JOBS ?= 4
 # the release whose figures the current one is held to, a file of scripts/targets: release 2.0, a new layout at
 # 1.1 GHz, is held to absolute bounds of its own rather than to an earlier release's figures
@@ -17,7 +19,7 @@ TARGETS_MODES := func shift
 TARGETS_CORNERS := ss ff
 targets_flat := $(foreach mode,$(TARGETS_MODES),$(foreach corner,$(TARGETS_CORNERS),targets-flat-$(mode)-$(corner)))
 targets_checks := $(targets_flat) targets-clock-ss targets-clock-ff targets-hold targets-slvt targets-utilization \
-  targets-spares targets-reach targets-ir targets-clock-slew
+  targets-spares targets-reach targets-ir targets-ir-place targets-overflow targets-clock-slew
 targets_env = PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(TARGETS_TOP) SLICE_DIR=$(TARGETS_SLICE) RELEASE_FIGURES=$(targets_release)
 targets_python = RELEASE_FIGURES=$(targets_release) $(PYTHON)
 targets_sdc := constraints/nac_top.sdc constraints/nac_slice.sdc
@@ -65,6 +67,16 @@ targets-ir:
 	@mkdir -p $(TARGETS_DIR)
 	$(targets_python) scripts/targets/ir.py $(TARGETS_IR_SLICE) $(TARGETS_IR_TOP) $(TARGETS_DIR)/ir.txt
 
+# the slice's worst drop of each rail away from the row ends of its pin channel
+targets-ir-place:
+	@mkdir -p $(TARGETS_DIR)
+	$(PYTHON) scripts/targets/ir_place.py $(TARGETS_IR_SLICE) $(TARGETS_SLICE)/final.def $(TARGETS_DIR)/ir_place.txt
+
+# no overflow in either level's global route after the clock tree, read from the stage's log
+targets-overflow:
+	@mkdir -p $(TARGETS_DIR)
+	$(PYTHON) scripts/targets/overflow.py $(TARGETS_GROUTE_SLICE) $(TARGETS_GROUTE_TOP) $(TARGETS_DIR)/overflow.txt
+
 targets-clock-slew:
 	@mkdir -p $(TARGETS_DIR)
 	$(PYTHON) scripts/targets/clock_slew.py $(TARGETS_DIR)/clock_slew.txt $(targets_sdc)
@@ -95,6 +107,14 @@ targets-bad:
 	@for case in $(wildcard $(targets_bad_dir)/ir_*.top.json); do \
 	  name=$$(basename $$case .top.json); \
 	  $(call targets_expect_fail,$(targets_python) scripts/targets/ir.py $(targets_bad_dir)/$$name.slice.json $$case $(targets_bad_out)/$$name.txt,$$name,ir); \
+	done
+	@for case in $(wildcard $(targets_bad_dir)/ir_place_*.json); do \
+	  name=$$(basename $$case .json); \
+	  $(call targets_expect_fail,$(PYTHON) scripts/targets/ir_place.py $$case $(TARGETS_SLICE)/final.def $(targets_bad_out)/$$name.txt,$$name,ir place); \
+	done
+	@for case in $(wildcard $(targets_bad_dir)/overflow_*.log); do \
+	  name=$$(basename $$case .log); \
+	  $(call targets_expect_fail,$(PYTHON) scripts/targets/overflow.py $(TARGETS_GROUTE_SLICE) $$case $(targets_bad_out)/$$name.txt,$$name,overflow); \
 	done
 	@for case in $(wildcard $(targets_bad_dir)/clock_slew_*.sdc); do \
 	  name=$$(basename $$case .sdc); \

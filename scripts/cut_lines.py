@@ -1,12 +1,13 @@
 """Nets that must cross each macro column of a placed level, against the column's horizontal tracks, and the
 overflow of a global route summed by region.
 
-    python3 scripts/cut_lines.py DEF LEF_DIR [--congestion REPORT] [--blocks LEF ...] [--out FILE]
+    python3 scripts/cut_lines.py DEF PLATFORM_DIR [--congestion REPORT] [--blocks LEF ...] [--logic-x X] [--out FILE]
 
 A column is a set of macros whose x ranges overlap. A net must cross a column when it has a terminal west of the
 column and one east of it; macros block M1 to M4 here, so it crosses on M2 or M4 through the free height of the
 column (the core height less its macros). Cells count at their centres, macro pins at the macro's pin edge, and
-ports at their places. Tracks are the free height times the horizontal tracks of M2 (six free of seven a row) and
+ports at their places. On a floorplan before placement (--logic-x), a cell of a group stands at the middle of its
+region and every other cell at x = X, the middle of the logic region. Tracks are the free height times the horizontal tracks of M2 (six free of seven a row) and
 M4 (0.048 um), less the router's layer adjustment.
 """
 
@@ -38,7 +39,7 @@ def lef_sizes(paths):
     return sizes
 
 
-def read_def(path):
+def read_def(path, logic_x=None):
     text = open(path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
@@ -51,6 +52,9 @@ def read_def(path):
         if match:
             name, master, x, y, orient = match.groups()
             components[name.replace("\\", "")] = (master, float(x) / units, float(y) / units, orient)
+        elif entry.strip() and logic_x is not None and re.match(r"\s*-\s+\S+\s+\S+\s*$", entry):
+            name, master = entry.split()[1:3]
+            components[name.replace("\\", "")] = (master, None, None, None)
         elif entry.strip():
             name = entry.split()[1] if len(entry.split()) > 1 else entry.strip()
             raise SystemExit(f"cut lines: {path}: component {name} is not placed")
@@ -71,6 +75,30 @@ def read_def(path):
             continue
         terminals = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)
         nets[match.group(1).replace("\\", "")] = [(a.replace("\\", ""), b) for a, b in terminals]
+    if logic_x is not None:
+        regions = {}
+        section = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.S | re.M)
+        for name, x0, y0, x1, y1 in re.findall(r"-\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                               section.group(1) if section else ""):
+            regions[name] = ((float(x0) + float(x1)) / 2 / units, (float(y0) + float(y1)) / 2 / units)
+        section = re.search(r"^GROUPS \d+ ;(.*?)^END GROUPS", text, re.S | re.M)
+        for entry in (section.group(1).split(";") if section else []):
+            words = entry.split()
+            if len(words) < 2:
+                continue
+            region = re.search(r"\+\s*REGION\s+(\S+)", entry)
+            where = regions.get(region.group(1) if region else words[1])
+            if where is None:
+                raise SystemExit(f"cut lines: {path}: group {words[1]} has no region")
+            for member in words[2:]:
+                if member.startswith("+"):
+                    break
+                member = member.replace("\\", "")
+                if member in components and components[member][1] is None:
+                    components[member] = (components[member][0], where[0], where[1], "N")
+        for name, (master, x, y, orient) in list(components.items()):
+            if x is None:
+                components[name] = (master, logic_x, 0.0, "N")
     return die, components, pins, nets
 
 
@@ -95,12 +123,13 @@ def main():
     parser.add_argument("--adjustment", type=float, default=0.25)
     parser.add_argument("--north-strip", type=float, default=0.0, help="height of a strip along the north edge (um)")
     parser.add_argument("--south-strip", type=float, default=0.0, help="height of a strip along the south edge (um)")
+    parser.add_argument("--logic-x", type=float, help="on a floorplan before placement, the x of every cell outside a group (um)")
     parser.add_argument("--out")
     args = parser.parse_args()
 
     lefs = glob.glob(os.path.join(args.platform, "lef", "*.lef")) + args.blocks
     sizes = lef_sizes(lefs)
-    die, components, pins, nets = read_def(args.def_file)
+    die, components, pins, nets = read_def(args.def_file, args.logic_x)
     x_min, y_min, x_max, y_max = die
     height = y_max - y_min
 

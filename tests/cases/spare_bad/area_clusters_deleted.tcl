@@ -1,7 +1,7 @@
-# five of the slice's clusters taken out with their tie nets and record lines, which leaves about 1.35% of the
+# seven of the slice's 18 clusters taken out with their tie nets and record lines, which leaves about 1.39% of the
 # cells in spares
 set block [ord::get_db_block]
-set gone {11 12 13 14 15}
+set gone {11 12 13 14 15 16 17}
 foreach cluster $gone {
   [$block findNet spare_${cluster}_tie_lo] setDoNotTouch 0
 }

@@ -1,4 +1,4 @@
-# one function cell moved to the corner of the core that lies farthest from every cluster
+# one function cell moved to the point of the core, on a 0.5 um grid, that lies farthest from every cluster
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set centres {}
@@ -18,15 +18,16 @@ foreach {cluster box} [array get span] {
 }
 set core [$block getCoreArea]
 set farthest -1
-foreach x [list [$core xMin] [$core xMax]] y [list [$core yMin] [$core yMax]] {
-  foreach corner_y [list [$core yMin] [$core yMax]] {
+set step [expr {$dbu / 2}]
+for {set x [$core xMin]} {$x <= [$core xMax]} {incr x $step} {
+  for {set y [$core yMin]} {$y <= [$core yMax]} {incr y $step} {
     set nearest Inf
     foreach {cx cy} $centres {
-      set nearest [expr {min($nearest, hypot($x - $cx, $corner_y - $cy))}]
+      set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
     }
     if {$nearest > $farthest} {
       set farthest $nearest
-      set corner [list $x $corner_y]
+      set corner [list $x $y]
     }
   }
 }

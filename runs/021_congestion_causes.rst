@@ -91,7 +91,7 @@ The traffic of one bank is larger than its logic needs.
 Its ways read about 223 inputs (the staged session and timer words, the lookup key, the tick, and each memory's address, enables and controls) and give about 87 outputs (hit, state, profile, install and sweep flags, and the pair's word), about 310 nets, against 464 measured across column 2: repair buffers split nets on the way, and cells that the placer puts in the bands draw further nets across.
 Widening a channel, the band or the logic region moves none of these nets off a column (design review row 38), so a candidate must change which logic stands on which side of a column.
 
-The slice's congestion after the tree is ``doc/images/nac_slice_congestion.png`` (release 2.0's build): the dark rows are the bands and strips of columns 2 to 4.
+The slice's congestion after the tree is ``doc/images/nac_slice_congestion_release_2_0.png`` (release 2.0's build, drawn by ``make pictures-nac_slice``): the dark rows are the bands and strips of columns 2 to 4.
 
 Top level
 ---------

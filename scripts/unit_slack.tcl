@@ -17,4 +17,5 @@ if {$stage eq "final/final"} {
 } else {
   estimate_parasitics -placement
 }
-report_units $stage $::env(REPORT) 45
+# MARGIN widens the table to units farther from met timing (ps)
+report_units $stage $::env(REPORT) [expr {[info exists ::env(MARGIN)] ? $::env(MARGIN) : 45}]

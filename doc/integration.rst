@@ -36,7 +36,7 @@ Layers and pins
 The block uses M1 to M7 for signals and M8 and M9 for its power mesh, over its whole area, so the chip routes nothing across it.
 Every signal pin is on M5, on the north or south edge, clear of the M5 strap pairs of the top's rows.
 The descriptor ports lie along their slices on the south edge, and the verdict, AHB and interrupt ports in the central third of the north edge, with the clock and reset pins at its centre.
-Every pin of release 2.0 stands where release 1.3 had it, on the same layer and at the same size, so the chip's wiring to the block is unchanged; the floorplan places each pin from a table of release 1.3's layout (``flow/nac_top/pin_places.txt``), and the floorplan check fails on a pin that is off it.
+Every pin of releases 2.0 and 2.1 stands where release 1.3 had it, on the same layer and at the same size, so the chip's wiring to the block is unchanged; the floorplan places each pin from a table of release 1.3's layout (``flow/nac_top/pin_places.txt``), and the floorplan check fails on a pin that is off it.
 
 Clocks
 ------
@@ -44,7 +44,7 @@ Clocks
 The core clock enters at ``clk_core`` and the fabric clock at ``clk_fabric``, both at the middle of the north edge.
 From release 2.0 the core clock runs at 1.1 GHz (0.909 ns at SS); the fabric clock stays at 400 MHz and scan shift at 100 MHz.
 The port budgets (400 ps in and 500 ps out on the core clock, 1.0 ns in and 1.1 ns out on the fabric clock) are the neighbours' own delays and did not change with the period, so the block keeps 479 ps from a descriptor pin to its first register and 379 ps from a verdict register's clock to its pin.
-They count from the mean clock arrival at the port registers, so the chip balances its clock tree to these arrivals, taken from the sign-off of run record 020:
+They count from the mean clock arrival at the port registers, so the chip balances its clock tree to these arrivals, taken from the sign-off of run record 023:
 
 .. list-table::
    :header-rows: 1
@@ -54,15 +54,15 @@ They count from the mean clock arrival at the port registers, so the chip balanc
      - TT
      - FF
    * - ``core_clk``, mean arrival at the port registers
-     - 454 ps
-     - 336 ps
-     - 269 ps
+     - 383 ps
+     - 285 ps
+     - 230 ps
    * - ``fabric_clk``, mean arrival at the port registers
-     - 199 ps
-     - 149 ps
-     - 120 ps
+     - 145 ps
+     - 103 ps
+     - 81 ps
 
-The latest core clock pin is reached 500 ps after ``clk_core`` at SS without derates (525 ps with the 5% late derate), and the spread over every core flop and SRAM clock pin of both levels is 62 ps at SS and 39 ps at FF (run record 020).
+The latest core clock pin is reached 402 ps after ``clk_core`` at SS without derates (422 ps with the 5% late derate), and the spread over every core flop and SRAM clock pin of both levels is 43 ps at SS and 30 ps at FF (run record 023).
 The slice budgets below give each slice's clock latency at every corner.
 In mode ``shift`` both clocks run at 10 ns through the same ports.
 
@@ -72,8 +72,8 @@ Power
 The supplies are ``VDD`` and ``VSS``, on M9 straps 2 um wide at a pitch of 6 um: VDD straps centred at x = 4 + 6k um and VSS straps at x = 7 + 6k um.
 The block is fed from the chip's bumps, 50 um apart on each rail, each bump joining the M9 straps of its rail under a 16 um pad.
 Its drop figures assume bump rows on the block's horizontal centre line (y = 55.08 um) and 50 um above and below it, VDD bumps at x = 25 + 50k um and VSS bumps at x = 50 + 50k um.
-With that plan the static drop is 2.05% on VDD and 1.61% on VSS in the top's grid, against its share of 2.2%, and 2.73% and 2.07% with a slice's own drop (0.68% and 0.46% of its 0.8%) added, against 3% (run record 020).
-These figures take the SRAMs at 3.3, 2.2 and 5.5 mW (session way, timer bank or profile copy, queue), their power at 1.1 GHz, and the logic at the activity of the testbench's sustained workload at TT and 0.909 ns, 235 mW in all with 4.8 mW of leakage, and are estimates.
+With that plan the static drop is 2.04% on VDD and 1.60% on VSS in the top's grid, against its share of 2.2%, and 2.29% and 1.87% with a slice's own drop (0.25% and 0.27% of its 0.8%) added, against 3% (run record 023).
+These figures take the SRAMs at 3.3, 2.2 and 5.5 mW (session way, timer bank or profile copy, queue), their power at 1.1 GHz, and the logic at the activity of the testbench's sustained workload at TT and 0.909 ns, 234 mW in all with 4.8 mW of leakage, and are estimates.
 
 Resets and test
 ---------------
@@ -105,7 +105,7 @@ Spare cells and metal-only changes
 ----------------------------------
 
 Both levels carry spare clusters for later changes of function in the metal layers alone (the specification, section Spare cells).
-A slice holds 16 clusters and the top 44, each of 17 RVT cells and a tie-low cell whose net drives every input of the cluster, and every output unconnected.
+A slice holds 18 clusters and the top 44, each of 17 RVT cells and a tie-low cell whose net drives every input of the cluster, and every output unconnected.
 Every spare name starts with ``spare_``, and every spare is fixed and set dont_touch.
 The spare flop of a cluster is on no clock and no scan chain, so a change that uses it must join its clock pin to a leaf of the level's tree and judge the skew and hold that this brings.
 
@@ -114,7 +114,7 @@ It reconnects spares by their pins, since the spares' own places are fixed.
 Its start is each level's final database, ``build/LEVEL/final/final.odb``, written after the stage that takes out surplus hold cells and repairs the routed layout, and after fill.
 That database is rebuilt exactly from the release commit by ``make final`` on a clean checkout with ``THREADS=8``: the router's results repeat only at a fixed thread count, and a build at another count is another layout.
 The sign-off of a later change compares its base layers, fill included, against that rebuilt database.
-Release 2.0's final DEFs, written by that rebuild of commit 4e0b530, have these SHA-256 digests, and a later change must stop unless its base has them:
+Release 2.1's final DEFs, written by that rebuild of its layout commit 34b4b40, have these SHA-256 digests, and a later change must stop unless its base has them:
 
 .. list-table::
    :header-rows: 1
@@ -122,9 +122,9 @@ Release 2.0's final DEFs, written by that rebuild of commit 4e0b530, have these 
    * - file
      - SHA-256
    * - ``build/nac_slice/final/final.def``
-     - ``316ddb95ef519fef1f5e2a884a0e27791f69afc9eac68fba867a3c6c44a19371``
+     - ``f7464b774f9e0006cd4c822983fa46068bf636e7d209243a568e476dd8d616fe``
    * - ``build/nac_top/final/final.def``
-     - ``d74351b1296682cb79b5ab877cd1d334e865901df21fac17fb368082287164ef``
+     - ``87da0a25248c3ec5c86bcfcf7cdc3cbb2ab5d59a53b80eb1ba22a2921055ca9e``
 
 The table below lists every spare of both levels with its place and tie net, written by the spare check from the final databases of the run that it names.
 
@@ -134,4 +134,5 @@ Metal-only changes of earlier releases
 --------------------------------------
 
 Release 1.3 made the LLDP punt of policy row 2 in the slice's metal layers, on release 1.2's layout, from 13 spare gates of two clusters (run record 018).
-Release 2.0 is a new layout of every layer that carries the change in its RTL, so its spares are all free again and the next metal-only change starts from release 2.0's final databases.
+Release 2.0 is a new layout of every layer that carries the change in its RTL, so its spares are all free again.
+Release 2.1 is again a new layout of every layer, with the RTL of release 2.0 and a new slice floorplan, so the next metal-only change starts from release 2.1's final databases.

@@ -572,6 +572,94 @@ The top's cell area includes the slices' cells.
      - 0
      - not read
      - not read
+   * - 021
+     - 4e0b530
+     - ``nac_top``, release 2.0's global route after the tree read by region
+     - global route
+     - +2.9
+     - 0
+     - +8.0
+     - 117
+     - not run
+     - 5,522.0 (without slices)
+     - not read
+   * - 022
+     - 4e0b530 with candidate 1
+     - ``nac_slice``, candidate 1: timer banks across one pin channel, ways facing the logic region
+     - global route
+     - +23.1
+     - 0
+     - +11.9
+     - 0
+     - not run
+     - 1,730.2
+     - 10,620
+   * - 022
+     - candidate 1, release 2.0's top flow
+     - ``nac_top`` with the new slice, before any top change
+     - global route
+     - -15.4
+     - -59.3
+     - +7.8
+     - 219
+     - not run
+     - 5,453.6 (without slices)
+     - not read
+   * - 022
+     - candidate 1 and T1
+     - ``nac_top``, T1: soft blockage over the north strip beyond the inner channels
+     - global route
+     - -61.6
+     - -1,745.1
+     - +5.7
+     - 29
+     - not run
+     - 5,389.0 (without slices)
+     - not read
+   * - 022
+     - candidate 1 and T2
+     - ``nac_top``, T2: both strips soft-blocked over the slices
+     - global route
+     - +80.3
+     - 0
+     - +8.4
+     - 6
+     - not run
+     - 5,254.5 (without slices)
+     - not read
+   * - 022
+     - candidate 1 and T3
+     - ``nac_top``, T3: T2 with the verdict region one channel wider at each end
+     - global route
+     - +79.1
+     - 0
+     - +5.2
+     - 0
+     - not run
+     - 5,256.5 (without slices)
+     - not read
+   * - 023
+     - 34b4b40
+     - ``nac_slice``, release 2.1; whole sign-off with ``--record``, SIGNOFF PASS
+     - final
+     - +56.6
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 1,642.5
+     - 10,335
+   * - 023
+     - 34b4b40
+     - ``nac_top``, release 2.1; whole sign-off with ``--record``, SIGNOFF PASS; flat setup +30.4, hold +7.0
+     - final
+     - +37.2
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 5,117.3 (without slices)
+     - 27,054
 
 Cell counts include repair, clock and hold buffers and exclude taps and fill; the top level's counts exclude the slices' cells.
 Rows of records 010 to 016 give the sign-off command's own figures, worst over modes and corners.

@@ -3,75 +3,69 @@
 mitella-nac is the 802.1X port-authorization enforcement unit of a 48-port multi-gig access switch.
 Every ingress descriptor passes through one of four port-group slices, which checks its source MAC and port against its 1,024 sessions of the table, applies the port's control and host mode, and returns forward, drop or punt with a VLAN profile.
 The top level turns each slice's result into a verdict through a VLAN profile table, collects reauthentication, expiry and new-host events into a 256-entry punt queue, and serves a 32-bit AHB-Lite slave on the fabric clock.
-It is built on ASAP7 at 1.1 GHz as `nac_top` with four hardened copies of `nac_slice` (P2 and P3 mirrored), in the outline and with the pins of releases 1.0 to 1.3, which ran at 1.0 GHz.
+It is built on ASAP7 at 1.1 GHz as `nac_top` with four hardened copies of `nac_slice` (P2 and P3 mirrored), in the outline and with the pins of releases 1.0 to 2.0.
 
 ![nac_top: slices P0 and P1, the spine with its four profile copies and the queue between its cells, and the mirrored P2 and P3](doc/images/nac_top_layout.png)
 
-The picture is the routed top level of release 2.0 (run record 020, commit 4e0b530), with wires and the power mesh hidden; the grey is the top level's own cells, in the spine, the channels between the slices and the strips along the north and south edges, and the magenta frames are its 44 spare clusters.
+The picture is the routed top level of release 2.1 (run record 023, layout of commit 34b4b40), with wires and the power mesh hidden; the grey is the top level's own cells, in the spine, the channels between the slices and the strips along the north and south edges, and the magenta frames are its 44 spare clusters.
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is the same block for a switch whose core runs at 1.1 GHz (0.909 ns at SS, 0.63 V, 100 C), a new layout of every layer in the frozen outline (551.448 x 110.16 um) with release 1.3's pin places and macro places, so the chip's floorplan does not change around it.
-The LLDP punt of policy row 2, which release 1.3 made in the slice's metal, is part of the RTL; every other function, the memories, the ports, the register map, the reset behaviour and the latency of 9 and 10 cycles stay as they were.
-To meet the new period inside the existing stages, the arbiter registers its decision a cycle before the winner, the coalescing window and the queue take every checked event where that is unseen so the check reaches no clock-gate or memory enable, and `desc<N>_ready` comes from a register by the south pins with a reset synchronizer of its own (specification, section Changes after RTL freeze; run record 019).
-Release 2.0's RTL is frozen at commit 4d28f1b (run record 019).
-Both reset synchronizers of a slice stand by its reset pin, the verdict registers in the north strip under their pins, and every pin is placed from a table of release 1.3's final layout.
+Release 2.1 is release 2.0 (1.1 GHz, the same RTL, limits and bench) with a new floorplan of the slice and a reworked top, in the frozen outline (551.448 x 110.16 um) with release 1.3's pin places and the top's macro places.
+Release 2.0's global route overflowed after the clock tree at both levels, 3,622 times in the slice and 117 times at the top, because the nets of one bank's pin channel had to cross three two-high SRAM columns to reach the logic region, and because the spine's logic spread into the strips over the inner slices (run record 021).
+In the new slice the timer banks face each other across the one pin channel and the session ways face the logic region from both of its sides, so that no SRAM column carries more than 232 nets (44% of its tracks, against 518 and 98%); at the top, soft placement blockages keep the spine's logic out of the strips over the slices, and the verdict registers' region reaches one channel past the verdict pins (specification, section Floorplan; run record 022).
+Both levels now route globally after the tree with no overflow, at release 2.0's router settings, and the slice's reset synchronizers and ready register stand in the logic region by their pins, outside the pin channel.
 
-Release 2.0's layout is commit 4e0b530, built at 8 threads.
-The sign-off command ran whole with `--record` on both levels of that build, SIGNOFF PASS on each (28 checks on `nac_slice`, 29 on `nac_top`; run record 020).
-`make signoff` from a clean checkout of commit 7648733 (the flow of 4e0b530 with records and documents added), with an empty home folder and 8 threads, rebuilt both levels byte for byte (the final DEF digests of the integration notes), ended SIGNOFF PASS on `nac_slice` (28 checks) and `nac_top` (29 checks), the record check included, and every own check passed, in 51 minutes.
-`signoff run --release` then passed on both levels of the same layouts in the working checkout (SIGNOFF PASS, 29 checks on `nac_slice` and 30 on `nac_top`, the lock included), so release 2.0 is signed off by the sign-off command.
+Release 2.1's layout is commit 34b4b40, built at 8 threads.
+The sign-off command ran whole with `--record` on both levels of that build, SIGNOFF PASS on each (28 checks on `nac_slice`, 29 on `nac_top`; run record 023), and every one of the project's own checks passed on it.
 
-| target | specification, or release 2.0's bound | release 2.0 | release 1.3 (1.0 GHz) | state |
+| target | specification, or release 2.0's bound | release 2.1 | release 2.0 | state |
 |---|---|---|---|---|
-| core clock | 1.1 GHz at SS (0.909 ns) | 0.909 ns in `func`, 10 ns in `shift` | 1.0 ns | met |
-| setup, flat through both levels, SS | no violation | +3.5 ps in `func`, +4,637.0 ps in `shift` | +15.5 ps | met |
-| hold, flat through both levels, FF | no violation | +5.4 ps in both modes | +5.4 ps | met |
-| setup and hold, each level's sign-off, SS, TT and FF, both modes | no violation | slice +22.8 ps and +4.8 ps; top +19.3 ps and +4.9 ps | slice +45.0 and +5.2 ps; top +32.3 and +3.0 ps | met |
+| core clock | 1.1 GHz at SS (0.909 ns) | 0.909 ns in `func`, 10 ns in `shift` | the same | met |
+| global-route overflow after the clock tree, router settings of release 2.0 | none | 0 in `nac_slice`, 0 in `nac_top` | 3,622 and 117 | met |
+| setup, flat through both levels, SS | no violation | +30.4 ps in `func`, +4,679.8 ps in `shift` | +3.5 ps, +4,637.0 ps | met |
+| hold, flat through both levels, FF | no violation | +7.0 ps in both modes | +5.4 ps | met |
+| setup and hold, each level's sign-off, SS, TT and FF, both modes | no violation | slice +56.6 ps and +5.8 ps; top +37.2 ps and +5.3 ps | slice +22.8 and +4.8 ps; top +19.3 and +4.9 ps | met |
+| raw reset's recovery, flat, every slice | no violation | +208.9 ps at the worst slice | met with the synchronizers in pin channel 1, -7.9 ps with them outside it (record 020) | met |
 | slice budgets in R0 and MY | valid at all four positions | flat timing through every interface group at every position passes (integration notes, section Slice budgets) | the same | met |
-| core insertion delay, SS, late derate | at most 595 ps | 524.6 ps (499.6 ps nominal) | 457.0 ps | met |
-| skew over all core flops and SRAM clock pins, both levels | at most 100 ps | 61.9 ps at SS, 38.6 ps at FF | 60.1 ps at SS, 39.4 ps at FF | met |
-| hold cells, both levels, spares left out | under 10% of cell area, at most 389.05 um2 (release 1.1's bound) | 1,670 cells, 123.4 um2, 1.0% | 2,336 cells, 164.4 um2, 1.4% | met |
-| SLVT cells, spares left out | at most 28% | 0.94% | 0.24% | met |
-| static IR drop per rail, levels added | at most 3%, 0.8% in the slice and 2.2% at the top | 2.73% (VDD), 2.07% (VSS); slice 0.68% and 0.46%, top 2.05% and 1.61% | 2.355% (VDD), 1.792% (VSS) at 1.0 GHz, with shares of 1% and 2% | met |
-| power at TT, the sign-off's power corner | reported | 234.7 mW in all, leakage 4.82 mW (slice 49.9 mW, 1.04 mW of leakage) | 213.4 mW, leakage 4.81 mW | estimates |
-| utilization, flat, in the frozen outline, spares included | at most 53.0% | 52.96% | 52.70% | met |
-| spare cells, each level | 1.5% to 2.5% of the level's own cell area, every cell within 25 um of a cluster | slice 1.93%, 21.2 um; top 1.76%, 22.7 um | slice 1.96%, 21.5 um; top 1.79%, 22.8 um | met |
-| outline, pins and macros | release 1.3's | the same outline, every pin at release 1.3's place (floorplan check), macros in the same places | | met |
+| core insertion delay, SS, late derate | at most 595 ps | 422.0 ps (401.9 ps nominal) | 524.6 ps | met |
+| skew over all core flops and SRAM clock pins, both levels | at most 100 ps | 43.3 ps at SS, 30.0 ps at FF | 61.9 ps, 38.6 ps | met |
+| hold cells, both levels, spares left out | under 10% of cell area, at most 389.05 um2 | 2,299 cells, 181.8 um2, 1.5% | 1,670 cells, 123.4 um2, 1.0% | met |
+| SLVT cells, spares left out | at most 28% | 0.02% | 0.94% | met |
+| static IR drop per rail, levels added | at most 3%, 0.8% in the slice and 2.2% at the top | 2.29% (VDD), 1.87% (VSS); slice 0.25% and 0.27%, top 2.04% and 1.60% | 2.73%, 2.07%; slice 0.68% and 0.46% | met |
+| the slice's worst drop | not at a row end of the pin channel | way 1's SRAM clock buffer in the logic region's top row (VDD), a leaf buffer in the east strip (VSS) | at pin channel 1's east row end | met |
+| power at TT, the sign-off's power corner | reported | 233.6 mW in all, leakage 4.80 mW (slice 49.7 mW, 1.03 mW of leakage) | 234.7 mW, leakage 4.82 mW | estimates |
+| utilization, flat, in the frozen outline, spares included | at most 53.0% | 52.29% | 52.96% | met |
+| spare cells, each level | 1.5% to 2.5% of the level's own cell area, every cell within 25 um of a cluster | slice 2.27% (18 clusters), 22.4 um; top 1.80%, 22.8 um | slice 1.93%, 21.2 um; top 1.76%, 22.7 um | met |
+| outline, pins and macros | release 1.3's outline and pins, release 2.0's top macro places | the same outline, every pin at release 1.3's place (floorplan check), the top's macros in their places | the same | met |
 | router violations | none | 0 at both levels | 0 | met |
 | DRC and LVS, sign-off decks | no class of error beyond a stock block's | both levels pass both, on the deck's sample of windows | the same | met, with the windows open below |
-| global-route overflow, `nac_slice` | none | 3,622 after the clock tree | 3,253 | open |
-| global-route overflow, `nac_top` | none | 117 after the clock tree, 915 after the repair's incremental route (run record 021) | not read | open |
 | throughput | 2,000 descriptors per 1,000 cycles (2.2 G descriptors/s) | 2,000 | 2,000 | met |
 | latency, handshake to verdict | at most 12 cycles | 10 (9 inner, 10 outer slices) | 10 | met |
-| coalescing window, check and insert in one cycle at 16 entries | no violation at SS | +3.5 ps flat, no clock-gate enable among its endpoints | +30.2 ps routed at 1.0 GHz | met |
-| scan chains | balanced, per clock domain | 19 core chains of 895 to 896 flops, one fabric chain of 109; spare flops on none | 19 core chains of 891 to 893 flops, one fabric chain of 109 | met |
-| cells, slice, spares left out | 24,000 planned, 8,300 corrected | 8,405 at synthesis, 11,092 routed | 8,338 and 10,999 | met against the corrected size |
-| cells, top level without slices, spares left out | 16,000 planned, about 16,900 corrected | 17,146 at synthesis, 28,278 routed | 16,963 and 28,073 | met against the corrected size |
+| coalescing window, check and insert in one cycle at 16 entries | no violation at SS | +35.4 ps routed, no clock-gate enable among its endpoints | +3.5 ps flat | met |
+| scan chains | balanced, per clock domain | 19 core chains of 895 to 896 flops, one fabric chain of 109; spare flops on none | the same | met |
+| cells, slice, spares left out | 24,000 planned, 8,300 corrected | 8,405 at synthesis, 10,335 routed | 8,405 and 11,092 | met against the corrected size |
+| cells, top level without slices, spares left out | 16,000 planned, about 16,900 corrected | 17,146 at synthesis, 27,054 routed | 17,146 and 28,278 | met against the corrected size |
 
-Figures of release 2.0 are those of run record 020, commit 4e0b530: the sign-off runs, `make targets` and `make spare-check` on that build.
+Figures of release 2.1 are those of run record 023, layout of commit 34b4b40: the sign-off runs, `make targets`, `make window-path` and `make spare-check` on that build.
 The SRAM timing and power views are typical-only, so every slack, power and drop figure is an estimate.
 The flat checks run in the router's timer (run record 009).
-Releases 1.2, 1.1 and 1.0 stand in brief below; their full tables are in their own commits' READMEs.
 
-Open in release 2.0:
+Open in release 2.1:
 
-- The slice's global-route overflow, 3,622 after the clock tree (3,253 at release 1.3), most in the band between bank 1's SRAMs; detailed routing is clean and the slice meets timing, so it stays in `signoff/pending` under the project's own key.
-- The top's global route also overflows, 117 times after the clock tree, 112 of them in the north strip over the inner slices' ends beside the spine, where the spine's registers and repair buffers spill into the strip (run record 021); it stays in `signoff/pending` under the project's own key.
-- The DRC deck reads a sample of 36 of the slice's 121 windows a run; four runs at seeds 1 to 4 read 65 distinct windows of release 2.0's slice with no marker beyond the stock rules, and no run can be asked for the rest (pending, with a reason that starts with `tool:`; the project writes no DRC check of its own to stand in).
-- The cause of the slice's static drop at the pin channels' row ends is not removed: the SRAMs' clock buffers now stand past the row ends, but the reset synchronizers' region in channel 1's top rows pushes way 3's buffer back to one; the drop, 0.68% of the slice's 0.8%, is inside its share, and keeping the region out of the channel (0.36%) broke the raw reset's bound by 7.9 ps (record 020).
-- Margins are thin: flat setup at SS is +3.5 ps, on the window's check into its insertion pointer, with the winner register and the queue within 20 ps, and the flat utilization is 52.96% against 53.0%, about 24 um2 of room.
+- The DRC deck reads a sample of 36 of the slice's 121 windows a run, and no run can be asked for the rest (pending, with a reason that starts with `tool:`; the project writes no DRC check of its own to stand in).
 - Four mutants survive the sign-off's draw, each of them listed before: the sweep's index bit that no port shows (slice), and at the top the queue memory's enable held high, the lookup's read index held (answered by the slice bench, which the top's mutant run cannot use) and the AHB slave's idle term (test plan, section Surviving mutants).
+- No SRAM is clocked ahead of its leaf in the new slice, because one level up would clock it before the slice's earliest flop; the SRAM inputs' hold is closed by buffers instead, so the hold cells grew from 123.4 to 181.8 um2, well inside their bound (run record 023).
 
-## Release 1.3 and earlier
+## Release 2.0 and earlier
 
-Release 1.3 (commit 39d9829, run record 018) is release 1.2's layout at 1.0 GHz with the LLDP punt made in the slice's metal layers from 13 spare gates; it was signed off by a clean-checkout `make signoff` and `signoff run --release` on all four of its configurations.
-Release 1.2 (commit 62ac29a, record 017) added the spare clusters, release 1.1 (commit f25b6e1, record 016) took the hold cells from 778.1 to 167.3 um2, and release 1.0 (commit 4c1bcf6, record 014) was the first sign-off.
+Release 2.0 (commit 4e0b530, run records 019 and 020) ran the block at 1.1 GHz for the first time, with the LLDP punt in the RTL and the RTL fixes of its new period, on release 1.3's floorplan; it was signed off by a clean-checkout `make signoff` and `signoff run --release`.
+Release 1.3 (commit 39d9829, record 018) made the LLDP punt in the slice's metal layers from 13 spare gates, release 1.2 (commit 62ac29a, record 017) added the spare clusters, release 1.1 (commit f25b6e1, record 016) took the hold cells from 778.1 to 167.3 um2, and release 1.0 (commit 4c1bcf6, record 014) was the first sign-off, all at 1.0 GHz.
 Each of these commits stays buildable: check it out into a folder of its own and run `make signoff THREADS=8`, which rebuilds its layouts with the tools of `tools/`.
-Their lock checks now fail against release 2.0's lock, whose limits and bench are those of the new clock, as release 1.0's already did against release 1.1's.
-Release 1.3's base layouts are reproduced exactly from commit 39d9829 at 8 threads (record 017's DEF digests; run record 019 rebuilt them to take the pin table).
+Their lock checks now fail against the current lock wherever its limits or bench changed (releases 1.3 and earlier, whose clock was 1.0 GHz); release 2.0 shares release 2.1's lock.
+Release 2.0's final DEFs are reproduced exactly from commit 4e0b530 at 8 threads, with the digests that run record 020 gives.
 
-The metal-only change scripts (`flow/eco/`, `scripts/eco/`) last ran on release 1.2's layout for release 1.3; each change brings its own make rules, and the next one starts from release 2.0's final databases, rebuilt at 8 threads with the DEF digests that run record 020 gives.
+The metal-only change scripts (`flow/eco/`, `scripts/eco/`) last ran on release 1.2's layout for release 1.3; each change brings its own make rules, and the next one starts from release 2.1's final databases, rebuilt at 8 threads with the DEF digests that the integration notes give.
 
 ## Building and testing
 
@@ -79,9 +73,9 @@ The test command, which CI runs, is
 
     bash .ci/run
 
-It installs the Debian packages it needs and runs `make ci`: synthesis of both levels, the slice through routing and its views, placement of the top, the project's floorplan and scan check with its bad inputs (a pin moved from the release table among them) and with a spare cluster added, the scan stitch's bad inputs, equivalence of the placed slice and of the top's netlist with the RTL, register by register, the four-state unknown-value simulation, `signoff run --early` on both placed levels, and `signoff run --only lock,design,bench,coverage,mutants` on both levels side by side, with the extra benches of the event path, the descriptor ports at a core reset and the port owners.
+It installs the Debian packages it needs and runs `make ci`: synthesis of both levels, the slice through routing and its views, placement of the top, the project's floorplan and scan check with its bad inputs (a pin moved from the release table, a pair of session ways facing away from the logic region and a widened pin channel among them) and with a spare cluster added, the scan stitch's bad inputs, equivalence of the placed slice and of the top's netlist with the RTL, register by register, the four-state unknown-value simulation, `signoff run --early` on both placed levels, and `signoff run --only lock,design,bench,coverage,mutants` on both levels side by side, with the extra benches of the event path, the descriptor ports at a core reset and the port owners.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS at 8 threads, writes the hand-off views to `build/handoff/` (each level's GDS, netlist, SPEF, SDC and DEF, each level's LEF and its Liberty at SS, TT and FF, and the merged block), runs the sign-off command on the slice and then on the top, and then the project's own checks: `make targets` and `targets-bad` (flat timing in both modes at SS and FF, insertion and skew, hold cells, SLVT, utilization, spare area and reach, IR drop summed through both levels and each level's share, clock-path slew), from `tools/simulation.mk` the scan shift flush through every chain of the routed netlists, its bad netlists, a run with a spare cluster added and the four-state run on the routed netlists, from `tools/equivalence.mk` the routed netlists' equivalence, `make views-compare` and `views-compare-bad` (the block's timing views read back against the routed block at each corner), `make spare-check` and `spare-check-bad`, and the floorplan and scan check on the final databases.
+`make signoff` rebuilds both levels from a clean checkout to GDS at 8 threads, writes the hand-off views to `build/handoff/` (each level's GDS, netlist, SPEF, SDC and DEF, each level's LEF and its Liberty at SS, TT and FF, and the merged block), runs the sign-off command on the slice and then on the top, and then the project's own checks: `make targets` and `targets-bad` (flat timing in both modes at SS and FF, insertion and skew, hold cells, SLVT, utilization, spare area and reach, IR drop summed through both levels and each level's share, the place of the slice's worst drop, the global-route overflow of both levels, clock-path slew), from `tools/simulation.mk` the scan shift flush through every chain of the routed netlists, its bad netlists, a run with a spare cluster added and the four-state run on the routed netlists, from `tools/equivalence.mk` the routed netlists' equivalence, `make views-compare` and `views-compare-bad` (the block's timing views read back against the routed block at each corner), `make spare-check` and `spare-check-bad`, and the floorplan and scan check on the final databases.
 It runs outside CI.
 
 Other targets: `make synth-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `final-LEVEL`, `pictures-LEVEL`, `check-floorplan-LEVEL` and `views-LEVEL`, with LEVEL `nac_slice` or `nac_top`, and `handoff`, `window-path` (the coalescing window's worst path), `budgets` (the slice budget tables), `doc-tables RUN=...` (the integration notes' generated tables, named after their run) and `census CENSUS_RUN=...` (the hold-buffer census of the routed block, with `census-bad`).
@@ -103,7 +97,7 @@ Synthesis, place and route, simulation and equivalence run on the team's tools; 
 | `tests/` | the unknown-value simulation, the scan shift flush, and the bad inputs of the project's own checks |
 | `constraints/` | SDC by level, with the mode from the sign-off run or the flow |
 | `flow/` | the layout flow, one Tcl script per stage, with each level's floorplan, power grid and pin table, and in `flow/eco/` the layout steps of a metal-only change |
-| `scripts/` | the floorplan and scan check, the project's own checks of both levels together (`targets/`, with release 2.0's bounds and the figures of earlier releases), the spare check and the spare cluster table, the hold-buffer census (`census/`), the pin table writer, the unit slack table, the count of DRC windows read over several seeds, the stage netlist writer, the bump-point writer, and in `scripts/eco/` the steps of a metal-only change that need no layout tool |
+| `scripts/` | the floorplan and scan check, the project's own checks of both levels together (`targets/`, with release 2.0's bounds and the figures of earlier releases), the spare check and the spare cluster table, the hold-buffer census (`census/`), the pin table writer, the unit slack table, the count of nets across each SRAM column with the overflow by region, the count of DRC windows read over several seeds, the stage netlist writer, the bump-point writer, and in `scripts/eco/` the steps of a metal-only change that need no layout tool |
 | `designs/`, `signoff/` | design files and sign-off configurations of both levels, with the locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | the commands of the team's tools |

@@ -102,5 +102,5 @@ Two bad inputs of the spare and targets checks had to change with the slice's 18
 Not run or still open
 ---------------------
 
-The DRC deck reads a sample of the slice's windows (36 of 121 in the sign-off's run), and ``signoff/pending`` keeps that row with a reason that starts with ``tool:``.
+The DRC deck reads a sample of the slice's windows (36 of 121 a run); the sign-off's run and three more at seeds 2 to 4 (``signoff run --only drc --seed N``, each with its own ``--out``) passed and read 61 distinct windows with no marker beyond the stock rules (``scripts/drc_windows.py``), and ``signoff/pending`` keeps that row with a reason that starts with ``tool:``.
 The SRAM views are typical-only, so every slack, power and drop figure above is an estimate.

@@ -53,7 +53,7 @@ The flat checks run in the router's timer (run record 009).
 
 Open in release 2.1:
 
-- The DRC deck reads a sample of 36 of the slice's 121 windows a run, and no run can be asked for the rest (pending, with a reason that starts with `tool:`; the project writes no DRC check of its own to stand in).
+- The DRC deck reads a sample of 36 of the slice's 121 windows a run; four runs at seeds 1 to 4 read 61 distinct windows of release 2.1's slice with no marker beyond the stock rules, and no run can be asked for the rest (pending, with a reason that starts with `tool:`; the project writes no DRC check of its own to stand in).
 - Four mutants survive the sign-off's draw, each of them listed before: the sweep's index bit that no port shows (slice), and at the top the queue memory's enable held high, the lookup's read index held (answered by the slice bench, which the top's mutant run cannot use) and the AHB slave's idle term (test plan, section Surviving mutants).
 - No SRAM is clocked ahead of its leaf in the new slice, because one level up would clock it before the slice's earliest flop; the SRAM inputs' hold is closed by buffers instead, so the hold cells grew from 123.4 to 181.8 um2, well inside their bound (run record 023).
 

@@ -8,6 +8,12 @@ The sign-off command ran whole on each level, slice first, with ``--record``::
     SIGNOFF PASS nac_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS nac_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+``make signoff`` from a clean checkout of commit facfa4f (the flow of 34b4b40 with this record's first draft and the documents added), with an empty home folder and 8 threads, took 35 minutes; both final DEFs came out with the digests of the working build (``f7464b774f9e...`` and ``87da0a25248c...``), both levels ended SIGNOFF PASS with the record check comparing against the rows of ``runs/signoff.csv``, and every one of the project's own checks passed::
+
+    SIGNOFF PASS nac_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nac_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lock check is not applicable in a checkout that stands alone.
 A first whole run of the slice, before ``--record``, failed only the record check against release 2.0's figures (cell area 1,642.5 against 1,721.3 um2, setup +56.6 against +22.8 ps, wire length 120,150 against 165,220 um), which is the new floorplan's gain; ``runs/signoff.csv`` now holds release 2.1's figures.
 
 Clock tree
@@ -44,8 +50,8 @@ Figures
      - release 2.0
    * - global-route overflow after the tree
      - none
-     - 0 in the slice, 0 at the top
-     - 3,622 and 117
+     - 0 in the slice, 0 at the top, and none after the repair's incremental route (the router wrote no congestion report)
+     - 3,622 and 117; 3,824 and 915 after the repair's route
    * - setup and hold, each level's sign-off
      - no violation
      - slice +56.6 and +5.8 ps, top +37.2 and +5.3 ps
@@ -98,6 +104,8 @@ Figures
 The latency (9 and 10 cycles), the throughput (2,000 descriptors per 1,000 cycles), the scan chains (19 core chains of 895 to 896 flops and one fabric chain of 109) and the surviving mutants (slice 24; top 30, 95 and 108) are those of release 2.0, since the RTL and bench did not change.
 The project's own checks passed on this build: the targets check and its bad inputs, the scan flush of all 20 chains with its bad netlists and a spare cluster, the four-state run on the routed netlists, the routed equivalence of both levels, the views compared with the routed block and their bad inputs, the spare check and its bad inputs, and the floorplan and scan check on the final databases.
 Two bad inputs of the spare and targets checks had to change with the slice's 18 clusters (commit 94cee4a), since five removed clusters left 1.64% and the farthest corner of the core lay within 22.4 um of a cluster.
+
+Release 2.0 was rebuilt from its own commit 4e0b530 in a folder of its own with ``make final THREADS=8`` (3.5 minutes), and both final DEFs came out with the digests of run record 020 (``316ddb95ef51...`` and ``d74351b12966...``).
 
 Not run or still open
 ---------------------

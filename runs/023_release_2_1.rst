@@ -13,7 +13,12 @@ The sign-off command ran whole on each level, slice first, with ``--record``::
     SIGNOFF PASS nac_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS nac_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-The lock check is not applicable in a checkout that stands alone.
+The lock check is not applicable in a checkout that stands alone; it passes in the working checkout, where ``signoff run --release`` then ran on each level, one at a time, on the same layouts::
+
+    SIGNOFF PASS nac_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nac_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 2.1 is therefore signed off by the sign-off command, with the items that ``signoff/pending`` and the README list as open.
 A first whole run of the slice, before ``--record``, failed only the record check against release 2.0's figures (cell area 1,642.5 against 1,721.3 um2, setup +56.6 against +22.8 ps, wire length 120,150 against 165,220 um), which is the new floorplan's gain; ``runs/signoff.csv`` now holds release 2.1's figures.
 
 Clock tree

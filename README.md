@@ -19,6 +19,7 @@ Both levels now route globally after the tree with no overflow, at release 2.0's
 Release 2.1's layout is commit 34b4b40, built at 8 threads.
 The sign-off command ran whole with `--record` on both levels of that build, SIGNOFF PASS on each (28 checks on `nac_slice`, 29 on `nac_top`; run record 023), and every one of the project's own checks passed on it.
 `make signoff` from a clean checkout of commit facfa4f (the flow of 34b4b40 with records and documents added), with an empty home folder and 8 threads, rebuilt both levels byte for byte (the final DEF digests of the integration notes), ended SIGNOFF PASS on `nac_slice` (28 checks) and `nac_top` (29 checks), the record check included, and every own check passed, in 35 minutes.
+`signoff run --release` then passed on both levels of the same layouts in the working checkout (SIGNOFF PASS, 29 checks on `nac_slice` and 30 on `nac_top`, the lock included), so release 2.1 is signed off by the sign-off command.
 
 | target | specification, or release 2.0's bound | release 2.1 | release 2.0 | state |
 |---|---|---|---|---|

@@ -95,6 +95,10 @@ set_input_delay {*}$fabric 0 [get_ports rst_fabric_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_core_n rst_fabric_n}]
 # and no hold check, since each synchronizer releases the reset on its own clock
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
+# the AHB-Lite slave's ready is opened by the fabric reset pin on its release, while the synchronized reset
+# still holds, for the first fabric edge at which a master that shares the reset may start a transfer: time
+# that path as an AHB output, within one fabric period
+set_max_delay $fabric_period -from [get_ports rst_fabric_n] -to [get_ports ahb_hreadyout]
 
 # clock domain crossings
 # the AHB request and its held data cross to the core through two-flop synchronizers: bound the crossing

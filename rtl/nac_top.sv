@@ -304,6 +304,7 @@ module nac_top
     .clk_fabric     (clk_fabric),
     .core_reset_n   (core_reset_n),
     .fabric_reset_n (fabric_reset_n),
+    .fabric_reset_pin_n(rst_fabric_n),
     .test_mode      (test_mode),
     .result_valid   (result_valid),
     .result_data    (result_data),

@@ -45,13 +45,13 @@ set strap_m7_spacing 0.096
 # every M6 pair meets an M7 pair within 2.7 um, which halved the drop from the slices' straps to the mesh
 set strap_m7_pitch 5.4
 # M9 is thin, about 0.4 ohm a square, and no M8 or M9 strap may be wider than 2 um: a dense mesh keeps the
-# drop between the bumps within the top's 2%
+# drop between the bumps within the top's 2.2%
 set mesh_width 2.0
 set mesh_pitch 6.0
 
 # placement
 set port_buffer BUFx4_ASAP7_75t_R
-set async_inputs {rst_core_n rst_fabric_n}
+set async_inputs {rst_core_n}
 set place_density 0.5
 # chains by clock port that hold top flops only: the scan_in and scan_out bits that each takes
 set scan_chains {clk_core {16 17 18} clk_fabric {19}}

@@ -1,6 +1,7 @@
 module nac_ahb_slave (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        bus_reset_n,
   input  logic        test_mode,
 
   input  logic        ahb_hsel,
@@ -50,7 +51,6 @@ module nac_ahb_slave (
   logic        abort;
   logic [15:2] phase_address;
   logic        phase_write;
-  logic        phase_enable;
   logic        phase_clk;
   logic        held_clk;
   logic        read_enable;
@@ -94,9 +94,11 @@ module nac_ahb_slave (
     end
   end
 
-  // the synchronized reset falls at once, so the bus sees no ready in the cycle a reset begins;
-  // the registered ready alone would let the master hand over an address phase that the reset then loses
-  assign ahb_hreadyout = hreadyout_register && reset_n;
+  // the bus side resets from the pin itself, so that it takes an address phase from the first edge after the
+  // release, where a master that shares the reset may start a transfer; the synchronized reset still holds the
+  // handshake for two more edges. The ready falls at once with the synchronized reset, and the pin opens it
+  // again while that reset still holds.
+  assign ahb_hreadyout = hreadyout_register && (reset_n || bus_reset_n);
 
   // transfer state
   assign served = ahb_hsel && ahb_hready && ahb_htrans[1];
@@ -107,7 +109,7 @@ module nac_ahb_slave (
   assign abort = state == STATE_REQUEST && !acknowledge_seen && core_down;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!bus_reset_n) begin
       state <= STATE_IDLE;
       request <= 1'b0;
       hreadyout_register <= 1'b0;
@@ -125,7 +127,7 @@ module nac_ahb_slave (
             ahb_hresp <= 1'b0;
           end else begin
             state <= STATE_IDLE;
-            hreadyout_register <= armed;
+            hreadyout_register <= 1'b1;
             ahb_hresp <= 1'b0;
           end
         end
@@ -160,31 +162,24 @@ module nac_ahb_slave (
         end
         default: begin
           state <= STATE_IDLE;
-          hreadyout_register <= armed;
+          hreadyout_register <= 1'b1;
           ahb_hresp <= 1'b0;
         end
       endcase
     end
   end
 
-  // address phase
-  assign phase_enable = !reset_n || accept;
-
+  // address phase, read only after an accept
   nac_clock_gate u_phase_gate (
     .clk        (clk),
-    .enable     (phase_enable),
+    .enable     (accept),
     .test_enable(test_mode),
     .gated_clk  (phase_clk)
   );
 
   always_ff @(posedge phase_clk) begin
-    if (!reset_n) begin
-      phase_address <= '0;
-      phase_write <= 1'b0;
-    end else begin
-      phase_address <= ahb_haddr[15:2];
-      phase_write <= ahb_hwrite;
-    end
+    phase_address <= ahb_haddr[15:2];
+    phase_write <= ahb_hwrite;
   end
 
   // held words, without reset: they stay stable through a fabric reset until the core

@@ -7,6 +7,7 @@ module nac_spine
   input  logic             clk_fabric,
   input  logic             core_reset_n,
   input  logic             fabric_reset_n,
+  input  logic             fabric_reset_pin_n,
   input  logic             test_mode,
 
   input  logic [3:0]       result_valid,
@@ -249,6 +250,7 @@ module nac_spine
   nac_ahb_slave u_ahb_slave (
     .clk           (clk_fabric),
     .reset_n       (fabric_reset_n),
+    .bus_reset_n   (fabric_reset_pin_n),
     .test_mode     (test_mode),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),

@@ -320,7 +320,7 @@ A register write also lands on the edge that loads its response, and a lookup's 
    * - 1
      - NOFREE: an install found no free slot and changed nothing
    * - 2
-     - ERROR: reserved command or register, ``select`` 3, a stage write to word 3, or the clearing pass has not ended; nothing changed
+     - ERROR: reserved command or register, ``select`` 3 on a slot read, a stage write to word 3, or the clearing pass has not ended; nothing changed
 
 An install computes the four indices of the staged session's key (``port`` and ``mac``) and reads the four ways on one maintenance edge.
 If a valid session of the same key is found, that slot is written.
@@ -364,7 +364,8 @@ Top-level registers
 The register block is reached over the AHB-Lite slave.
 Only word accesses (``ahb_hsize`` = 2) to word-aligned addresses are served; any other access gets an ERROR response and has no effect.
 An address that is not listed gets an ERROR response.
-A read of a write-only register returns 0, and bits not listed read 0 and ignore writes.
+A read of a write-only register returns 0 and sends nothing to a slice, and bits not listed read 0 and ignore writes.
+A core reset clears every register to 0, ``PRESCALE`` excepted.
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +389,7 @@ A read of a write-only register returns 0, and bits not listed read 0 and ignore
    * - 0x000C
      - ``PRESCALE``
      - RW
-     - 15:0 cycles per tick less one; a written value below 4095 is stored as 4095; reset 4095
+     - 15:0 cycles per tick less one; a written value below 4095 is stored as 4095; reset 4095; a write takes effect at once, and a tick that has already counted the new value ends in the next cycle
    * - 0x0010
      - ``TICK``
      - R
@@ -484,7 +485,7 @@ Where requests meet
    * - a new-host event and a pop in the same cycle
      - the room for new-host events (224 entries) is judged on the occupancy before the pop
    * - an event whose key (type, slice, port, MAC) is held in the coalescing window
-     - the event is dropped and counted in ``DUPLICATES``; a reauthentication or expiry event returns its credit
+     - the event is dropped and counted in ``DUPLICATES``, also where the queue has no room for it; a reauthentication or expiry event returns its credit
    * - a duplicate event and the pop of the entry that holds its key, in the same cycle
      - the pop wins: the key leaves the window and the event is queued as a new one
    * - a new-host event at a full event FIFO or at a queue with no unreserved room
@@ -493,7 +494,7 @@ Where requests meet
      - NOFREE, and nothing changes; the host moves one resident to another of its slots with a slot write and installs again
    * - two valid sessions of one key in different ways (only a slot write can make them)
      - the lowest way's session is used
-   * - any AHB access while the core domain is in reset
+   * - any AHB access while the core domain is in reset, including accesses sampled on the first four fabric edges after ``rst_core_n`` rises
      - ERROR response, no effect
    * - a profile or slice access while the clearing pass runs
      - ERROR response, no effect

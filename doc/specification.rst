@@ -136,7 +136,8 @@ Installs place sessions by key.
 The stated load is 512 sessions per slice, half the table.
 Up to that load a random population of sessions is placed by the install command in nearly every case, because a new session fails only when all four of its slots are held.
 An install that finds all four slots held answers NOFREE and changes nothing.
-The host then reads the four residents, moves one of them to another of its own free slots with a slot write (moving that slot's resident first where it has no free slot either), and installs again, so the table holds the stated load in every case.
+The host then reads the four residents, moves one of them to another of its own free slots with a slot write (moving that slot's resident first where it has no free slot either), and installs again, so a random population of the stated load is always held.
+The hash is linear, and the rotations keep bits ``a`` and ``a + 8`` of ``{port, mac}`` (``a`` = 0 to 4) a byte apart in every way, so keys that differ only in such bit pairs have the same four slots, and at most four of them can be held.
 At the stated load one move serves in most cases and two in the rest.
 
 Slice pipeline
@@ -283,7 +284,7 @@ Sweep
 The sweep walks the indices in ascending order, from 0 after a core reset to 255, and starts again, so the events of one pass leave in index order.
 On a maintenance edge it reads the four ways and four timer banks at its index.
 For each way with a valid session it then finds what is due, comparing each enabled deadline ``d`` with the tick count ``t``: ``d`` is due when ``(t - d) mod 2^15`` is below ``2^14``.
-It then writes back, one way per maintenance edge, each way that needs it, and moves to the next index when the last such way is written or when none needs it.
+It then writes back, one way per maintenance edge, each way that needs it, in any order within the index, so the events of one index come in any order, and moves to the next index when the last such way is written or when none needs it.
 
 .. list-table::
    :header-rows: 1
@@ -292,10 +293,10 @@ It then writes back, one way per maintenance edge, each way that needs it, and m
      - write-back
      - event
    * - session deadline due
-     - state unauthorized, both enables cleared; ``notify`` set if no credit is held
+     - state unauthorized, both enables cleared, deadlines kept; ``notify`` set if no credit is held
      - expiry, if a credit is held
    * - reauthentication deadline due, session deadline not due
-     - reauthentication enable cleared, only if a credit is held; the session deadline and its enable are kept
+     - reauthentication enable cleared, only if a credit is held; the deadlines and the session enable are kept
      - reauthentication, if a credit is held
    * - ``notify`` set
      - ``notify`` cleared, only if a credit is held; the timer word is kept
@@ -504,14 +505,14 @@ The fabric clock reaches only the AHB-Lite slave and the fabric side of the sync
 Hold closure
 ~~~~~~~~~~~~
 
-Hold is repaired after the tree on placement estimates and after global routing, with a margin of 6 ps in a slice and 4 ps at the top, and a last time on the extracted parasitics of the routed wires, with a margin of 6 ps in a slice and 3 ps at the top.
+Hold is repaired after the tree on placement estimates and after global routing, with a margin of 6 ps in a slice and 4 ps at the top, and a last time on the extracted parasitics of the routed wires, with a margin of 6 ps at both levels.
 Only hold repair may use the kit's delay cells (``HB1xp67`` to ``HB4xp67`` in RVT), which give about twice the delay of a ``BUFx2`` for the same area.
 Every other step keeps them barred, because they are slow wherever they land, and hold repair leaves 20 ps of setup slack at SS on every path that it lengthens.
 The estimates before routing make the hold paths shorter than the routed wires do, so most chains of hold cells come out of routing with more slack than one of their cells gives.
 A stage after detailed routing takes such surplus cells out.
-It walks each tree of hold cells from its root and takes a cell out where every endpoint that the cell reaches keeps its margin of hold slack at SS and FF (8 ps in a slice, 5 ps at the top) after the delay of the cells already taken out on the way, on the extracted parasitics of the routed layout.
+It walks each tree of hold cells from its root and takes a cell out where every endpoint that the cell reaches keeps its margin of hold slack at SS and FF (8 ps at both levels) after the delay of the cells already taken out on the way, on the extracted parasitics of the routed layout.
 The merged nets are routed again, and the routed repair then mends only the ends that miss its margin, so that it does not pad back what the stage took out.
-The sign-off's own extraction reads a slice's worst hold about 2 ps below the flow's, and flat timing reads hold inside a slice a few ps below the slice's own timing, hence the slice's larger margins.
+The routed repair and the surplus stage keep these margins because the final extraction reads hold below the repair's own at both levels: the sign-off's extraction reads a slice's worst hold about 2 ps below the flow's, flat timing reads hold inside a slice a few ps below the slice's own timing, and at the top the final extraction read a scan input's hold 4.6 ps below the repair's.
 Before that repair, the routed clock tree is evened out against the tree's sink slew, because routed leaf wires can leave sinks over it (a gated leaf of 11 flops in a slice's pin channel reached 84.5 ps at TT against the limit of 60 ps).
 At the top, setup repair before routing aims 20 ps past met timing, because the worst paths, from the event FIFOs into the arbiter, moved by up to 60 ps between global route and the routed layout from one build to the next.
 

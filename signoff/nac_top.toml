@@ -92,6 +92,13 @@ from = ["rst_core_n"]
 to = ["u_slice0.rst_n", "u_slice1.rst_n", "u_slice2.rst_n", "u_slice3.rst_n"]
 reason = "each slice releases the core reset through a synchronizer of its own, which the slice's sign-off run checks"
 
+# ahead of the reset entry, so that it takes the AHB-Lite slave's bus side
+[[crossing]]
+scheme = "other"
+from = ["rst_fabric_n"]
+to = ["u_spine.u_ahb_slave.state", "u_spine.u_ahb_slave.request", "u_spine.u_ahb_slave.hreadyout_register", "u_spine.u_ahb_slave.ahb_hresp"]
+reason = "the AHB-Lite slave's transfer state resets synchronously from the fabric reset pin, so that it takes the first address phase after the release, as a master that shares the reset may start one there; the bus releases that reset after a fabric edge, and the pin is timed into these registers by its input delay and the one core period bound of the reset ports. The master drives IDLE until that edge, so a late release changes no state and only opens the ready one edge later"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_fabric_n"]

@@ -42,7 +42,7 @@ Top-level ports
      - 1
      - async
      - north, centre
-     - fabric domain reset, active low
+     - fabric domain reset, active low, shared with the AHB-Lite master and released after a fabric edge
    * - ``desc<N>_valid``, N = 0 to 3
      - in
      - 1
@@ -498,5 +498,5 @@ Where requests meet
      - ERROR response, no effect
    * - a profile or slice access while the clearing pass runs
      - ERROR response, no effect
-   * - any AHB transfer while the fabric domain is in reset
-     - not accepted: ``ahb_hreadyout`` is low until the reset has ended and any handshake in progress has finished
+   * - any AHB transfer while ``rst_fabric_n`` is low, and the first transfers after its release
+     - not accepted while the pin is low: ``ahb_hreadyout`` is low at every fabric edge inside the reset and at the first edge after the release. Every address phase is taken from that first edge on. IDLE and BUSY get a zero-wait OKAY, and a served transfer waits in its data phase until a handshake that the reset cut off has finished, and is then carried out

@@ -427,7 +427,8 @@ Resets
 Each reset has a synchronizer for each level and domain that uses it: asynchronous assertion, release on the second clock edge.
 From release 2.0 each slice has a second synchronizer of its core reset beside its south pins, whose output only gates ``desc_ready``, so that the port is low from the moment the reset is asserted without a path through the main synchronizer's buffer tree.
 The slice's ready register is cleared by the main synchronized reset and set again only after the clearing pass, so the two synchronizers need not release on the same edge.
-Those synchronizer flops are the only flops with an asynchronous reset; every other flop resets synchronously from the synchronized reset, because the kit has no scan flop with an asynchronous reset.
+Those synchronizer flops are the only flops with an asynchronous reset, because the kit has no scan flop with an asynchronous reset.
+Every other flop resets synchronously from the synchronized reset, except the AHB-Lite slave's transfer state, which resets synchronously from ``rst_fabric_n`` itself.
 
 .. list-table::
    :header-rows: 1
@@ -440,7 +441,7 @@ Those synchronizer flops are the only flops with an asynchronous reset; every ot
      - core domain of the top and all four slices: pipelines, FIFOs, window, queue pointers, counters and registers; then the clearing pass. ``desc<N>_ready`` and ``verdict<N>_valid`` are low, and AHB accesses end with ERROR
    * - ``rst_fabric_n``
      - 20 ns
-     - the AHB slave: ``ahb_hreadyout`` low, no transfer accepted, ``irq`` low
+     - the AHB slave: ``ahb_hreadyout`` low, no transfer accepted, ``irq`` low; address phases are taken again from the first fabric edge after the release
    * - both
      - 20 ns
      - as both rows above
@@ -448,7 +449,12 @@ Those synchronizer flops are the only flops with an asynchronous reset; every ot
 20 ns is 22 core cycles at 0.909 ns (20 at 1.0 GHz) and 8 fabric cycles.
 It covers the two-flop synchronizers of both domains, the pipeline of each level, and the four-phase handshake, whose held words are not reset.
 The longest answer of the register block, a slice command of about 16 cycles, ends within a fabric reset of that length, so the slave, which arms after its reset on seeing the acknowledge low, never takes an old answer for a new transfer.
-``ahb_hreadyout`` falls with the synchronized fabric reset itself, so no transfer is handed over on an edge inside the reset; a transfer whose data phase is under way when the fabric reset starts is abandoned together with the master, which shares that reset.
+The AHB-Lite master shares ``rst_fabric_n``, drives IDLE while it is low and may start a transfer in the first cycle after its release, which follows a fabric edge as the bus protocol requires.
+The slave's transfer state, ready and response therefore reset from the pin, and the slave takes every address phase from the first fabric edge after the release, two edges before its synchronized reset lets go.
+``ahb_hreadyout`` falls at once with the synchronized reset, so it is low at every fabric edge inside the reset, and it is low at the first edge after the release, from which IDLE and BUSY transfers get a zero-wait OKAY.
+A served transfer taken before the handshake is armed waits in its data phase until the synchronizers have settled and the acknowledge has been seen low, and then crosses to the core domain as usual.
+A release that misses the fabric edge only opens the ready one edge later, because the master drives IDLE until that edge.
+A transfer whose data phase is under way when the fabric reset starts is abandoned together with the master.
 
 Scan and clock gating
 ---------------------

@@ -93,11 +93,13 @@ set_input_delay {*}$fabric 0 [get_ports rst_fabric_n]
 # each reset is asserted at any time and released through a synchronizer in every domain and slice:
 # bound the wire to the asynchronous pins to one core period
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_core_n rst_fabric_n}]
-# and no hold check, since each synchronizer releases the reset on its own clock
-set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
-# the AHB-Lite slave's ready is opened by the fabric reset pin on its release, while the synchronized reset
-# still holds, for the first fabric edge at which a master that shares the reset may start a transfer: time
-# that path as an AHB output, within one fabric period
+# and no hold check into the synchronizers, since each releases the reset on its own clock; the fabric reset
+# also resets the AHB-Lite slave's transfer state synchronously, and that path keeps its hold check
+set_false_path -hold -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_fabric_n] -to [all_registers -async_pins]
+# the fabric reset pin also gates the slave's ready, which falls as soon as the reset is asserted: bound that
+# path as an AHB output, within one fabric period, since the one core period above leaves no room for the
+# output's delay
 set_max_delay $fabric_period -from [get_ports rst_fabric_n] -to [get_ports ahb_hreadyout]
 
 # clock domain crossings

@@ -64,9 +64,11 @@ module nac_ahb_slave (
     .sync_out(acknowledge_seen)
   );
 
+  // the core reset's level runs through the fabric reset, so that a transfer taken on the first edges
+  // after a fabric release is judged by the core reset as it stands
   nac_sync u_core_reset_sync (
     .clk     (clk),
-    .reset_n (reset_n),
+    .reset_n (1'b1),
     .async_in(core_reset_n),
     .sync_out(core_active)
   );
@@ -78,9 +80,9 @@ module nac_ahb_slave (
     .sync_out(irq)
   );
 
-  // after a reset the synchronizers show 0 for two cycles. A transfer starts only once the
+  // after a reset the acknowledge's synchronizer shows 0 for two cycles. A transfer starts only once the
   // acknowledge has been seen low after that, so a handshake in progress ends first.
-  assign core_down = settle[1] && !core_active;
+  assign core_down = !core_active;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -92,7 +92,7 @@ Runs are named by the bench's plusargs (``+test=NAME``); the test plan of the be
    * - 16
      - The AHB ready was a register with a synchronous reset, so on the first fabric edge of a reset it still read high; the master handed over an address phase that the reset then lost, and its data phase later ended OKAY without effect.
      - medium
-     - The ready is gated by the synchronized fabric reset, which falls at once.
+     - The ready is gated by the synchronized fabric reset, which falls at once, and by the pin while that reset still holds after a release.
      - every run: ``ahb_hreadyout`` low at every fabric edge inside a fabric reset (seen to fail on the previous RTL in ``reset_fabric`` and ``reset_cross``)
    * - 17
      - After a fabric reset the slave arms on seeing the acknowledge low, which also holds while the core is still busy with a transfer taken before the reset; an answer later than the reset would be taken for the next transfer.
@@ -315,3 +315,39 @@ The plan for release 2.1 (a new floorplan of the slice inside its frozen outline
      - medium
      - Every candidate is compared on the slice's cell area at global route, taps and spares included, against release 2.0's plus about 6 um2; room may be made by moving the spares toward the 1.5% floor while the 25 um reach holds.
      - the slice's cell area of each candidate in the run record; the targets check's utilization
+
+AHB-Lite slave after a fabric reset
+-----------------------------------
+
+The change of the AHB-Lite slave's reset (release 2.1.1: the bus side resets from ``rst_fabric_n`` itself and takes every address phase from the first fabric edge after the release) was reviewed by reading the requirements, the specification, the interface manual and the changed RTL and constraints, by simulating the block with a bench of the review's own around both resets, and by timing the routed top at FF with the reset ports' hold exception lifted.
+Three faults were shown, and a set of statements that the change had left stale; the design and the documents were fixed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 22 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 49
+     - Both resets low, ``rst_fabric_n`` released first and ``rst_core_n`` 5 ns later: a write of ``CONTROL`` taken at the second fabric edge after the fabric release, while the core pin is still low, waits for the handshake to arm and is then carried out and answered OKAY, because the slave's copy of the core reset was cleared by the fabric reset and masked until it settled. The interface manual answers ERROR to any access while the core domain is in reset.
+     - medium
+     - The slave's synchronizer of the core reset is not cleared by the fabric reset, and the core reset is judged from it without a mask.
+     - a bench of the review's own, both resets with the core pin released 0 to 6.5 ns after the fabric pin and a write taken at each of the first three edges (ERROR while the core pin is low); the top-level testbench's ``reset_cross``
+   * - 50
+     - The core reset row of the interface manual gave four fabric edges after ``rst_core_n`` rises on which an access still ends with ERROR. Released 50 ps after a fabric edge, the core domain's synchronizer lets go before the next edge and the slave sees it two edges later, so a write taken at the third or fourth edge is carried out.
+     - low
+     - The row gives the first two edges, and the third where the core domain's synchronizer releases after the first of them.
+     - the review's bench, a core reset alone released at five offsets in the fabric cycle with a write taken at each of the first six edges
+   * - 51
+     - The hold exception of the reset ports also covered the fabric pin's new synchronous path into the slave's transfer state, so a release taken on the edge before it (a lost hold race) would open the ready at the first edge after the release, which the documents and the top-level testbench forbid; neither the flow nor the sign-off checked it (+24.4 ps at FF with the exception lifted).
+     - low
+     - The fabric reset's hold exception covers the synchronizers' asynchronous pins only.
+     - the top's sign-off timing, which then times hold from ``rst_fabric_n`` into the slave's transfer state
+   * - 52
+     - Stale statements: the integration notes had both resets released synchronously inside the block, the port table gave ``rst_fabric_n`` as asynchronous only, the specification had every other flop reset from the synchronized reset (the slave's address phase now has none), this table's row 16 named the synchronized reset alone, the constraints' comment had the pin open the ready on its release, and the test plan of the AHB-Lite bench quoted the old row of the interface manual.
+     - low
+     - Each statement is written again to say what the design does.
+     - none needed

@@ -78,7 +78,9 @@ These figures take the SRAMs at 3.3, 2.2 and 5.5 mW (session way, timer bank or 
 Resets and test
 ---------------
 
-``rst_core_n`` and ``rst_fabric_n`` are asserted asynchronously and released synchronously inside the block; each needs the minimum length given in the specification (section Resets).
+``rst_core_n`` and ``rst_fabric_n`` are asserted asynchronously, and each needs the minimum length given in the specification (section Resets).
+``rst_core_n`` is released synchronously inside the block.
+``rst_fabric_n`` is shared with the AHB-Lite master and must be released after a fabric clock edge, as the bus protocol requires, because the slave takes address phases from the next edge on (its input delay is 0 against the mean fabric clock arrival at the port registers).
 In mode ``shift``, ``scan_en`` and ``test_mode`` are held at 1; in mode ``func`` both are 0.
 The 20 scan chains are flushed through the routed netlists by the project's own shift simulation.
 Chains 0 to 15 each begin with a segment of top-level core flops and go on through one chain of a slice, so a chain's length, and whether its output is inverted from its input, is that of the whole path.

@@ -40,7 +40,7 @@ Top-level ports
    * - ``rst_fabric_n``
      - in
      - 1
-     - async
+     - async assertion, fabric release
      - north, centre
      - fabric domain reset, active low, shared with the AHB-Lite master and released after a fabric edge
    * - ``desc<N>_valid``, N = 0 to 3
@@ -494,7 +494,7 @@ Where requests meet
      - NOFREE, and nothing changes; the host moves one resident to another of its slots with a slot write and installs again
    * - two valid sessions of one key in different ways (only a slot write can make them)
      - the lowest way's session is used
-   * - any AHB access while the core domain is in reset, including accesses sampled on the first four fabric edges after ``rst_core_n`` rises
+   * - any AHB access while the core domain is in reset, including accesses sampled on the first two fabric edges after ``rst_core_n`` rises, and on the third where the core domain's synchronizer releases after the first of them
      - ERROR response, no effect
    * - a profile or slice access while the clearing pass runs
      - ERROR response, no effect

@@ -428,7 +428,8 @@ Each reset has a synchronizer for each level and domain that uses it: asynchrono
 From release 2.0 each slice has a second synchronizer of its core reset beside its south pins, whose output only gates ``desc_ready``, so that the port is low from the moment the reset is asserted without a path through the main synchronizer's buffer tree.
 The slice's ready register is cleared by the main synchronized reset and set again only after the clearing pass, so the two synchronizers need not release on the same edge.
 Those synchronizer flops are the only flops with an asynchronous reset, because the kit has no scan flop with an asynchronous reset.
-Every other flop resets synchronously from the synchronized reset, except the AHB-Lite slave's transfer state, which resets synchronously from ``rst_fabric_n`` itself.
+Every other flop with a reset takes it synchronously from the synchronized reset, except the AHB-Lite slave's transfer state, which resets synchronously from ``rst_fabric_n`` itself.
+Registers that only hold data, such as the held words of the four-phase handshake and the slave's address phase, have no reset.
 
 .. list-table::
    :header-rows: 1
@@ -453,6 +454,7 @@ The AHB-Lite master shares ``rst_fabric_n``, drives IDLE while it is low and may
 The slave's transfer state, ready and response therefore reset from the pin, and the slave takes every address phase from the first fabric edge after the release, two edges before its synchronized reset lets go.
 ``ahb_hreadyout`` falls at once with the synchronized reset, so it is low at every fabric edge inside the reset, and it is low at the first edge after the release, from which IDLE and BUSY transfers get a zero-wait OKAY.
 A served transfer taken before the handshake is armed waits in its data phase until the synchronizers have settled and the acknowledge has been seen low, and then crosses to the core domain as usual.
+The slave's copy of the synchronized core reset is not cleared by the fabric reset, so a transfer taken on the first edges after a fabric release while the core domain is in reset ends with ERROR.
 A release that misses the fabric edge only opens the ready one edge later, because the master drives IDLE until that edge.
 A transfer whose data phase is under way when the fabric reset starts is abandoned together with the master.
 

@@ -335,12 +335,12 @@ Three faults were shown, and a set of statements that the change had left stale;
      - Both resets low, ``rst_fabric_n`` released first and ``rst_core_n`` 5 ns later: a write of ``CONTROL`` taken at the second fabric edge after the fabric release, while the core pin is still low, waits for the handshake to arm and is then carried out and answered OKAY, because the slave's copy of the core reset was cleared by the fabric reset and masked until it settled. The interface manual answers ERROR to any access while the core domain is in reset.
      - medium
      - The slave's synchronizer of the core reset is not cleared by the fabric reset, and the core reset is judged from it without a mask.
-     - a bench of the review's own, both resets with the core pin released 0 to 6.5 ns after the fabric pin and a write taken at each of the first three edges (ERROR while the core pin is low); the top-level testbench's ``reset_cross``
+     - ``nac_ahb_tb`` ``core_held``: both resets, the core pin released 0 to 7.5 ns after the fabric pin, and a write taken at each of the first three edges (ERROR and no effect while the core pin is low; seen to fail on the first form of the change)
    * - 50
      - The core reset row of the interface manual gave four fabric edges after ``rst_core_n`` rises on which an access still ends with ERROR. Released 50 ps after a fabric edge, the core domain's synchronizer lets go before the next edge and the slave sees it two edges later, so a write taken at the third or fourth edge is carried out.
      - low
      - The row gives the first two edges, and the third where the core domain's synchronizer releases after the first of them.
-     - the review's bench, a core reset alone released at five offsets in the fabric cycle with a write taken at each of the first six edges
+     - ``nac_ahb_tb`` ``core_release``: a core reset alone released at five offsets in the fabric cycle, with a write taken at each of the first four edges
    * - 51
      - The hold exception of the reset ports also covered the fabric pin's new synchronous path into the slave's transfer state, so a release taken on the edge before it (a lost hold race) would open the ready at the first edge after the release, which the documents and the top-level testbench forbid; neither the flow nor the sign-off checked it (+24.4 ps at FF with the exception lifted).
      - low

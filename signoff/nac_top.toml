@@ -138,12 +138,13 @@ files = ["tb/port/nac_port_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=reset_ready", "+test=owner"]
 
-# the AHB-Lite slave on a bus shared with other slaves, in the first fabric cycles after a fabric reset
+# the AHB-Lite slave on a bus shared with other slaves, in the first fabric cycles after a fabric reset and
+# around a core reset
 [[extra_bench]]
 top = "nac_ahb_tb"
 files = ["tb/ahb/nac_ahb_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=write_after_release", "+test=read_after_release", "+test=idle_first_edge", "+test=idle_second_edge", "+test=idle_after_abandon"]
+plusargs = ["+test=write_after_release", "+test=read_after_release", "+test=idle_first_edge", "+test=idle_second_edge", "+test=idle_after_abandon", "+test=core_held", "+test=core_release"]
 
 [[allow]]
 what = "unread_input"

@@ -15,6 +15,7 @@ module nac_ahb_tb;
 
   // spine registers
   localparam bit [15:0] ADDRESS_ID = 16'h0000;
+  localparam bit [15:0] ADDRESS_CONTROL = 16'h0004;
   localparam bit [15:0] ADDRESS_STATUS = 16'h0008;
   localparam bit [15:0] ADDRESS_PRESCALE = 16'h000C;
   localparam bit [15:0] ADDRESS_TICK = 16'h0010;
@@ -29,12 +30,19 @@ module nac_ahb_tb;
   localparam longint FIRST_READY = 514;
   // eight fabric periods of 2.506 ns, so every fabric reset is low for at least 20 ns
   localparam int RESET_EDGES = 8;
+  localparam int FABRIC_PERIOD_PS = 2506;
   localparam int TRANSFER_LIMIT = 200;
   localparam int TRIALS = 4;
   localparam int IDLE_COUNT = 6;
   localparam int SETTLE_EDGES = 20;
   localparam realtime DRIVE_DELAY = 0.1;
   localparam realtime WATCHDOG_NS = 50_000.0;
+
+  // core reset runs
+  localparam int HELD_DELAY_PS [5] = '{0, 2000, 4500, 7000, 7500};
+  localparam int HELD_EDGES = 3;
+  localparam int RELEASE_OFFSETS = 5;
+  localparam int RELEASE_EDGES = 4;
 
   // clocks and resets
 
@@ -159,6 +167,7 @@ module nac_ahb_tb;
   bit ready_at_edge;
   bit response_at_edge;
   bit [31:0] read_data_at_edge;
+  bit core_reset_at_edge;
 
   bit phase_open = 0;
   bit error_pending = 0;
@@ -260,6 +269,7 @@ module nac_ahb_tb;
     ready_at_edge = ahb_hready === 1'b1;
     response_at_edge = ahb_hresp === 1'b1;
     read_data_at_edge = ahb_hrdata;
+    core_reset_at_edge = rst_core_n !== 1'b1;
     if (rst_fabric_n !== 1'b1) begin
       reset_edges++;
       if (ahb_hreadyout !== 1'b0)
@@ -482,6 +492,34 @@ module nac_ahb_tb;
     expect_word(ADDRESS_ID, IDENTITY, "start-up");
   endtask
 
+  // core resets
+
+  // a write for e1 is driven 100 ps after the release rather than after an edge
+  task automatic control_write(int release_edge, output transfer_t write, output bit found, output bit core_low);
+    if (release_edge == 1) #(DRIVE_DELAY);
+    else wait_fabric(release_edge - 1);
+    drive_address(1, NONSEQ, 1, ADDRESS_CONTROL);
+    wait_ready();
+    core_low = core_reset_at_edge;
+    drive_address(0, IDLE, 0, 0);
+    ahb_hwdata = 32'd1;
+    wait_ready();
+
+    found = find_taken(release_edge, write) && write.trans == NONSEQ && write.address == ADDRESS_CONTROL;
+    if (!found) fail($sformatf("CONTROL write driven for e%0d was not taken there", release_edge));
+  endtask
+
+  // a fresh core reset starts a clearing pass, which the first STATUS read after the reset must show
+  task automatic wait_clearing_pass();
+    bit [31:0] data;
+    while (rst_core_n !== 1'b1) next_edge();
+    wait_fabric(4);
+    read_word(ADDRESS_STATUS, data);
+    if (!data[0]) fail($sformatf("STATUS %h shows no clearing pass after the core reset", data));
+    for (int polls = 0; polls < 100 && data[0]; polls++) read_word(ADDRESS_STATUS, data);
+    if (data[0]) fail("STATUS still shows the clearing pass 100 reads after the core reset");
+  endtask
+
   // tests
 
   task automatic test_write_after_release();
@@ -661,6 +699,113 @@ module nac_ahb_tb;
     end
   endtask
 
+  // both resets, with rst_core_n released 0 to 7.5 ns after rst_fabric_n and a CONTROL write taken at e1, e2 or e3
+  task automatic test_core_held();
+    int judged;
+    int noted;
+    judged = 0;
+    noted = 0;
+    for (int release_edge = 1; release_edge <= HELD_EDGES; release_edge++) begin
+      for (int trial = 0; trial < TRIALS; trial++) begin
+        int delay_ps;
+        bit found;
+        bit core_low;
+        bit [31:0] data;
+        transfer_t write;
+        delay_ps = HELD_DELAY_PS[trial] + random_below(HELD_DELAY_PS[trial + 1] - HELD_DELAY_PS[trial] + 1);
+        wait_fabric(random_below(8));
+
+        next_edge();
+        rst_core_n = 0;
+        fabric_reset(0, 16'(random_word()));
+        fork
+          begin
+            #(delay_ps / 1000.0);
+            rst_core_n = 1;
+          end
+        join_none
+        control_write(release_edge, write, found, core_low);
+        wait_clearing_pass();
+        read_word(ADDRESS_CONTROL, data);
+
+        if (!found) continue;
+        if (core_low) begin
+          judged++;
+          if (!write.error)
+            fail($sformatf("%s with rst_core_n low (released %0.3f ns after rst_fabric_n) ended OKAY at %s",
+                           describe(write), delay_ps / 1000.0, edge_name(write.ended)));
+          if (data !== 32'd0)
+            fail($sformatf("CONTROL reads %h after the clearing pass, after the %s with rst_core_n low ended %s",
+                           data, describe(write), response_name(write.error)));
+        end else begin
+          noted++;
+          $display("note: %s, rst_core_n released %0.3f ns after rst_fabric_n: %s at %s, CONTROL reads %h",
+                   describe(write), delay_ps / 1000.0, response_name(write.error), edge_name(write.ended), data);
+        end
+      end
+    end
+    $display("%s: %0d writes taken with rst_core_n low judged, %0d after its release noted", test_name, judged,
+             noted);
+  endtask
+
+  // a core reset alone, released at five offsets in the fabric cycle, and a CONTROL write taken at e1 to e4
+  task automatic test_core_release();
+    int judged;
+    int noted;
+    judged = 0;
+    noted = 0;
+    for (int step = 0; step < RELEASE_OFFSETS; step++) begin
+      for (int release_edge = 1; release_edge <= RELEASE_EDGES; release_edge++) begin
+        int offset_ps;
+        bit late;
+        bit found;
+        bit core_low;
+        bit [31:0] data;
+        transfer_t write;
+        offset_ps = 50 + 500 * step + random_below(101);
+        // the core domain's synchronizer lets go more than a core period after the pin, so it is sure to miss e1
+        // only where e1 comes sooner than that
+        late = real'(FABRIC_PERIOD_PS - offset_ps) < core_period * 1000.0;
+        wait_fabric(random_below(8));
+
+        @(sampled);
+        #(offset_ps / 1000.0);
+        rst_core_n = 0;
+        repeat (RESET_EDGES) @(sampled);
+        #(offset_ps / 1000.0);
+        rst_core_n = 1;
+        release_mark = fabric_edges;
+        control_write(release_edge, write, found, core_low);
+        wait_clearing_pass();
+        read_word(ADDRESS_CONTROL, data);
+
+        if (!found) continue;
+        if (release_edge <= 2 || (release_edge == 3 && late)) begin
+          judged++;
+          if (!write.error)
+            fail($sformatf("%s, rst_core_n released %0d ps after a fabric edge, ended OKAY at %s", describe(write),
+                           offset_ps, edge_name(write.ended)));
+          if (data !== 32'd0)
+            fail($sformatf("CONTROL reads %h after the clearing pass, after the %s ended %s", data,
+                           describe(write), response_name(write.error)));
+        end else if (release_edge >= 4) begin
+          judged++;
+          if (write.error)
+            fail($sformatf("%s, rst_core_n released %0d ps after a fabric edge, ended with ERROR at %s",
+                           describe(write), offset_ps, edge_name(write.ended)));
+          if (data !== 32'd1)
+            fail($sformatf("CONTROL reads %h after the clearing pass, after the %s ended %s", data,
+                           describe(write), response_name(write.error)));
+        end else begin
+          noted++;
+          $display("note: %s, rst_core_n released %0d ps after a fabric edge: %s at %s, CONTROL reads %h",
+                   describe(write), offset_ps, response_name(write.error), edge_name(write.ended), data);
+        end
+      end
+    end
+    $display("%s: %0d writes judged, %0d at e3 with an early release noted", test_name, judged, noted);
+  endtask
+
   // run
 
   task automatic finish_run();
@@ -688,6 +833,8 @@ module nac_ahb_tb;
       "idle_first_edge": test_idle(1);
       "idle_second_edge": test_idle(2);
       "idle_after_abandon": test_idle_after_abandon();
+      "core_held": test_core_held();
+      "core_release": test_core_release();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -142,6 +142,15 @@ if {$verdict_count != 4 * 33} {
 }
 puts [format "verdict registers: %d in the north strip from %.1f to %.1f um" $verdict_count [expr {$verdict_west / double($dbu)}] [expr {$verdict_east / double($dbu)}]]
 
+# the nets between the spine's two sides cross the queue on M6 and above its north edge on M2 and M4, and they
+# gather at that end, near the north pins and the window; a soft blockage over the first rows above the queue's
+# halo leaves those rows' wiring to them
+set queue_box [[$block findInst [lindex $queues 0]] getBBox]
+set halo [expr {round($macro_halo * $dbu)}]
+set blockage [odb::dbBlockage_create $block [expr {[$queue_box xMin] - $halo}] [expr {[$queue_box yMax] + $halo}] \
+  [expr {[$queue_box xMax] + $halo}] [expr {[$queue_box yMax] + $halo + round($queue_north_band * $dbu)}]]
+$blockage setSoft
+
 # the strips over the slices have only M2 and M4 for wires along them, beside the clock trunk and the buses to
 # the outer slices, so the spine's own logic is kept from spreading into them: soft blockages there keep global
 # placement out and leave the rows to the trunk, the port and repair buffers and the spare clusters

@@ -9,6 +9,8 @@ set slice_channel 10.584
 # least room between the profile copies' pin edges and the queue
 set spine_pin_channel 6.0
 set macro_halo 2.0
+# rows above the queue's north halo kept for the wires that cross the spine (um)
+set queue_north_band 4.0
 set macro_y_step 2.16
 set width_step 0.432
 

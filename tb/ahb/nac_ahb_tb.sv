@@ -812,8 +812,9 @@ module nac_ahb_tb;
     string counts;
     counts = $sformatf("%0d fabric resets, %0d edges inside them, %0d served transfers, %0d IDLEs", fabric_resets,
                        reset_edges, served, idles);
+    $display("%s seed %0d: %s", test_name, seed, counts);
     if (failures == 0) begin
-      $display("BENCH PASS %s seed %0d: %s", test_name, seed, counts);
+      $display("BENCH PASS");
       $finish;
     end else begin
       $display("BENCH FAIL %s seed %0d: %0d mismatches, %s", test_name, seed, failures, counts);

@@ -224,6 +224,8 @@ module xcheck_tb;
     rst_fabric_n = 1'b1;
     @(posedge clk_fabric);
 
+    // the first access after both releases still sees the core reset through the fabric side's synchronizer
+    read_word(ADDRESS_ID, word, 1'b1);
     read_word(ADDRESS_ID, word);
     if (word !== IDENTITY) $error("xcheck: ID reads %h", word);
 

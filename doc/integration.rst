@@ -44,7 +44,7 @@ Clocks
 The core clock enters at ``clk_core`` and the fabric clock at ``clk_fabric``, both at the middle of the north edge.
 From release 2.0 the core clock runs at 1.1 GHz (0.909 ns at SS); the fabric clock stays at 400 MHz and scan shift at 100 MHz.
 The port budgets (400 ps in and 500 ps out on the core clock, 1.0 ns in and 1.1 ns out on the fabric clock) are the neighbours' own delays and did not change with the period, so the block keeps 479 ps from a descriptor pin to its first register and 379 ps from a verdict register's clock to its pin.
-They count from the mean clock arrival at the port registers, so the chip balances its clock tree to these arrivals, taken from the sign-off of run record 023:
+They count from the mean clock arrival at the port registers, so the chip balances its clock tree to these arrivals, taken from the sign-off of run record 024:
 
 .. list-table::
    :header-rows: 1
@@ -54,15 +54,15 @@ They count from the mean clock arrival at the port registers, so the chip balanc
      - TT
      - FF
    * - ``core_clk``, mean arrival at the port registers
-     - 383 ps
-     - 285 ps
-     - 230 ps
+     - 401 ps
+     - 297 ps
+     - 239 ps
    * - ``fabric_clk``, mean arrival at the port registers
-     - 145 ps
-     - 103 ps
-     - 81 ps
+     - 135 ps
+     - 96 ps
+     - 75 ps
 
-The latest core clock pin is reached 402 ps after ``clk_core`` at SS without derates (422 ps with the 5% late derate), and the spread over every core flop and SRAM clock pin of both levels is 43 ps at SS and 30 ps at FF (run record 023).
+The latest core clock pin is reached 424 ps after ``clk_core`` at SS without derates (445 ps with the 5% late derate), and the spread over every core flop and SRAM clock pin of both levels is 46 ps at SS and 31 ps at FF (run record 024).
 The slice budgets below give each slice's clock latency at every corner.
 In mode ``shift`` both clocks run at 10 ns through the same ports.
 
@@ -116,7 +116,7 @@ It reconnects spares by their pins, since the spares' own places are fixed.
 Its start is each level's final database, ``build/LEVEL/final/final.odb``, written after the stage that takes out surplus hold cells and repairs the routed layout, and after fill.
 That database is rebuilt exactly from the release commit by ``make final`` on a clean checkout with ``THREADS=8``: the router's results repeat only at a fixed thread count, and a build at another count is another layout.
 The sign-off of a later change compares its base layers, fill included, against that rebuilt database.
-Release 2.1's final DEFs, written by that rebuild of its layout commit 34b4b40, have these SHA-256 digests, and a later change must stop unless its base has them:
+Release 2.1.1's final DEFs, written by that rebuild of its layout commit b882581, have these SHA-256 digests, and a later change must stop unless its base has them (the slice's is release 2.1's, whose slice did not change):
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +126,7 @@ Release 2.1's final DEFs, written by that rebuild of its layout commit 34b4b40, 
    * - ``build/nac_slice/final/final.def``
      - ``f7464b774f9e0006cd4c822983fa46068bf636e7d209243a568e476dd8d616fe``
    * - ``build/nac_top/final/final.def``
-     - ``87da0a25248c3ec5c86bcfcf7cdc3cbb2ab5d59a53b80eb1ba22a2921055ca9e``
+     - ``f4d3b134e6c802c7d1faa80892dc89ab80ef0d069198199881291fd54361b0bf``
 
 The table below lists every spare of both levels with its place and tie net, written by the spare check from the final databases of the run that it names.
 
@@ -137,4 +137,6 @@ Metal-only changes of earlier releases
 
 Release 1.3 made the LLDP punt of policy row 2 in the slice's metal layers, on release 1.2's layout, from 13 spare gates of two clusters (run record 018).
 Release 2.0 is a new layout of every layer that carries the change in its RTL, so its spares are all free again.
-Release 2.1 is again a new layout of every layer, with the RTL of release 2.0 and a new slice floorplan, so the next metal-only change starts from release 2.1's final databases.
+Release 2.1 is again a new layout of every layer, with the RTL of release 2.0 and a new slice floorplan.
+Release 2.1.1 changes the top's RTL in the AHB-Lite slave and lays the top out again, with release 2.1's slice unchanged to its final DEF, so the next metal-only change starts from release 2.1.1's final databases.
+The scripts of release 1.3's change (``flow/eco/``, ``scripts/eco/``) stay in the tree outside the build and CI; they run with the make rules of commit 39d9829, on release 1.2's layout.

@@ -660,6 +660,61 @@ The top's cell area includes the slices' cells.
      - 0
      - 5,117.3 (without slices)
      - 27,054
+   * - 024
+     - ff94a76
+     - ``nac_top``, first form of the AHB-Lite slave's change; the flow's own final figures
+     - final
+     - +31.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - not read
+     - 27,415
+   * - 024
+     - 7e838d9
+     - ``nac_top``, second form of the change; the flow's own final figures
+     - final
+     - +31.6
+     - 0
+     - +6.4
+     - 6
+     - 0
+     - not read
+     - 27,736
+   * - 024
+     - trial, not kept
+     - ``nac_top``, each slice's event FIFO held to its side of the queue by a placement region
+     - global route
+     - not read
+     - not read
+     - not read
+     - 53,959
+     - not run
+     - not read
+     - not read
+   * - 024
+     - b882581
+     - ``nac_slice``, release 2.1.1 (release 2.1's layout, unchanged); whole sign-off, SIGNOFF PASS
+     - final
+     - +56.6
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 1,642.5
+     - 10,335
+   * - 024
+     - b882581
+     - ``nac_top``, release 2.1.1; whole sign-off with ``--record``, SIGNOFF PASS; flat setup +32.5, hold +6.2
+     - final
+     - +47.1
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 5,096.1 (without slices)
+     - 27,185
 
 Cell counts include repair, clock and hold buffers and exclude taps and fill; the top level's counts exclude the slices' cells.
 Rows of records 010 to 016 give the sign-off command's own figures, worst over modes and corners.

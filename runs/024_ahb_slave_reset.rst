@@ -102,6 +102,7 @@ It stays within the bound of 595 ps, and nothing in the flow holds the trunk to 
 Sign-off
 --------
 
+The sign-off runs the AHB-Lite bench, like the other benches of the project, in its coverage and mutant checks on the RTL; its bench and gate-level checks run the locked top-level bench alone, so the AHB-Lite bench was not run on the netlists.
 The sign-off command ran whole on each level of the build of commit b882581, slice first, the top with ``--record``::
 
     SIGNOFF PASS nac_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -161,6 +162,11 @@ The project's own checks passed on this build: the targets check, the routed coa
      - reported
      - 233.7 mW, 4.80 mW of leakage
      - 233.6 mW, 4.80 mW
+
+``make signoff`` from a clean checkout of commit 367cc62 (the flow of b882581 with this record's first draft and the documents added), with an empty home folder and 8 threads, took 73 minutes; both final DEFs came out with the digests of the working build (``f7464b774f9e...`` and ``f4d3b134e6c8...``), both levels ended SIGNOFF PASS with the record check comparing against ``runs/signoff.csv``, and every one of the project's own checks passed (the targets check and its bad inputs, the scan flush of all 20 chains with its bad netlists and a spare cluster, the four-state run on the RTL and the routed netlists, the routed equivalence of both levels, the views against the routed block, the spare check and the floorplan and scan check on the final databases)::
+
+    SIGNOFF PASS nac_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nac_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The recovery of the raw core reset into slice 3 fell by 145 ps: the input is timed from the mean clock arrival, which the later tree moved by about 22 ps, and the route from the north pins to slice 3's reset pin came out as a chain of seven x2 and x3 repair buffers (440 ps for about 220 um).
 It is met, and nothing in the flow shapes that chain.

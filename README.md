@@ -19,11 +19,13 @@ The top was laid out again in the same outline, pins and macro places, with a so
 
 Release 2.1.1's layout is commit b882581, built at 8 threads.
 The sign-off command ran whole on both levels of that build, slice first and the top with `--record`, SIGNOFF PASS on each (29 checks on `nac_slice`, the record included, and 29 on `nac_top`; run record 024), and every one of the project's own checks passed on it.
+`make signoff` from a clean checkout of commit 367cc62 (the flow of b882581 with the records and documents added), with an empty home folder and 8 threads, rebuilt both levels byte for byte (the final DEF digests of the integration notes), ended SIGNOFF PASS on `nac_slice` (28 checks) and `nac_top` (29 checks), the record check included, and every own check passed, in 73 minutes, so release 2.1.1 is signed off by the sign-off command.
+`signoff run --release` was not run on release 2.1.1.
 
 | target | specification, or release 2.0's bound | release 2.1.1 | release 2.1 | state |
 |---|---|---|---|---|
 | core clock | 1.1 GHz at SS (0.909 ns) | 0.909 ns in `func`, 10 ns in `shift` | the same | met |
-| AHB-Lite slave after a fabric reset, on a shared bus | every address phase taken from the first edge after the release; IDLE and BUSY zero-wait | the AHB-Lite bench's seven runs pass on the RTL and both netlists | transfers taken at e1 and e2 lost with OKAY, IDLEs held until e7 | met |
+| AHB-Lite slave after a fabric reset, on a shared bus | every address phase taken from the first edge after the release; IDLE and BUSY zero-wait | the AHB-Lite bench's seven runs pass on the RTL, in Verilator (the sign-off's coverage and mutant runs) and in the four-state simulator; they were not run on the netlists | transfers taken at e1 and e2 lost with OKAY, IDLEs held until e7 | met |
 | global-route overflow after the clock tree, router settings of release 2.0 | none | 0 in `nac_slice`, 0 in `nac_top` | 0 and 0 | met |
 | setup, flat through both levels, SS | no violation | +32.5 ps in `func`, +4,674.3 ps in `shift` | +30.4 ps, +4,679.8 ps | met |
 | hold, flat through both levels, FF | no violation | +6.2 ps in both modes | +7.0 ps | met |

@@ -168,6 +168,11 @@ The project's own checks passed on this build: the targets check, the routed coa
     SIGNOFF PASS nac_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS nac_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
+The lock check is not applicable in a checkout that stands alone; it passes in the working checkout, where ``signoff run --release`` then ran on each level, one at a time, on the same layouts::
+
+    SIGNOFF PASS nac_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nac_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 The recovery of the raw core reset into slice 3 fell by 145 ps: the input is timed from the mean clock arrival, which the later tree moved by about 22 ps, and the route from the north pins to slice 3's reset pin came out as a chain of seven x2 and x3 repair buffers (440 ps for about 220 um).
 It is met, and nothing in the flow shapes that chain.
 
@@ -175,5 +180,4 @@ Not run or still open
 ---------------------
 
 The DRC deck reads a sample of the windows (36 of the slice's 121 and 135 of the top's 672 a run); release 2.1's slice was read at seeds 1 to 4 (run record 023), and this record ran no further seeds, since the slice did not change.
-``signoff run --release`` was not run on this build.
 The SRAM views are typical-only, so every slack, power and drop figure above is an estimate.

@@ -20,7 +20,7 @@ The top was laid out again in the same outline, pins and macro places, with a so
 Release 2.1.1's layout is commit b882581, built at 8 threads.
 The sign-off command ran whole on both levels of that build, slice first and the top with `--record`, SIGNOFF PASS on each (29 checks on `nac_slice`, the record included, and 29 on `nac_top`; run record 024), and the project's targets, floorplan and spare checks passed on it.
 `make signoff` from a clean checkout of commit 367cc62 (the flow of b882581 with the records and documents added), with an empty home folder and 8 threads, rebuilt both levels byte for byte (the final DEF digests of the integration notes), ended SIGNOFF PASS on `nac_slice` (28 checks) and `nac_top` (29 checks), the record check included, and every own check passed, in 73 minutes, so release 2.1.1 is signed off by the sign-off command.
-`signoff run --release` was not run on release 2.1.1.
+`signoff run --release` then passed on both levels of the same layouts in the working checkout (SIGNOFF PASS, 29 checks on `nac_slice` and 30 on `nac_top`, the lock included).
 
 | target | specification, or release 2.0's bound | release 2.1.1 | release 2.1 | state |
 |---|---|---|---|---|
